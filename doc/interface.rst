@@ -1,0 +1,164 @@
+Albion-HSU interface
+====================
+
+Albion-HSU takes the four stage-1 partial histograms of one endcap sector on four links, adds them, smooths the sum in phi and in r/z, and sends the local maxima that pass a per-row threshold as seed records. This note gives what is seen at the ports and registers, to the cycle where verification needs it. Everything on the links and the seed port is on ``core_clk``, and the register port is on ``cfg_clk``.
+
+Conventions
+-----------
+
+- An edge is a rising edge of the named clock. A port value is sampled at an edge, and a registered output changes just after the edge that loads it.
+- A histogram has 36 rows (r/z) by 96 phi bins of 16-bit unsigned energy. Word k of an event (0 to 431) carries row k / 12 and bins 8 (k mod 12) to 8 (k mod 12) + 7, with bin j of the word in bits 16 j + 15 to 16 j.
+- A processed event is one that reaches the reader. A dropped event is counted and never gives a seed.
+
+Ports
+-----
+
+========================  =====  =====  ===========================================================
+Port                      Dir    Clock  Use
+========================  =====  =====  ===========================================================
+``core_clk``              in            core clock, 889 ps
+``cfg_clk``               in            configuration clock, 10 ns, asynchronous to ``core_clk``
+``core_rst_n``            in     async  core reset, active low
+``cfg_rst_n``             in     async  configuration reset, active low
+``link{i}_valid``         in     core   word valid on link i (i = 0 to 3)
+``link{i}_first``         in     core   first word of an event, read only with valid
+``link{i}_data[127:0]``   in     core   eight bins, bin j in bits 16 j + 15 to 16 j
+``seed_valid[1:0]``       out    core   record slots in use, slot 0 fills first
+``seed_data[57:0]``       out    core   record i in bits 29 i + 28 to 29 i
+``seed_last``             out    core   end of one event's seeds
+``reg_req``               in     cfg    register request, four-phase
+``reg_write``             in     cfg    1 for a write
+``reg_addr[15:0]``        in     cfg    word address
+``reg_wdata[31:0]``       in     cfg    write data
+``reg_ack``               out    cfg    register acknowledge, four-phase
+``reg_rdata[31:0]``       out    cfg    read data, valid while ``reg_ack`` is high
+``scan_en``               in     core   scan shift enable, 0 in functional mode
+``scan_in[7:0]``          in            scan chain inputs (chains 0 to 6 on ``core_clk``, 7 on ``cfg_clk``)
+``scan_out[7:0]``         out           scan chain outputs
+========================  =====  =====  ===========================================================
+
+A seed record is ``{energy[15:0], phi[6:0], row[5:0]}`` with the row in the low bits. Every output is driven by a register.
+
+Links
+-----
+
+Each link is a valid-only stream. A word with ``link{i}_first`` high opens an event on that link, and the link's event closes after its 432nd valid word. Links may be skewed and may pause independently. The merge keeps a count n of the valid words that each link has delivered for the open event.
+
+Rules, applied to each valid word at the edge that samples it:
+
+1. A first word on a link with no open event opens one (n = 1).
+2. A first word on a link whose event is open (n from 1 to 431) drops the event, then opens a new event on that link with this word as word 0.
+3. A word without the first marker on a link with no open event is a stray word. It is discarded and counted.
+4. The event is dropped when, after any edge, the counts n of the four links differ by four or more. A link with no open event counts as n = 0 while any link has one.
+5. Merged word k is the bin-by-bin sum of word k of the four links, saturated at 65535.
+
+When an event is dropped every link's event closes, so the rest of its words on the other links arrive as stray words. Words sampled while the core is in reset are ignored and not counted.
+
+An event is complete when its 432nd merged word is written, and it goes to the reader at once.
+
+Store schedule
+--------------
+
+The store holds two buffers. The schedule below fixes when each word is read, which is what the seed latency is measured from.
+
+- Let t_k be the edge at which the last of the four links' word k is sampled. Merged word k is written at edge W_k = t_k + 4.
+- A buffer is free from the edge after the last read of its event. Word 0 of an event takes a free buffer at W_0. With no free buffer, the event is an overrun: it is dropped and counted, and its later words are discarded.
+- Reads go one word per edge in word order, from a read start edge R_0 to R_0 + 431. The read start of a processed event is R_0 = max(W_431 + 1, end of the previous read + 1) + d, where d is the number of dropped-event markers that are due before it (see the seed port). Events are read in the order in which they completed.
+
+Events at the full rate, with first words 432 edges apart on every link, are read back to back and none is lost.
+
+Seed port
+---------
+
+Seed records
+~~~~~~~~~~~~
+
+For each processed event, every bin that is a maximum and at least the threshold of its row gives one seed record (row, phi, energy). The energy is the r/z-smoothed value of the bin. Up to two records leave per edge. ``seed_valid`` is ``2'b00``, ``2'b01`` or ``2'b11`` while records flow, with slot 0 filling first.
+
+The maxima of one event enter a twelve-record queue in the order of the step that decides them, then by row, then by phi. Peak row r is decided during the read of histogram row min(r + 2, 35), in step 12 min(r + 2, 35) + floor(phi / 8). Rows 33 to 35 therefore interleave. In each step, up to two records leave the queue first, and then the step's maxima enter in order while there is room. A maximum that finds the queue full is dropped and counted.
+
+``seed_last`` is high in exactly one edge for each event, processed or dropped, and the events' markers leave in the order in which the events were opened. For a processed event it is high in the first edge, from the event's last step on, after which the queue holds none of the event's records. It comes with the records that leave in that edge, or alone (``seed_valid`` = ``2'b00``) when none leave then, as for an event without seeds. For a dropped event it is high alone. A dropped event's marker is sent after the markers and seeds of all earlier events and before any seed of a later one. The reader holds the next read start until the markers of dropped events that precede it in event order have been sent, one per edge (the term d above).
+
+Latency
+~~~~~~~
+
+A record must leave within 22 edges of the read of the last histogram word that it depends on. A seed at row r and phi p depends on word 12 min(r + 2, 35) + floor(min(p + 7, 95) / 8). The latency is s - r, where r is the read edge of that word and s is the edge that loads the record into the seed output registers.
+
+Restart marker
+~~~~~~~~~~~~~~
+
+In the first edge after a core reset ends (edge a + 2 below), the seed port shows ``seed_valid`` = ``2'b10``, ``seed_last`` = 0 and ``seed_data`` = 0. That code occurs at no other time. The consumer discards any open event on it and restarts its event count, because events in flight at the reset are lost without their own markers.
+
+Smoothing and search
+--------------------
+
+All arithmetic is exact and unsigned. For one row with width w = WIDTH[row] and N = NORM[w]:
+
+- The phi sum keeps six fractional bits: S(p) = sum over k from -w to w of x(p + k) * 2^(6 - |k|), with x outside 0 to 95 taken as 0. S fits in 24 bits.
+- The phi-smoothed bin is f(p) = min(65535, (S(p) * N + 2^16) >> 17).
+- The r/z-smoothed bin is g(r, p) = (f(r - 1, p) + 2 f(r, p) + f(r + 1, p) + 2) >> 2, with rows outside 0 to 35 taken as 0.
+- Bin (r, p) is a maximum when g(r, p) is strictly greater than its neighbours earlier in row-then-phi order, (r - 1, p - 1), (r - 1, p), (r - 1, p + 1) and (r, p - 1), at least equal to the four later ones, (r, p + 1), (r + 1, p - 1), (r + 1, p) and (r + 1, p + 1), and at least THRESHOLD[r]. Neighbours outside the histogram count as 0.
+
+Registers
+---------
+
+Protocol
+~~~~~~~~
+
+The port is four-phase on ``cfg_clk``. The controller holds ``reg_write``, ``reg_addr`` and ``reg_wdata`` and raises ``reg_req``. The block raises ``reg_ack`` once the access is done, with ``reg_rdata`` valid on a read. The controller then lowers ``reg_req``, and the block lowers ``reg_ack``. A new request may be raised after ``reg_ack`` is low. On a write, ``reg_rdata`` returns the register's content after the write.
+
+The access is carried out in the core domain, so ``reg_ack`` rises eight to nine ``cfg_clk`` edges after ``reg_req``, or later when the request is held back or repeated.
+
+Map
+~~~
+
+=================  ==========  ====  ================================================  ===============
+Address            Name        Bits  Content                                           Reset
+=================  ==========  ====  ================================================  ===============
+0x0000 to 0x0023   WIDTH[r]    2:0   phi kernel half-width of row r, 0 to 6            2
+0x0040 to 0x0046   NORM[w]     11:0  normalization for width w, 11 fractional bits     see below
+0x0080 to 0x00A3   THRESHOLD[r] 15:0 seed threshold of row r                           256
+0x0100             EVENTS      15:0  processed events, saturating, read only           0
+0x0101             DROPPED     15:0  dropped events, saturating, read only             0
+0x0102             STRAY       15:0  stray words, saturating, read only                0
+0x0103             SEEDS_LOST  15:0  maxima dropped at a full queue, saturating        0
+0x0104             CONFIG      3:0   LANES, read only                                  8
+=================  ==========  ====  ================================================  ===============
+
+A write of 7 to WIDTH is stored as 6. The reset values of NORM give unity gain, round(2^17 / sum of weights): 2048, 1024, 819, 745, 712, 697 and 690 for widths 0 to 6. Unused bits read 0. Reads of unmapped addresses return 0, and writes to them or to read-only registers are ignored. Every request is acknowledged. The counters clear on a core reset.
+
+Table commit
+~~~~~~~~~~~~
+
+Table writes land in a staging copy, which reads return. Each event is smoothed and searched with the staging values as they stood at its read start R_0. From R_0 to R_0 + 40 the core holds back every request and its acknowledge, and carries it out at R_0 + 41. A write whose acknowledge rises before R_0 always applies to the event. Because the crossing takes several ``cfg_clk`` edges, a write in progress near R_0 applies either to that event or to the next one, and every stage of the event uses the same values.
+
+Resets
+------
+
+Each reset input is asynchronous and goes through a two-flop synchronizer on its own clock. Let edge a be the first edge of the clock after the reset input rises. Edge a + 1 is the last edge at which the domain is held in reset, and the domain accepts a transfer from edge a + 2 on. Assertion takes effect within two edges.
+
+Core reset
+~~~~~~~~~~
+
+A core reset empties both buffers, clears the pipeline, the seed queue, the counters and the pending drop markers, and restores the table defaults. Link words are ignored during it, so a link word is accepted from edge a + 2. The seed port shows the restart marker at edge a + 2.
+
+A register request that is pending across a core reset is carried out after the reset ends, and ``reg_ack`` does not rise before. A request whose core-side acknowledge was raised just before a core reset is repeated after the reset, and ``reg_ack`` rises only after the repeat. A core reset that begins after ``reg_ack`` has risen follows the access, so a table write is then lost to the reset defaults. The configuration side learns of a core reset through a synchronizer, so a reset that begins less than about 23 ns (two ``cfg_clk`` periods and three ``core_clk`` periods) before ``reg_ack`` rises counts as following the access too. A reset input pulse must last at least one period of its own clock.
+
+Configuration reset
+~~~~~~~~~~~~~~~~~~~
+
+A configuration reset lowers ``reg_ack`` and abandons the request on its side. The core cancels a request that it has not yet carried out as soon as it sees the request fall. After the reset, the port takes a new request only once any acknowledge still returning from the core has cleared. The read-data register has no reset and keeps its last value. Address and write data are held unchanged for one ``cfg_clk`` cycle after the internal request falls, so the core never samples them while they change.
+
+Scan
+----
+
+``scan_en`` selects shift. There are seven chains on ``core_clk`` (``scan_in[0]`` to ``scan_in[6]``) and one on ``cfg_clk`` (``scan_in[7]``). Chains are stitched in the layout, and ``scan_out`` is held low in the RTL.
+
+Order and conflicts
+-------------------
+
+- Links: skew up to three words is absorbed, and four or more drops the event (rule 4). Flags are read only on valid words.
+- Table writes and events: see Table commit. A write that lands on the same address as an earlier one simply replaces it.
+- Register reads of counters return the count at the core-side access. A counter that saturates stays at 65535 until a core reset.
+- Overrun and hand-over are decided at the store's write port only, in the edge of word 0.
+- Core reset against a register request: see Core reset.

@@ -1,0 +1,120 @@
+Albion-HSU design specification
+===============================
+
+Albion-HSU turns the four stage-1 partial histograms of one endcap sector into seeds. Each event is 36 r/z rows by 96 phi bins, 432 words of eight bins. The merge adds the four links into a double-buffered store, a reader streams the stored event through eight phi lanes, and two line-buffer sets carry the r/z smoothing and the 3x3 maximum search. The block is one flat ASAP7 macro, top module ``albion_hsu``. Port behaviour is given in the interface note. This note gives the units, their internal interfaces and timing, the floorplan and the clocking.
+
+Units
+-----
+
+================  ==================  ===============================================================
+Unit              Module              Job
+================  ==================  ===============================================================
+Merge             ``hsu_merge``       link registers, alignment FIFOs, framing, saturating add
+Store             ``hsu_store``       two buffers of two ``fakeram_256x128``, hand-over, drop markers
+Reader            ``hsu_reader``      reads a buffer in word order, marker beats, read start
+Lane              ``hsu_lane``        one per lane: window, 13-tap sum, normalization
+Lane array        ``hsu_lanes``       the lane columns, window wrap, per-row table decode
+R/z filter        ``hsu_rz``          three ``fakeram7_64x256`` line buffers, (a + 2b + c + 2) >> 2
+Peak finder       ``hsu_peak``        three ``fakeram7_64x256`` line buffers, 3x3 maximum
+Seed output       ``hsu_seed_out``    twelve-record queue, markers, seed port registers
+Registers         ``hsu_regs``        register port, crossing, staging and active tables, counters
+Wrappers          ``hsu_sram_256x128``, ``hsu_sram_64x256``, ``hsu_icg``, ``hsu_sync``, ``hsu_reset_sync``
+================  ==================  ===============================================================
+
+LANES is ``hsu_pkg::LANES``. Lane l handles bins 8 c + l of each word column c, so at eight lanes one store word is one lane cycle.
+
+Internal interfaces
+-------------------
+
+All internal signals are on ``core_clk`` except the configuration side of ``hsu_regs``. Pulses are one cycle wide.
+
+Merge to store
+~~~~~~~~~~~~~~
+
+==================  =====  ================================================================
+Signal              Bits   Meaning
+==================  =====  ================================================================
+``write_valid``     1      a merged word, registered in the south strip
+``write_index``     9      its word number, 0 to 431
+``write_data``      128    the merged bins
+``event_abort``     1      pulse: the open event was dropped by the merge (rules 2 and 4)
+``stray_count``     3      stray words sampled at one edge, 0 to 4
+==================  =====  ================================================================
+
+``write_valid`` with index k is asserted in the cycle before edge W_k, so the store drives the SRAM pins from it directly. After ``event_abort`` no further word of that event is sent. The next event starts again at index 0.
+
+Store and reader
+~~~~~~~~~~~~~~~~
+
+The store owns the four ``fakeram_256x128`` (buffer b in SRAMs 2b and 2b + 1, word k at address k / 2 of SRAM k mod 2). It drops an overrun at word 0 and counts it with ``overrun_pulse``. It keeps a saturating count of dropped events whose markers are not yet due (8 bits, saturating at 255). When an event completes, it records that count with the event and clears it. The reader, when idle, first sends one marker beat for each drop recorded with the next complete event, then reads that event. With no complete event waiting and dropped events pending, it sends their marker beats one per cycle.
+
+``read_start`` is a pulse at edge R_0 of each processed event.
+
+Phi stream (lane array to r/z filter)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==================  ===========  ======================================================================
+Signal              Bits         Meaning
+==================  ===========  ======================================================================
+``phi_valid``       1            one lane cycle of phi-smoothed bins
+``phi_row``         6            its row
+``phi_column``      4            its lane cycle in the row, 0 to 11 at eight lanes
+``phi_data``        16 LANES     lane l in bits 16 l + 15 to 16 l, bin LANES c + l
+``phi_first``       1            row 0, column 0
+``phi_marker``      1            a marker beat for a dropped event, no data
+==================  ===========  ======================================================================
+
+The 432 lane cycles of an event come on consecutive edges in row and column order. Marker beats come only between events, in event order, and pass through the r/z filter and the peak finder with the same latency as the data so that they keep their place.
+
+Peak finder to seed output
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The peak finder presents each step's maxima in order (row, then phi), up to eight a step, with an end-of-event and a marker flag. The seed output queues them, drains two a cycle, raises ``seed_last`` with the last records of each event, sends each marker's ``seed_last`` alone in its place, and gives ``seed_lost_count``, the number of maxima dropped in the edge.
+
+Tables
+~~~~~~
+
+``hsu_regs`` keeps the staging tables and the active copies. The lane array's width and normalization copies load at ``read_start``, and the peak finder's threshold copy loads at ``peak_start``, the edge where the peak finder begins an event. ``peak_start`` comes at most 40 edges after ``read_start``. Requests are held back from ``read_start`` for 41 edges, so the staging copy is still when each stage loads.
+
+Pipeline and seed latency
+-------------------------
+
+"Read" is the edge at which a store SRAM samples the address. The budget at eight lanes:
+
+======================================================  ======
+Step                                                    Edges
+======================================================  ======
+Store SRAM access and read register                     2
+Store bus register between the store and the array      1
+Window look-ahead (next word)                           1
+Phi kernel                                              4
+R/z sum                                                 1
+Peak look-ahead (next r/z word)                         1
+Compare and threshold                                   1
+Select and seed output register                         2
+Total without queueing                                  13
+Seed queue, twelve records at two an edge               up to 6
+Worst case                                              19
+======================================================  ======
+
+While row 35 streams, the r/z filter produces rows 34 and 35 side by side and the peak finder rows 33, 34 and 35, so no flush rows are needed and the next event's read can start in the cycle after the last read. The bound is 22 edges.
+
+Kernel
+~~~~~~
+
+The lane keeps a three-word window (the word before, its own and the next), masks the 13 taps by width and row edge, and forms S with a carry-save tree of 4:2 and 3:2 compressors (Heo, *Power Optimization of Sum-of-Products Design for Signal Processing Applications*, sections 2.4.1 and 2.4.2, on radix-4 recoding and [4:2] adders). N is zero-extended to 13 bits and gives seven radix-4 Booth digits. Stages:
+
+1. mask and compress the 13 taps to four rows
+2. compress to two and add (S)
+3. Booth partial products of S x N and compress
+4. final add, round half up, saturate
+
+Line buffers
+~~~~~~~~~~~~
+
+A line-buffer word holds two lane cycles at eight lanes (16 bins). Bits 32 l to 32 l + 31 carry lane l's two bins, the even lane cycle in the low half. A row is six words, written every other edge, so no single-port buffer needs two accesses in one edge. The three buffers of a set rotate by row.
+
+Other lane counts
+~~~~~~~~~~~~~~~~~
+
+LANES may also be 6 or 12, the other divisors of 96 in the accepted range. At 6 the reader rotates store words ahead of the window and a line-buffer word holds two lane cycles (12 bins). At 12 a line-buffer word holds one lane cycle, a row is eight words in eight edges, and the window spans four store words. A single-port line buffer would then need a read and a write in the same edge at every row change, because row r + 1 reads row r's word 0 while row r's word 7 is written. At 12 lanes the reader therefore leaves two idle edges after each row while the pipeline advances, which makes an event 360 edges, still below 432. Only LANES = 8 is built and tested so far.

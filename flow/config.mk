@@ -1,0 +1,47 @@
+export DESIGN_NAME = albion_hsu
+export DESIGN_NICKNAME = albion_hsu
+export PLATFORM = asap7
+
+export FLOW_SCRIPTS := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+export PROJECT_DIR := $(abspath $(FLOW_SCRIPTS)/..)
+
+# SOURCES
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+export SDC_FILE = $(PROJECT_DIR)/constraints/albion_hsu.sdc
+
+# MACROS
+MACRO_NAMES = fakeram_256x128 fakeram7_64x256
+export ADDITIONAL_LEFS = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(m).lef)
+export ADDITIONAL_LIBS = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+
+# LIBRARIES AND CORNERS
+# LVT first gives the flops and clock buffers; SLVT is kept for repair and must stay under 28% of cells.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# SYNTHESIS
+# The stock adder map (FAx1, HAxp5) gives slow carry chains on ASAP7, and ABC maps them better.
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_CLOCK_PERIOD_IN_PS = 889
+
+# FLOORPLAN
+# Bounding box of the L, derived in doc/floorplan.rst. The core sits four rows and twenty sites in.
+export DIE_AREA = 0 0 272.16 170.1
+export CORE_AREA = 1.08 1.08 271.08 169.02
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_SCRIPTS)/slices.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.55
+export HOLD_SLACK_MARGIN = 10
+export TNS_END_PERCENT = 100

@@ -1,0 +1,3 @@
+# DEF of PICTURE_ODB for the layout picture.
+read_db $::env(PICTURE_ODB)
+write_def $::env(PICTURE_DEF)

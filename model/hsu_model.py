@@ -1,0 +1,557 @@
+import collections
+import dataclasses
+import re
+from pathlib import Path
+
+import numpy as np
+
+# GEOMETRY
+ROWS = 36
+PHI_BINS = 96
+WORD_BINS = 8
+ROW_WORDS = PHI_BINS // WORD_BINS
+EVENT_WORDS = ROWS * ROW_WORDS
+BIN_MAX = 65535
+MAX_WIDTH = 6
+QUEUE_DEPTH = 12
+SEED_SLOTS = 2
+LATENCY_BOUND = 22
+WRITE_DELAY = 4    # merged word k is written at t_k + 4
+HOLD_EDGES = 41    # requests are held from R_0 to R_0 + 40
+COUNTER_MAX = 0xFFFF
+
+# REGISTER MAP
+ADDR_WIDTH = 0x0000
+ADDR_NORM = 0x0040
+ADDR_THRESHOLD = 0x0080
+ADDR_EVENTS = 0x0100
+ADDR_DROPPED = 0x0101
+ADDR_STRAY = 0x0102
+ADDR_SEEDS_LOST = 0x0103
+ADDR_CONFIG = 0x0104
+
+WIDTH_RESET = 2
+THRESHOLD_RESET = 256
+NORM_RESET = (2048, 1024, 819, 745, 712, 697, 690)
+
+
+def package_lanes(root):
+    text = Path(root, "rtl", "hsu_pkg.sv").read_text()
+    match = re.search(r"localparam\s+int\s+LANES\s*=\s*(\d+)", text)
+    if not match:
+        raise ValueError("LANES not found in rtl/hsu_pkg.sv")
+    return int(match.group(1))
+
+
+# TABLES AND REGISTERS
+
+@dataclasses.dataclass
+class Tables:
+    width: list
+    norm: list
+    threshold: list
+
+    @classmethod
+    def defaults(cls):
+        return cls([WIDTH_RESET] * ROWS, list(NORM_RESET), [THRESHOLD_RESET] * ROWS)
+
+    def copy(self):
+        return Tables(list(self.width), list(self.norm), list(self.threshold))
+
+    def key(self):
+        return (tuple(self.width), tuple(self.norm), tuple(self.threshold))
+
+
+@dataclasses.dataclass
+class Counters:
+    events: int = 0
+    dropped: int = 0
+    stray: int = 0
+    seeds_lost: int = 0
+
+    def add(self, name, amount=1):
+        setattr(self, name, min(COUNTER_MAX, getattr(self, name) + amount))
+
+
+def table_entry(addr):
+    if ADDR_WIDTH <= addr < ADDR_WIDTH + ROWS:
+        return "width", addr - ADDR_WIDTH
+    if ADDR_NORM <= addr <= ADDR_NORM + MAX_WIDTH:
+        return "norm", addr - ADDR_NORM
+    if ADDR_THRESHOLD <= addr < ADDR_THRESHOLD + ROWS:
+        return "threshold", addr - ADDR_THRESHOLD
+    return None, None
+
+
+def register_read(tables, counters, addr, lanes=8):
+    name, index = table_entry(addr)
+    if name:
+        return getattr(tables, name)[index]
+    return {
+        ADDR_EVENTS: counters.events,
+        ADDR_DROPPED: counters.dropped,
+        ADDR_STRAY: counters.stray,
+        ADDR_SEEDS_LOST: counters.seeds_lost,
+        ADDR_CONFIG: lanes,
+    }.get(addr, 0)
+
+
+def register_write(tables, counters, addr, data, lanes=8):
+    """Apply a write to the staging tables and return what the port reads back."""
+    name, index = table_entry(addr)
+    if name == "width":
+        value = data & 7
+        tables.width[index] = 6 if value == 7 else value
+    elif name == "norm":
+        tables.norm[index] = data & 0xFFF
+    elif name == "threshold":
+        tables.threshold[index] = data & 0xFFFF
+    return register_read(tables, counters, addr, lanes)
+
+
+# KERNEL
+
+def shifted(x, k):
+    """x(p + k) along phi, zero outside the row."""
+    out = np.zeros_like(x)
+    if k >= 0:
+        out[:, :PHI_BINS - k] = x[:, k:]
+    else:
+        out[:, -k:] = x[:, :PHI_BINS + k]
+    return out
+
+
+def phi_smooth(hist, tables):
+    x = np.asarray(hist, dtype=np.int64)
+    width = np.array(tables.width, dtype=np.int64)[:, None]
+    norm = np.array([tables.norm[w] for w in tables.width], dtype=np.int64)[:, None]
+    total = np.zeros_like(x)
+    for k in range(-MAX_WIDTH, MAX_WIDTH + 1):
+        taps = shifted(x, k) << (6 - abs(k))
+        total += np.where(abs(k) <= width, taps, 0)
+    return np.minimum(BIN_MAX, (total * norm + (1 << 16)) >> 17)
+
+
+def rz_smooth(f):
+    padded = np.zeros((ROWS + 2, PHI_BINS), dtype=np.int64)
+    padded[1:-1] = f
+    return (padded[:-2] + 2 * padded[1:-1] + padded[2:] + 2) >> 2
+
+
+def decide_step(row, phi):
+    return ROW_WORDS * min(row + 2, ROWS - 1) + phi // WORD_BINS
+
+
+def dependency_word(row, phi):
+    return ROW_WORDS * min(row + 2, ROWS - 1) + min(phi + 7, PHI_BINS - 1) // WORD_BINS
+
+
+EARLIER = ((-1, -1), (-1, 0), (-1, 1), (0, -1))
+LATER = ((0, 1), (1, -1), (1, 0), (1, 1))
+
+
+def find_maxima(g, threshold):
+    """Maxima as (step, row, phi, energy), in queue order."""
+    padded = np.zeros((ROWS + 2, PHI_BINS + 2), dtype=np.int64)
+    padded[1:-1, 1:-1] = g
+    centre = padded[1:-1, 1:-1]
+    keep = centre >= np.array(threshold, dtype=np.int64)[:, None]
+    for dr, dp in EARLIER:
+        keep &= centre > padded[1 + dr:ROWS + 1 + dr, 1 + dp:PHI_BINS + 1 + dp]
+    for dr, dp in LATER:
+        keep &= centre >= padded[1 + dr:ROWS + 1 + dr, 1 + dp:PHI_BINS + 1 + dp]
+    found = [(decide_step(int(r), int(p)), int(r), int(p), int(g[r, p])) for r, p in zip(*np.nonzero(keep))]
+    return sorted(found)
+
+
+def record_value(row, phi, energy):
+    return (energy << 13) | (phi << 6) | row
+
+
+@dataclasses.dataclass
+class Beat:
+    step: int
+    records: list     # (row, phi, energy)
+    last: bool
+
+
+def queue_beats(maxima):
+    """Beats of one event: each step pops up to two records, then pushes its maxima."""
+    by_step = collections.defaultdict(list)
+    for step, row, phi, energy in maxima:
+        by_step[step].append((row, phi, energy))
+    queue = collections.deque()
+    beats = []
+    lost = 0
+    step = 0
+    while True:
+        out = [queue.popleft() for _ in range(min(SEED_SLOTS, len(queue)))]
+        if step < EVENT_WORDS:
+            for record in by_step[step]:
+                if len(queue) < QUEUE_DEPTH:
+                    queue.append(record)
+                else:
+                    lost += 1
+        last = step >= EVENT_WORDS - 1 and not queue
+        if out or last:
+            beats.append(Beat(step, out, last))
+        if last:
+            return beats, lost
+        step += 1
+
+
+@dataclasses.dataclass
+class EventResult:
+    f: np.ndarray
+    g: np.ndarray
+    maxima: list
+    beats: list
+    lost: int
+
+    @property
+    def finish_step(self):
+        return self.beats[-1].step
+
+    def signature(self):
+        return tuple((b.last, tuple(b.records)) for b in self.beats)
+
+
+def smooth_and_search(hist, tables):
+    f = phi_smooth(hist, tables)
+    g = rz_smooth(f)
+    maxima = find_maxima(g, tables.threshold)
+    beats, lost = queue_beats(maxima)
+    return EventResult(f, g, maxima, beats, lost)
+
+
+# LINK WORDS
+
+def word_bins(hist, k):
+    return hist[k // ROW_WORDS, WORD_BINS * (k % ROW_WORDS):WORD_BINS * (k % ROW_WORDS + 1)]
+
+
+def words_to_hist(words):
+    """words: 432 x 8 array of bins, in word order."""
+    return np.asarray(words, dtype=np.int64).reshape(ROWS, PHI_BINS)
+
+
+def hist_to_words(hist):
+    return np.asarray(hist, dtype=np.int64).reshape(EVENT_WORDS, WORD_BINS)
+
+
+@dataclasses.dataclass(frozen=True)
+class LinkWord:
+    first: bool
+    content: int     # index into the stimulus contents
+    index: int       # word index inside that content
+
+
+@dataclasses.dataclass
+class Stimulus:
+    """Per core edge (edge n at index n - 1): core_rst_n level and up to four link words."""
+    contents: list = dataclasses.field(default_factory=list)    # each 4 x 432 x 8
+    reset_level: list = dataclasses.field(default_factory=list)
+    links: list = dataclasses.field(default_factory=list)
+
+    def add_content(self, parts):
+        self.contents.append(np.asarray(parts, dtype=np.int64))
+        return len(self.contents) - 1
+
+    def edge(self, level=1, words=(None, None, None, None)):
+        self.reset_level.append(level)
+        self.links.append(list(words))
+        return len(self.links)
+
+    def idle(self, count, level=1):
+        for _ in range(count):
+            self.edge(level)
+        return len(self.links)
+
+    @property
+    def edges(self):
+        return len(self.links)
+
+    def data(self, link, word):
+        return self.contents[word.content][link][word.index]
+
+    def place(self, edge, link, word):
+        """Put a word on a link at an edge, growing the stimulus as needed."""
+        while self.edges < edge:
+            self.edge()
+        if self.links[edge - 1][link] is not None:
+            raise ValueError(f"link {link} already driven at edge {edge}")
+        self.links[edge - 1][link] = word
+
+
+# MERGE, STORE AND READER
+
+@dataclasses.dataclass
+class Variant:
+    """Internal delays that the interface leaves open; a valid case gives the same result for all."""
+    link_order: tuple = (0, 1, 2, 3)
+    drop_delay: int = 0
+    release_delay: int = 0
+
+
+# A dropped event frees its buffer through the same pipeline as the words, so the buffer is free
+# by the next event's word 0 (release_delay stays 0).
+VARIANTS = (
+    Variant(),
+    Variant((3, 2, 1, 0), 8),
+    Variant((1, 3, 0, 2), 4),
+    Variant((2, 0, 3, 1), 2),
+)
+
+
+class Event:
+    def __init__(self, number, edge, segment):
+        self.number = number
+        self.open_edge = edge
+        self.segment = segment
+        self.joined = [False] * 4
+        self.count = [0] * 4
+        self.times = [[] for _ in range(4)]     # edge of each delivered word, per link
+        self.words = [[] for _ in range(4)]
+        self.status = "open"        # open, complete, dropped, read, lost
+        self.reason = None
+        self.drop_edge = None
+        self.known_edge = None
+        self.holds_buffer = False
+        self.w0 = None
+        self.w431 = None
+        self.t431 = None
+        self.r0 = None
+        self.d = None
+        self.marker_edge = None
+        self.order_key = None
+        self.fate = None            # required, optional or lost at a reset
+
+
+class Timeline:
+    """Edge-by-edge account of the links, the store and the reader."""
+
+    def __init__(self, stimulus, variant=Variant()):
+        self.stimulus = stimulus
+        self.variant = variant
+        self.events = []
+        self.segments = []          # per reset segment: dict(start, counters)
+        self.resets = []            # (assert edge e1, release edge a)
+        self.strays = []            # (edge, link)
+        self.reader_beats = []      # (edge, kind, event)
+        self.run()
+
+    # helpers
+    def new_event(self, edge):
+        event = Event(len(self.events), edge, len(self.segments) - 1)
+        self.events.append(event)
+        self.inflight.append(event)
+        self.order.append(event)
+        return event
+
+    def drop(self, event, edge, reason):
+        if event.status != "open":
+            raise ValueError(f"event {event.number} dropped twice")
+        event.status = "dropped"
+        event.reason = reason
+        event.drop_edge = edge
+        event.known_edge = edge + (0 if reason == "overrun" else WRITE_DELAY) + self.variant.drop_delay
+        if event in self.inflight:
+            self.inflight.remove(event)
+        for link in range(4):
+            if self.current[link] is event:
+                self.current[link] = None
+        if event.holds_buffer:
+            self.release_at[edge + WRITE_DELAY + self.variant.release_delay] += 1
+            event.holds_buffer = False
+        self.counters.add("dropped")
+
+    def clear(self):
+        self.inflight = []
+        self.order = collections.deque()
+        self.current = [None] * 4
+        self.buffers = []               # events holding a buffer
+        self.free_buffers = 2
+        self.release_at = collections.Counter()
+        self.scheduled = collections.defaultdict(list)
+        self.read_end = -1
+        self.previous_end = -(1 << 30)
+        self.marker_edges = []
+        self.counters = Counters()
+        self.segments.append({"start": None, "counters": self.counters})
+
+    # per-edge steps
+    def framing(self, edge, words):
+        for link in self.variant.link_order:
+            word = words[link]
+            if word is None:
+                continue
+            event = self.current[link]
+            if word.first:
+                if event is not None and 1 <= event.count[link] < EVENT_WORDS:
+                    self.drop(event, edge, "early first")
+                target = next((e for e in self.inflight if not e.joined[link]), None)
+                if target is None:
+                    target = self.new_event(edge)
+                target.joined[link] = True
+                target.count[link] = 1
+                target.times[link].append(edge)
+                target.words[link].append(word)
+                self.current[link] = target
+                if all(target.joined):
+                    self.scheduled[edge + WRITE_DELAY].append(("alloc", target))
+            elif event is not None and event.count[link] < EVENT_WORDS:
+                event.count[link] += 1
+                event.times[link].append(edge)
+                event.words[link].append(word)
+            else:
+                self.strays.append((edge, link))
+                self.counters.add("stray")
+        for event in list(self.inflight):
+            counts = [event.count[i] if event.joined[i] else 0 for i in range(4)]
+            if min(counts) == EVENT_WORDS:
+                event.t431 = edge
+                self.inflight.remove(event)
+                for link in range(4):
+                    if self.current[link] is event:
+                        self.current[link] = None
+                if event.status == "open":
+                    self.scheduled[edge + WRITE_DELAY].append(("complete", event))
+            elif max(counts) - min(counts) >= 4 and event.status == "open":
+                self.drop(event, edge, "skew")
+
+    def store(self, edge):
+        self.free_buffers += self.release_at.pop(edge, 0)
+        for action, event in self.scheduled.pop(edge, []):
+            if event.status != "open":
+                continue
+            if action == "alloc":
+                if self.free_buffers == 0:
+                    self.drop(event, edge, "overrun")
+                else:
+                    self.free_buffers -= 1
+                    event.holds_buffer = True
+                    event.w0 = edge
+            else:
+                event.status = "complete"
+                event.w431 = edge
+
+    def reader(self, edge):
+        if edge <= self.read_end:
+            return
+        while self.order and self.order[0].status in ("read",):
+            self.order.popleft()
+        if not self.order:
+            return
+        head = self.order[0]
+        if head.status == "dropped" and head.known_edge <= edge:
+            head.marker_edge = edge
+            head.status = "marked"
+            self.order.popleft()
+            self.marker_edges.append(edge)
+            self.reader_beats.append((edge, "marker", head))
+        elif head.status == "complete" and head.w431 < edge:
+            start = max(head.w431 + 1, self.previous_end + 1)
+            head.r0 = edge
+            head.d = edge - start
+            if head.d != sum(1 for m in self.marker_edges if m >= start):
+                raise ValueError(f"event {head.number}: read start waits for an undecided event")
+            self.marker_edges = []
+            head.status = "read"
+            self.order.popleft()
+            self.read_end = edge + EVENT_WORDS - 1
+            self.previous_end = self.read_end
+            self.release_at[edge + EVENT_WORDS] += 1
+            head.holds_buffer = False
+            self.counters.add("events")
+            self.reader_beats.append((edge, "read", head))
+
+    def reset(self, edge):
+        for event in self.events:
+            if event.fate is not None:
+                continue
+            if event.status == "read":
+                event.fate = "required" if event.r0 + EVENT_WORDS - 1 + 40 <= edge else "optional"
+            elif event.status == "marked":
+                event.fate = "required" if event.marker_edge + 40 <= edge else "optional"
+            else:
+                event.fate = "lost"
+                event.status = "lost"
+
+    def run(self):
+        self.clear()
+        in_reset = False
+        accept_from = None
+        for edge in range(1, self.stimulus.edges + 1):
+            level = self.stimulus.reset_level[edge - 1]
+            if level == 0:
+                if not in_reset:
+                    in_reset = True
+                    self.reset(edge)
+                    self.resets.append([edge, None])
+                continue
+            if in_reset:
+                in_reset = False
+                self.resets[-1][1] = edge
+                self.clear()
+                accept_from = edge + 2
+                self.segments[-1]["start"] = accept_from
+            if accept_from is None or edge < accept_from:
+                continue
+            self.framing(edge, self.stimulus.links[edge - 1])
+            self.store(edge)
+            self.reader(edge)
+        for event in self.events:
+            if event.fate is None:
+                event.fate = "required" if event.status in ("read", "marked") else "pending"
+
+    # results
+    def merged_words(self, event):
+        parts = [np.array([self.stimulus.data(link, w) for w in event.words[link]]) for link in range(4)]
+        return np.minimum(BIN_MAX, sum(parts))
+
+    def histogram(self, event):
+        return words_to_hist(self.merged_words(event))
+
+    def processed(self):
+        return [e for e in self.events if e.status == "read"]
+
+    def stream_items(self):
+        """Reader order of processed events and markers, with reset points."""
+        items = []
+        resets = [e1 for e1, _ in self.resets]
+        beats = list(self.reader_beats)
+        reset_index = 0
+        for edge, kind, event in beats:
+            while reset_index < len(resets) and resets[reset_index] <= edge:
+                items.append(("restart", None))
+                reset_index += 1
+            items.append((kind, event))
+        while reset_index < len(resets):
+            items.append(("restart", None))
+            reset_index += 1
+        return items
+
+    def summary(self):
+        return (
+            [(e.number, e.status, e.reason, e.r0, e.d, e.fate) for e in self.events],
+            len(self.strays),
+            [(edge, kind, event.number) for edge, kind, event in self.reader_beats],
+            [(c["start"], dataclasses.astuple(c["counters"])) for c in self.segments],
+        )
+
+
+def check_variants(stimulus):
+    """Run every variant and insist on one answer; returns the first timeline."""
+    first = Timeline(stimulus, VARIANTS[0])
+    reference = first.summary()
+    for variant in VARIANTS[1:]:
+        other = Timeline(stimulus, variant).summary()
+        if other[:2] != reference[:2] or [(k, n) for _, k, n in other[2]] != [(k, n) for _, k, n in reference[2]]:
+            raise ValueError(f"stimulus depends on unspecified internal timing ({variant})")
+        read_edges = [(e, n) for e, k, n in reference[2] if k == "read"]
+        other_reads = [(e, n) for e, k, n in other[2] if k == "read"]
+        if read_edges != other_reads:
+            raise ValueError(f"read start depends on unspecified internal timing ({variant})")
+        if [c for _, c in other[3]] != [c for _, c in reference[3]]:
+            raise ValueError(f"counters depend on unspecified internal timing ({variant})")
+    return first

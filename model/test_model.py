@@ -1,0 +1,206 @@
+import sys
+import unittest
+from pathlib import Path
+
+import numpy as np
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import hsu_model as hm  # noqa: E402
+
+
+def empty():
+    return np.zeros((hm.ROWS, hm.PHI_BINS), dtype=np.int64)
+
+
+def tables(width=None, threshold=None):
+    result = hm.Tables.defaults()
+    if width is not None:
+        result.width = [width] * hm.ROWS
+    if threshold is not None:
+        result.threshold = [threshold] * hm.ROWS
+    return result
+
+
+class Kernel(unittest.TestCase):
+
+    def test_single_peak_default_width(self):
+        # w = 2, N = 819: S(50) = 64000, S(49) = 32000, S(48) = 16000
+        # f = 400, 200, 100 and g(10, 50) = (2 * 400 + 2) >> 2 = 200
+        hist = empty()
+        hist[10, 50] = 1000
+        result = hm.smooth_and_search(hist, tables(threshold=100))
+        self.assertEqual(list(result.f[10, 46:55]), [0, 0, 100, 200, 400, 200, 100, 0, 0])
+        self.assertEqual(result.g[10, 50], 200)
+        self.assertEqual(result.g[9, 50], 100)
+        self.assertEqual(result.maxima, [(150, 10, 50, 200)])
+        self.assertEqual(hm.smooth_and_search(hist, tables()).maxima, [])
+
+    def test_single_peak_queue_timing(self):
+        # decided in step 12 * 12 + 50 // 8 = 150, leaves in step 151, seed_last alone in step 431
+        hist = empty()
+        hist[10, 50] = 1000
+        result = hm.smooth_and_search(hist, tables(width=0))
+        self.assertEqual(result.g[10, 50], 500)
+        self.assertEqual([(b.step, b.records, b.last) for b in result.beats],
+                         [(151, [(10, 50, 500)], False), (431, [], True)])
+        self.assertEqual(hm.record_value(10, 50, 500), (500 << 13) | (50 << 6) | 10)
+
+    def test_ties(self):
+        # equal pair in phi: the earlier bin wins, the later one is not a maximum
+        hist = empty()
+        hist[5, 20] = hist[5, 21] = 1000
+        # equal pair in r/z: g(20, 40) = g(21, 40) = (2000 + 1000 + 2) >> 2 = 750
+        hist[20, 40] = hist[21, 40] = 1000
+        result = hm.smooth_and_search(hist, tables(width=0))
+        self.assertEqual(result.g[5, 20], result.g[5, 21])
+        self.assertEqual(result.g[20, 40], 750)
+        self.assertEqual(result.g[21, 40], 750)
+        self.assertEqual([m[1:] for m in result.maxima], [(5, 20, 500), (20, 40, 750)])
+
+    def test_threshold_is_inclusive(self):
+        hist = empty()
+        hist[7, 30] = 511     # g = 256
+        hist[7, 60] = 510     # g = 255
+        result = hm.smooth_and_search(hist, tables(width=0))
+        self.assertEqual([m[1:] for m in result.maxima], [(7, 30, 256)])
+
+    def test_saturation(self):
+        # S = 65535 * 190 at w = 6, times 4095, is far above 2^16 << 17
+        hist = np.full((hm.ROWS, hm.PHI_BINS), hm.BIN_MAX, dtype=np.int64)
+        wide = tables(width=6)
+        wide.norm[6] = 4095
+        f = hm.phi_smooth(hist, wide)
+        self.assertTrue((f == hm.BIN_MAX).all())
+        # w = 0 with N = 2048 is exact unity, also at full scale
+        self.assertTrue((hm.phi_smooth(hist, tables(width=0)) == hm.BIN_MAX).all())
+        # rows outside count as zero: (0 + 2 * 65535 + 65535 + 2) >> 2 = 49151
+        g = hm.rz_smooth(f)
+        self.assertEqual(g[0, 0], 49151)
+        self.assertEqual(g[1, 0], 65535)
+
+    def test_queue_overflow(self):
+        # eight maxima in each of steps 420, 421 and 422: 2 are lost in 421 and 6 in 422
+        maxima = []
+        for step in (420, 421, 422):
+            for phi in range(0, 16, 2):
+                maxima.append((step, 33, 8 * (step - 420) + phi // 2, 1000))
+        beats, lost = hm.queue_beats(maxima)
+        self.assertEqual(lost, 8)
+        self.assertEqual(sum(len(b.records) for b in beats), 16)
+        self.assertEqual(beats[0].step, 421)
+        self.assertEqual(beats[-2].step, 428)
+        self.assertEqual((beats[-1].step, beats[-1].records, beats[-1].last), (431, [], True))
+
+
+class Direct(unittest.TestCase):
+
+    def test_against_loops(self):
+        # the same rules written bin by bin
+        rng = np.random.default_rng(7)
+        hist = rng.integers(0, 65536, size=(hm.ROWS, hm.PHI_BINS)) * (rng.random((hm.ROWS, hm.PHI_BINS)) < 0.3)
+        table = hm.Tables([int(w) for w in rng.integers(0, 7, hm.ROWS)], [int(n) for n in rng.integers(0, 4096, 7)],
+                          [int(t) for t in rng.integers(0, 30000, hm.ROWS)])
+
+        def x(r, p):
+            return int(hist[r, p]) if 0 <= p < hm.PHI_BINS else 0
+
+        f = [[0] * hm.PHI_BINS for _ in range(hm.ROWS)]
+        for r in range(hm.ROWS):
+            w = table.width[r]
+            for p in range(hm.PHI_BINS):
+                s = sum(x(r, p + k) * 2 ** (6 - abs(k)) for k in range(-w, w + 1))
+                f[r][p] = min(65535, (s * table.norm[w] + 2 ** 16) >> 17)
+
+        def fv(r, p):
+            return f[r][p] if 0 <= r < hm.ROWS else 0
+
+        g = [[(fv(r - 1, p) + 2 * fv(r, p) + fv(r + 1, p) + 2) >> 2 for p in range(hm.PHI_BINS)] for r in range(hm.ROWS)]
+
+        def gv(r, p):
+            return g[r][p] if 0 <= r < hm.ROWS and 0 <= p < hm.PHI_BINS else 0
+
+        found = []
+        for r in range(hm.ROWS):
+            for p in range(hm.PHI_BINS):
+                c = g[r][p]
+                if (c >= table.threshold[r] and all(c > gv(r + dr, p + dp) for dr, dp in hm.EARLIER)
+                        and all(c >= gv(r + dr, p + dp) for dr, dp in hm.LATER)):
+                    found.append((12 * min(r + 2, 35) + p // 8, r, p, c))
+        result = hm.smooth_and_search(hist, table)
+        self.assertEqual(result.f.tolist(), f)
+        self.assertEqual(result.g.tolist(), g)
+        self.assertEqual(result.maxima, sorted(found))
+
+
+class Registers(unittest.TestCase):
+
+    def test_map(self):
+        table = hm.Tables.defaults()
+        counters = hm.Counters()
+        self.assertEqual(hm.register_write(table, counters, 0x0005, 7), 6)
+        self.assertEqual(hm.register_write(table, counters, 0x0041, 0xFFFFFFFF), 0xFFF)
+        self.assertEqual(hm.register_write(table, counters, 0x0080, 0x12345678), 0x5678)
+        self.assertEqual(hm.register_write(table, counters, hm.ADDR_CONFIG, 3), 8)
+        self.assertEqual(hm.register_read(table, counters, 0x0046), 690)
+        self.assertEqual(hm.register_read(table, counters, 0x0105), 0)
+        counters.add("stray", 70000)
+        self.assertEqual(hm.register_read(table, counters, hm.ADDR_STRAY), 0xFFFF)
+
+
+class Links(unittest.TestCase):
+
+    def stimulus(self):
+        stimulus = hm.Stimulus()
+        stimulus.idle(16, level=0)
+        flat = np.full((4, hm.EVENT_WORDS, hm.WORD_BINS), 30000, dtype=np.int64)
+        return stimulus, stimulus.add_content(flat)
+
+    def send(self, stimulus, content, start, count=hm.EVENT_WORDS):
+        for link in range(4):
+            for k in range(count):
+                stimulus.place(start + k, link, hm.LinkWord(k == 0, content, k))
+
+    def test_dropped_event(self):
+        # A at edges 20..451, B cut after ten words by C's first marker at 462
+        stimulus, content = self.stimulus()
+        self.send(stimulus, content, 20)
+        self.send(stimulus, content, 452, count=10)
+        self.send(stimulus, content, 462)
+        stimulus.idle(50)
+        timeline = hm.check_variants(stimulus)
+        a, b, c = timeline.events
+        self.assertEqual((a.t431, a.w431, a.r0, a.d), (451, 455, 456, 0))
+        self.assertEqual((b.status, b.reason, b.drop_edge), ("marked", "early first", 462))
+        self.assertEqual(c.r0, 462 + 431 + 4 + 1)
+        self.assertEqual([k for k, _ in timeline.stream_items()], ["restart", "read", "marker", "read"])
+        counters = timeline.segments[-1]["counters"]
+        self.assertEqual((counters.events, counters.dropped, counters.stray), (2, 1, 0))
+        # four links of 30000 saturate in the merge
+        self.assertTrue((timeline.histogram(a) == hm.BIN_MAX).all())
+
+    def test_skew_four_drops_and_strays(self):
+        # link 3 stops for four edges after word 9: counts 14 against 10 after edge 33
+        stimulus, content = self.stimulus()
+        for link in range(4):
+            for k in range(hm.EVENT_WORDS):
+                edge = 20 + k + (4 if link == 3 and k >= 10 else 0)
+                stimulus.place(edge, link, hm.LinkWord(k == 0, content, k))
+        stimulus.idle(50)
+        timeline = hm.check_variants(stimulus)
+        (event,) = timeline.events
+        self.assertEqual((event.reason, event.drop_edge), ("skew", 33))
+        self.assertEqual(len(timeline.strays), 3 * (hm.EVENT_WORDS - 14) + hm.EVENT_WORDS - 10)
+
+    def test_words_in_reset_are_ignored(self):
+        stimulus, content = self.stimulus()
+        stimulus.edge(words=[hm.LinkWord(False, content, 1)] * 4)     # edge 17 = a
+        stimulus.edge(words=[hm.LinkWord(True, content, 0)] * 4)      # edge 18 = a + 1
+        self.send(stimulus, content, 19)
+        stimulus.idle(50)
+        timeline = hm.check_variants(stimulus)
+        (event,) = timeline.events
+        self.assertEqual((event.open_edge, event.r0, len(timeline.strays)), (19, 19 + 431 + 5, 0))
+
+
+if __name__ == "__main__":
+    unittest.main()
