@@ -163,14 +163,14 @@ module hsu_line_buffers
 
     hsu_icg read_gate (
       .clk         (clk),
-      .enable      (read_done_q | shift_q),
+      .enable      (read_done_q | shift_q | rst),
       .test_enable (scan_en),
       .gated_clk   (read_clk)
     );
 
     hsu_icg ahead_gate (
       .clk         (clk),
-      .enable      (read_done_q),
+      .enable      (read_done_q | rst),
       .test_enable (scan_en),
       .gated_clk   (ahead_clk)
     );

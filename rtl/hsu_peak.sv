@@ -202,7 +202,7 @@ module hsu_peak
 
   hsu_icg tail_gate (
     .clk         (clk),
-    .enable      (decide_tail),
+    .enable      (decide_tail | rst),
     .test_enable (scan_en),
     .gated_clk   (tail_clk)
   );

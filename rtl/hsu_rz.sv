@@ -101,7 +101,7 @@ module hsu_rz
 
   hsu_icg tail_gate (
     .clk         (clk),
-    .enable      (data_beat & (phi_row == ROW_BITS'(ROWS - 1))),
+    .enable      ((data_beat & (phi_row == ROW_BITS'(ROWS - 1))) | rst),
     .test_enable (scan_en),
     .gated_clk   (tail_clk)
   );

@@ -457,8 +457,9 @@ module albion_hsu_tb;
                       beat_old < n_old ? beat_text(expected[item + 1 + beat_old][65:64],
                                                    expected[item + 1 + beat_old][57:0],
                                                    expected[item + 1 + beat_old][66]) : "end of event"));
-      match_old = 1'b0;
-      match_new = 1'b0;
+      // keep comparing beat by beat against the first alternative
+      equal_old = 1'b1;
+      equal_new = 1'b0;
     end
     match_old = equal_old;
     match_new = equal_new;
