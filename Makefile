@@ -17,16 +17,22 @@ ORFS = $(MAKE) -C $(FLOW_HOME) --no-print-directory \
 	DONT_USE_CELLS="$(FLOW_DONT_USE)" $(FLOW_ARGS)
 STAGE = flow/run_stage.sh
 
-SYNTH_INPUTS = $(sort $(wildcard rtl/*.sv)) constraints/albion_hsu.sdc flow/config.mk
+NETLIST_INPUTS = $(sort $(wildcard rtl/*.sv)) flow/config.mk
+SYNTH_INPUTS = constraints/albion_hsu.sdc
 FLOORPLAN_INPUTS = flow/outline.tcl flow/floorplan.tcl flow/pins.tcl flow/scan_swap.tcl \
 	flow/macros.tcl flow/pdn.tcl flow/slices.tcl
 PLACE_INPUTS = flow/config.mk
 
-.PHONY: synth floorplan place ci-flow check-floorplan check-floorplan-fails
+.PHONY: netlist synth floorplan place ci-flow check-floorplan check-floorplan-fails
 
-synth:
-	$(STAGE) synth $(FLOW_STAMPS) $(FLOW_RESULTS)/1_synth.odb "$(SYNTH_INPUTS)" "" -- \
-		$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+netlist:
+	$(STAGE) netlist $(FLOW_STAMPS) $(FLOW_RESULTS)/1_2_yosys.v "$(NETLIST_INPUTS)" "" -- \
+		$(ORFS) do-yosys-canonicalize do-yosys
+
+# The SDC only enters the database here, so a change to it redoes no Yosys run.
+synth: netlist
+	$(STAGE) synth $(FLOW_STAMPS) $(FLOW_RESULTS)/1_synth.odb "$(SYNTH_INPUTS)" "netlist" -- \
+		sh -c 'cp constraints/albion_hsu.sdc $(FLOW_RESULTS)/1_2_yosys.sdc && $(ORFS) do-1_synth'
 
 floorplan: synth
 	$(STAGE) floorplan $(FLOW_STAMPS) $(FLOW_RESULTS)/2_floorplan.odb "$(FLOORPLAN_INPUTS)" "synth" -- \

@@ -54,7 +54,18 @@
       "tests/cases"
     ],
     "seconds": 40,
-    "plusargs": []
+    "plusargs": [
+      "+test=workload",
+      "+test=core_reset",
+      "+test=cfg_reset",
+      "+test=skew",
+      "+test=framing",
+      "+test=overrun",
+      "+test=drops",
+      "+test=tables",
+      "+test=dense",
+      "+test=kernel"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/hsu_model.py",

@@ -106,11 +106,32 @@ set_max_delay -ignore_clock_latency 889 -from [get_ports {core_rst_n cfg_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n}]
 
 # CLOCK CROSSINGS
-# Request and acknowledge cross through two-flop synchronizers, and address, write data and
-# read data are held stable by the four-phase handshake. A bound of one core period keeps
-# each crossing shorter than the synchronizer's settling time.
-set_max_delay -ignore_clock_latency 889 -from [get_clocks cfg_clk] -to [get_clocks core_clk]
-set_max_delay -ignore_clock_latency 889 -from [get_clocks core_clk] -to [get_clocks cfg_clk]
-# The receiving side samples a crossing only after it has settled, so hold does not apply.
-set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cfg_clk]
+# Only the register handshake crosses between the clocks. Each crossing below is bounded to one
+# core period, so that it settles well inside the synchronizer's two edges, and has no hold check
+# because the receiving side never samples it in the edge that it changes.
+
+# request, into its core-side synchronizer
+set request_sync [get_cells {u_regs.request_sync.stage1_q*}]
+set_max_delay -ignore_clock_latency 889 -from [get_clocks cfg_clk] -to $request_sync
+set_false_path -hold -from [get_clocks cfg_clk] -to $request_sync
+
+# write flag, address and write data, held by the configuration side from before the request
+# rises until the acknowledge has fallen, and taken by the core on the synchronized request
+set request_fields [get_cells {u_regs.core_write_q* u_regs.core_address_q* u_regs.core_data_q*}]
+set_max_delay -ignore_clock_latency 889 -from [get_clocks cfg_clk] -to $request_fields
+set_false_path -hold -from [get_clocks cfg_clk] -to $request_fields
+
+# acknowledge, into its configuration-side synchronizer
+set acknowledge_sync [get_cells {u_regs.acknowledge_sync.stage1_q*}]
+set_max_delay -ignore_clock_latency 889 -from [get_clocks core_clk] -to $acknowledge_sync
+set_false_path -hold -from [get_clocks core_clk] -to $acknowledge_sync
+
+# core reset flag, into its configuration-side synchronizer
+set reset_flag_sync [get_cells {u_regs.reset_flag_sync.stage1_q*}]
+set_max_delay -ignore_clock_latency 889 -from [get_clocks core_clk] -to $reset_flag_sync
+set_false_path -hold -from [get_clocks core_clk] -to $reset_flag_sync
+
+# read data, held by the core while the acknowledge is high and captured on the synchronized one
+set read_hold [get_cells {u_regs.read_data_q*}]
+set_max_delay -ignore_clock_latency 889 -from [get_clocks core_clk] -to $read_hold
+set_false_path -hold -from [get_clocks core_clk] -to $read_hold

@@ -2,6 +2,7 @@
 # Usage: run_stage.sh STAGE STAMP_DIR OUTPUT "INPUT FILES" "EARLIER STAGES" -- COMMAND...
 # Runs COMMAND when OUTPUT is missing, or when the content of the inputs, the stamps of the
 # earlier stages or the command itself differ from what the stage was last built from.
+# With STAGE_ADOPT=1 the present output is taken as built from the present inputs.
 set -euo pipefail
 
 stage=$1
@@ -32,6 +33,12 @@ digest=$(
 
 if [ -f "$output" ] && [ -f "$stamp" ] && [ "$(cat "$stamp")" = "$digest" ]; then
     echo "$stage: up to date"
+    exit 0
+fi
+
+if [ "${STAGE_ADOPT:-0}" = 1 ] && [ -f "$output" ]; then
+    echo "$digest" > "$stamp"
+    echo "$stage: adopted"
     exit 0
 fi
 

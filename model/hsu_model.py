@@ -226,10 +226,6 @@ def smooth_and_search(hist, tables):
 
 # LINK WORDS
 
-def word_bins(hist, k):
-    return hist[k // ROW_WORDS, WORD_BINS * (k % ROW_WORDS):WORD_BINS * (k % ROW_WORDS + 1)]
-
-
 def words_to_hist(words):
     """words: 432 x 8 array of bins, in word order."""
     return np.asarray(words, dtype=np.int64).reshape(ROWS, PHI_BINS)
@@ -290,11 +286,10 @@ class Variant:
     """Internal delays that the interface leaves open; a valid case gives the same result for all."""
     link_order: tuple = (0, 1, 2, 3)
     drop_delay: int = 0
-    release_delay: int = 0
 
 
-# A dropped event frees its buffer through the same pipeline as the words, so the buffer is free
-# by the next event's word 0 (release_delay stays 0).
+# A dropped event frees its buffer through the same pipeline as its words, so the buffer is free
+# again by the next event's word 0. That release is not varied.
 VARIANTS = (
     Variant(),
     Variant((3, 2, 1, 0), 8),
@@ -312,7 +307,7 @@ class Event:
         self.count = [0] * 4
         self.times = [[] for _ in range(4)]     # edge of each delivered word, per link
         self.words = [[] for _ in range(4)]
-        self.status = "open"        # open, complete, dropped, read, lost
+        self.status = "open"        # open, complete, dropped, marked, read or lost
         self.reason = None
         self.drop_edge = None
         self.known_edge = None
@@ -323,7 +318,6 @@ class Event:
         self.r0 = None
         self.d = None
         self.marker_edge = None
-        self.order_key = None
         self.fate = None            # required, optional or lost at a reset
 
 
@@ -355,13 +349,14 @@ class Timeline:
         event.reason = reason
         event.drop_edge = edge
         event.known_edge = edge + (0 if reason == "overrun" else WRITE_DELAY) + self.variant.drop_delay
-        if event in self.inflight:
+        # an overrun is decided at the store: the links keep framing the event and its words go nowhere
+        if reason != "overrun":
             self.inflight.remove(event)
-        for link in range(4):
-            if self.current[link] is event:
-                self.current[link] = None
+            for link in range(4):
+                if self.current[link] is event:
+                    self.current[link] = None
         if event.holds_buffer:
-            self.release_at[edge + WRITE_DELAY + self.variant.release_delay] += 1
+            self.release_at[edge + WRITE_DELAY] += 1
             event.holds_buffer = False
         self.counters.add("dropped")
 
@@ -369,7 +364,6 @@ class Timeline:
         self.inflight = []
         self.order = collections.deque()
         self.current = [None] * 4
-        self.buffers = []               # events holding a buffer
         self.free_buffers = 2
         self.release_at = collections.Counter()
         self.scheduled = collections.defaultdict(list)
@@ -388,6 +382,8 @@ class Timeline:
             event = self.current[link]
             if word.first:
                 if event is not None and 1 <= event.count[link] < EVENT_WORDS:
+                    if event.status != "open":
+                        raise ValueError(f"framing error on overrun event {event.number}")
                     self.drop(event, edge, "early first")
                 target = next((e for e in self.inflight if not e.joined[link]), None)
                 if target is None:
@@ -416,7 +412,9 @@ class Timeline:
                         self.current[link] = None
                 if event.status == "open":
                     self.scheduled[edge + WRITE_DELAY].append(("complete", event))
-            elif max(counts) - min(counts) >= 4 and event.status == "open":
+            elif max(counts) - min(counts) >= 4:
+                if event.status != "open":
+                    raise ValueError(f"framing error on overrun event {event.number}")
                 self.drop(event, edge, "skew")
 
     def store(self, edge):

@@ -151,6 +151,7 @@ module albion_hsu_tb;
   real ack_rise_time = 0.0;
   int post_offsets_hit [41];
   int holds_checked = 0;
+  int near_kinds [3] = '{0, 0, 0};
 
   // HELPERS
   function automatic real core_time(input int edge_number);
@@ -728,6 +729,7 @@ module albion_hsu_tb;
     sampled = cfg_time(cfg_after(raised));
     if (acked < core_time(r0)) need[index] = 2;
     else if (raised > core_time(r0)) need[index] = 1;
+    near_kinds[need[index]]++;
     if (verbose)
       $display("table write %h for event %0d: raised %0t, acknowledged %0t, read start at %0t (planned offset %0d)",
                op[239:224], index, raised, acked, core_time(r0), $signed(op[15:0]));
@@ -956,7 +958,9 @@ module albion_hsu_tb;
     end
     hit = 0;
     for (int index = 0; index < 41; index++) if (post_offsets_hit[index] > 0) hit++;
-    if (hit > 0) $display("table writes after a read start at %0d of the 41 offsets, %0d hold checks", hit, holds_checked);
+    if (near_kinds[0] + near_kinds[1] + near_kinds[2] > 0)
+      $display("table writes near a read start: %0d after it, %0d acknowledged before it, %0d either; %0d of the 41 offsets, %0d hold checks",
+               near_kinds[1], near_kinds[2], near_kinds[0], hit, holds_checked);
   endtask
 
 endmodule

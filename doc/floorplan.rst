@@ -1,0 +1,93 @@
+Albion-HSU floorplan
+====================
+
+Albion-HSU is placed as one flat ASAP7 macro with an L-shaped outline. The north-east corner of its bounding box belongs to the cluster builder, which takes our seeds over the inner edge of the L. The floorplan follows the data flow: links enter on the west edge, the merged words run east along the south strip to the store in the south-east arm, the store read bus comes back north-west into the foot of the lane array, and the phi and r/z line buffers stand on either side of the array so that no 256-bit bus turns a corner. The flow scripts in ``flow/`` build everything below from the synthesized netlist by query, and ``scripts/check_floorplan.py`` holds the placed database to it.
+
+Outline
+-------
+
+The bounding box is W by H with W = 1.6 H. The notch is the north-east 0.4 W by 0.4 H, so the L has 0.84 W H. We size the L so that standard cells, taps and macros fill 53% of it. OpenROAD keeps the die rectangular, so the notch is closed by a hard placement blockage and by an obstruction on every routing and cut layer, and no row, pin or supply strap enters it.
+
+OUTLINE_TABLE
+
+The die is 272.16 um by 170.1 um (5,040 sites by 630 rows), and the core sits 1.08 um inside it. The notch starts at x = 163.296 um and y = 102.06 um, which is 0.6 W and 0.6 H rounded to the site and row grid. Sign-off reports utilization over the box, so the floorplan check reports both figures and holds only the L figure.
+
+Macros
+------
+
+Every macro is found by its master and its instance name, placed on the site and row grid and locked before taps and rows are cut. Their pins lie on one vertical edge on M4 (the west edge in R0), so the orientation decides which way they face.
+
+==========================  ====================  ==================  ===========  ================
+Instances                   Master                Lower-left (um)     Orientation  Pins face
+==========================  ====================  ==================  ===========  ================
+store SRAM 0                ``fakeram_256x128``   172.152, 1.08       MY           east, channel A
+store SRAM 1                ``fakeram_256x128``   203.904, 1.08       R0           west, channel A
+store SRAM 2                ``fakeram_256x128``   222.642, 1.08       MY           east, channel B
+store SRAM 3                ``fakeram_256x128``   254.340, 1.08       R0           west, channel B
+``u_rz`` line buffers       ``fakeram7_64x256``   16.092, north edge  MY           east, lane array
+``u_peak`` line buffers     ``fakeram7_64x256``   130.032, north edge R0           west, lane array
+==========================  ====================  ==================  ===========  ================
+
+- The store SRAMs stand as two facing pairs flush with the south and east edges of the arm. Buffer b is SRAMs 2b and 2b + 1, and each buffer faces its own 15 um channel, where its write port and read selection are placed. SRAMs 1 and 2 stand back to back with a 2 um gap.
+- The three phi line buffers (those of ``u_rz``) stack from the north edge at x = 16 um, leaving a 15 um merge strip on the west edge for the link registers and alignment FIFOs. The three r/z line buffers (those of ``u_peak``) stack from the north edge against the inner edge of the notch. Stacked macros are 2 um apart.
+- Every macro has a 1 um keep-out in which rows are cut. No row beside a macro is shorter than 14 um, since such a row would get no tap: the stacks and the store are flush with the core's edges, and the gaps between stacked macros hold no row.
+
+Lane array
+----------
+
+The lane array fills the space between the two stacks, from their foot (y = 24.6 um) to the north edge, with a 2 um margin to each stack. That leaves 76.7 um for eight columns, a pitch of 9.59 um. Lane 0 is the west column.
+
+``flow/slices.tcl`` places, before global placement, the registers of each lane in its column, in this order from south to north:
+
+=====================  ============================================================  =========
+Group                  Registers                                                     Per lane
+=====================  ============================================================  =========
+window                 ``u_lanes.column[l].u_lane.window_q``                         SLICE_WINDOW
+lane pipeline          ``mask_q``, ``stage1_q``, ``stage2_q`` and ``booth_*_q``,      SLICE_PIPELINE
+                       ``stage3_q``, ``stage4_q`` of ``u_lanes.column[l].u_lane``
+phi line-buffer read   ``u_rz.lines.column[l].line_read_q``, ``line_ahead_q``        SLICE_PHI
+r/z line-buffer read   ``u_peak.lines.column[l].line_read_q``, ``line_ahead_q``      SLICE_RZ
+=====================  ============================================================  =========
+
+Column l of a line-buffer read register holds bits 32 l to 32 l + 31 of the 256-bit word, which are lane l's two bins. Within a group the registers go in name and bit order. The registers of one lane are spread evenly over the rows of the column at its centre, one to a row at most, and a register whose site holds a tap moves sideways to the nearest free site. They are placed FIRM on legal sites and written to ``sliced_registers.csv`` beside the database, which the floorplan check compares with the placed design. Every register of a lane must fall in a group, so a new register in ``hsu_lane`` stops the script until it is given a place.
+
+Pins
+----
+
+The flow draws every pin with odb on a track of its layer, fully inside the die.
+
+===================================================  =====================  =======  ===============================================
+Ports                                                Side                   Layer    Order
+===================================================  =====================  =======  ===============================================
+``link{0..3}_valid``, ``_first``, ``_data[127:0]``   west                   M4       link 0 in the northern quarter, then 1, 2, 3
+``seed_valid``, ``seed_data``, ``seed_last``         inner edge, x = 0.6 W  M6       south to north, from y = 0.6 H + 4 um
+scan, resets, clocks, register port                  south                  M5       west to east from 0.12 W to 0.55 W
+===================================================  =====================  =======  ===============================================
+
+The seed pins stand on the inner vertical edge, which lies inside the rectangular die. The r/z line buffers behind that edge fill M1 to M4, so the seed pins and their wires use M6 over the stack. The south pins, from west to east, are ``scan_in``, ``scan_en``, ``core_rst_n``, ``core_clk``, ``cfg_clk``, ``cfg_rst_n``, the register port and ``scan_out``, under the lane array and the register block. Signals use M1 to M7 only.
+
+Power grid
+----------
+
+==========  =========  ==========  ==========  ==============================================
+Layer       Direction  Width (um)  Pitch (um)  Use
+==========  =========  ==========  ==========  ==============================================
+M1, M2      H          0.018       0.54        rails on every row
+M5          V          0.12        5.4         straps, as the kit's stock grid
+M6          H          0.288       5.4         straps
+M7          V          0.544       10.8        sparse straps joining M6 and M8
+M8          H          1.6         21.6        mesh
+M9          V          1.6         21.6        mesh, the block's supply pins
+==========  =========  ==========  ==========  ==============================================
+
+M6 and M8 both run horizontally, so the M7 straps are what joins them. The V6 arrays between M6 and M7 use a cut pitch of 0.078 um and the V8 arrays between M8 and M9 one of 0.114 um, because pdngen's default arrays break the spacing rules there. Every SRAM has its own grid: M5 straps at 2.7 um over the macro take its M4 rails up to M6 and M7. pdngen keeps every strap out of the notch's obstructions. The flow's own drop analysis needs a resistance on M8 and M9, which the platform leaves at zero, so the reporting stages set them to the extraction rules' values.
+
+Scan
+----
+
+``scan_replace`` fails on ASAP7, so ``flow/scan_swap.tcl`` replaces every ``DFFHQNx1`` to ``x3`` after the floorplan with the ``SDFHx1`` to ``x3`` of the same threshold, under the same name. Both have only QN, with QN = !D while SE is low, so the function is unchanged and the chains will invert. SE goes to ``scan_en``, and SI is tied to the flop's own QN until the chains are stitched by location after global placement. Synthesis never uses ``DFFHQx4``, which has no scan twin. A register with no scan twin stops the flow.
+
+Checks
+------
+
+``make check-floorplan`` runs ``scripts/check_floorplan.py`` on the placed database. It prints the utilization of the L and of the box, at the start and after placement, and fails on a starting figure over 53%, on anything in the notch (cell, row, pin, strap or wire), on a cell inside a macro's keep-out, on a macro whose pins face another macro or the edge of the core, on a pin on the wrong side or a link out of order, on a sliced register off its scripted site or out of its column order, on a flop that is not a scan flop, and on a signal pin or wire above M7. ``make check-floorplan-fails`` shows it failing on a copy of the database with one sliced register moved by one site pitch, and on a missing database.
