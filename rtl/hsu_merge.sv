@@ -149,13 +149,15 @@ module hsu_merge
     end
   end
 
-  // SATURATING ADD
-  // Two carry-save levels bring the four heads to two rows, so one carry
-  // chain decides the sum and the saturation.
+  // CARRY-SAVE REDUCTION
+  // Two carry-save levels bring the four heads to two rows per bin. The rows
+  // are registered, and the carry chain and saturation follow in the bus stage,
+  // because head select, reduction and a carry chain together overran the period.
   localparam int TOTAL_BITS = BIN_BITS + 2;
 
-  logic [WORD_BITS-1:0] head [LINKS];
-  logic [WORD_BITS-1:0] merged;
+  logic [WORD_BITS-1:0]  head [LINKS];
+  logic [TOTAL_BITS-1:0] reduced_sum [WORD_BINS];
+  logic [TOTAL_BITS-1:0] reduced_carry [WORD_BINS];
 
   always_comb begin
     for (int i = 0; i < LINKS; i++) begin
@@ -168,26 +170,22 @@ module hsu_merge
       logic [TOTAL_BITS-1:0] bin [LINKS];
       logic [TOTAL_BITS-1:0] partial;
       logic [TOTAL_BITS-1:0] carry;
-      logic [TOTAL_BITS-1:0] sum;
-      logic [TOTAL_BITS-1:0] sum_carry;
-      logic [TOTAL_BITS-1:0] total;
       for (int i = 0; i < LINKS; i++) begin
         bin[i] = TOTAL_BITS'(head[i][b*BIN_BITS +: BIN_BITS]);
       end
       partial = bin[0] ^ bin[1] ^ bin[2];
       carry = ((bin[0] & bin[1]) | (bin[0] & bin[2]) | (bin[1] & bin[2])) << 1;
-      sum = partial ^ carry ^ bin[3];
-      sum_carry = ((partial & carry) | (partial & bin[3]) | (carry & bin[3])) << 1;
-      total = sum + sum_carry;
-      merged[b*BIN_BITS +: BIN_BITS] = total[TOTAL_BITS-1:BIN_BITS] != '0 ? '1 : total[BIN_BITS-1:0];
+      reduced_sum[b] = partial ^ carry ^ bin[3];
+      reduced_carry[b] = ((partial & carry) | (partial & bin[3]) | (carry & bin[3])) << 1;
     end
   end
 
   // MERGE REGISTER
-  logic                 merge_valid_q;
-  logic                 merge_abort_q;
-  logic [8:0]           merge_word_q;
-  logic [WORD_BITS-1:0] merge_data_q;
+  logic                  merge_valid_q;
+  logic                  merge_abort_q;
+  logic [8:0]            merge_word_q;
+  logic [TOTAL_BITS-1:0] merge_sum_q [WORD_BINS];
+  logic [TOTAL_BITS-1:0] merge_carry_q [WORD_BINS];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -201,7 +199,21 @@ module hsu_merge
 
   always_ff @(posedge clk) begin
     merge_word_q <= merge_index_q;
-    merge_data_q <= merged;
+    for (int b = 0; b < WORD_BINS; b++) begin
+      merge_sum_q[b] <= reduced_sum[b];
+      merge_carry_q[b] <= reduced_carry[b];
+    end
+  end
+
+  // SATURATING ADD
+  logic [WORD_BITS-1:0] merged;
+
+  always_comb begin
+    for (int b = 0; b < WORD_BINS; b++) begin
+      logic [TOTAL_BITS-1:0] total;
+      total = merge_sum_q[b] + merge_carry_q[b];
+      merged[b*BIN_BITS +: BIN_BITS] = total[TOTAL_BITS-1:BIN_BITS] != '0 ? '1 : total[BIN_BITS-1:0];
+    end
   end
 
   // STRAY COUNT
@@ -235,7 +247,7 @@ module hsu_merge
 
   always_ff @(posedge clk) begin
     write_index_q <= merge_word_q;
-    write_data_q <= merge_data_q;
+    write_data_q <= merged;
   end
 
   assign write_valid = write_valid_q;
