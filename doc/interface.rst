@@ -52,7 +52,7 @@ Rules, applied to the valid words sampled at one edge:
 4. Let u be the number of words, strays excluded, that a link has delivered since the last drop or core reset. The open event is dropped when, after any edge, the counts u of the four links differ by four or more. The counts run on across event boundaries, so a link that has started the next event still counts against one that is finishing the last.
 5. Merged word k is the bin-by-bin sum of word k of the four links, saturated at 65535.
 
-A drop closes every link and discards every word that is not yet merged, including words of a following event that a leading link has already started. A first word sampled at the edge of the drop is kept and opens the next event on its link, so the rest of the dropped event's words on the other links arrive as stray words. If the drop comes at the edge that merges word 431, that event is complete and only the words after it are discarded. Words sampled while the core is in reset are ignored and not counted.
+A drop closes every link and discards every word that is not yet merged, including words of a following event that a leading link has already started. A first word sampled at the edge of the drop is kept and opens the next event on its link, so the rest of the dropped event's words on the other links arrive as stray words. Words sampled at the edge of the drop, other than first words, are discarded too. An event whose word 431 was sampled on all four links before that edge is complete and is kept. Words sampled while the core is in reset are ignored and not counted.
 
 An event is complete when its 432nd merged word is written, and it goes to the reader at once.
 
@@ -65,7 +65,7 @@ The store holds two buffers. The schedule below fixes when each word is read, wh
 - A buffer is free from the edge after the last read of its event. Word 0 of an event takes a free buffer at W_0. With no free buffer, the event is an overrun: it is dropped and counted, and its later words are discarded.
 - Reads go one word per edge in word order, from a read start edge R_0 to R_0 + 431. The read start of a processed event is R_0 = max(W_431 + 1, end of the previous read + 1) + d, where d is the number of dropped-event markers that are due before it (see the seed port). Events are read in the order in which they completed.
 
-Events at the full rate, with first words 432 edges apart on every link, are read back to back and none is lost. At eight lanes the reader takes one word an edge, as fast as the links deliver them, and every dropped event costs at least one edge of link time, so an overrun cannot occur. The overrun rule matters at six lanes, where a read takes 576 edges.
+Events at the full rate, with first words 432 edges apart on every link, are read back to back and none is lost. A dropped event's marker can hold the next read start by one edge (the term d), and events that then follow at the full rate never make that edge up, so the third of them is an overrun.
 
 Seed port
 ---------

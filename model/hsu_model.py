@@ -303,7 +303,6 @@ class Event:
         self.number = number
         self.open_edge = edge
         self.segment = segment
-        self.joined = [False] * 4
         self.count = [0] * 4
         self.times = [[] for _ in range(4)]     # edge of each delivered word, per link
         self.words = [[] for _ in range(4)]
@@ -312,9 +311,11 @@ class Event:
         self.drop_edge = None
         self.known_edge = None
         self.holds_buffer = False
+        self.t0 = None
         self.w0 = None
         self.w431 = None
         self.t431 = None
+        self.margin = None          # edges a buffer had been free at W_0
         self.r0 = None
         self.d = None
         self.marker_edge = None
@@ -338,9 +339,40 @@ class Timeline:
     def new_event(self, edge):
         event = Event(len(self.events), edge, len(self.segments) - 1)
         self.events.append(event)
-        self.inflight.append(event)
+        self.sequence.append(event)
         self.order.append(event)
         return event
+
+    def open_event(self, link):
+        """The link's event with fewer than 432 words delivered, if any."""
+        opened = self.opened[link]
+        if opened and self.sequence[opened - 1].count[link] < EVENT_WORDS:
+            return self.sequence[opened - 1]
+        return None
+
+    def deliver(self, event, link, edge, word):
+        event.count[link] += 1
+        event.times[link].append(edge)
+        event.words[link].append(word)
+        self.delivered[link] += 1
+
+    def open_on(self, link, edge, word):
+        if self.opened[link] == len(self.sequence):
+            self.new_event(edge)
+        event = self.sequence[self.opened[link]]
+        self.opened[link] += 1
+        self.deliver(event, link, edge, word)
+
+    def merge(self, edge):
+        while self.merged < len(self.sequence) and self.sequence[self.merged].t431 is not None:
+            self.merged += 1
+        for event in self.sequence[self.merged:]:
+            if event.t0 is None and min(event.count) >= 1:
+                event.t0 = edge
+                self.scheduled[edge + WRITE_DELAY].append(("alloc", event))
+            if event.t431 is None and min(event.count) == EVENT_WORDS:
+                event.t431 = edge
+                self.scheduled[edge + WRITE_DELAY].append(("complete", event))
 
     def drop(self, event, edge, reason):
         if event.status != "open":
@@ -349,22 +381,18 @@ class Timeline:
         event.reason = reason
         event.drop_edge = edge
         event.known_edge = edge + (0 if reason == "overrun" else WRITE_DELAY) + self.variant.drop_delay
-        # an overrun is decided at the store: the links keep framing the event and its words go nowhere
-        if reason != "overrun":
-            self.inflight.remove(event)
-            for link in range(4):
-                if self.current[link] is event:
-                    self.current[link] = None
         if event.holds_buffer:
             self.release_at[edge + WRITE_DELAY] += 1
             event.holds_buffer = False
         self.counters.add("dropped")
 
     def clear(self):
-        self.inflight = []
+        self.sequence = []          # events opened since the last drop or core reset
+        self.merged = 0             # of those, the first not merged whole
+        self.opened = [0] * 4       # of those, opened on each link
+        self.delivered = [0] * 4    # u of rule 4
         self.order = collections.deque()
-        self.current = [None] * 4
-        self.free_buffers = 2
+        self.free_since = [0, 0]
         self.release_at = collections.Counter()
         self.scheduled = collections.defaultdict(list)
         self.read_end = -1
@@ -375,60 +403,75 @@ class Timeline:
 
     # per-edge steps
     def framing(self, edge, words):
+        firsts = []
+        early_first = False
         for link in self.variant.link_order:
             word = words[link]
             if word is None:
                 continue
-            event = self.current[link]
+            event = self.open_event(link)
             if word.first:
-                if event is not None and 1 <= event.count[link] < EVENT_WORDS:
-                    if event.status != "open":
-                        raise ValueError(f"framing error on overrun event {event.number}")
-                    self.drop(event, edge, "early first")
-                target = next((e for e in self.inflight if not e.joined[link]), None)
-                if target is None:
-                    target = self.new_event(edge)
-                target.joined[link] = True
-                target.count[link] = 1
-                target.times[link].append(edge)
-                target.words[link].append(word)
-                self.current[link] = target
-                if all(target.joined):
-                    self.scheduled[edge + WRITE_DELAY].append(("alloc", target))
-            elif event is not None and event.count[link] < EVENT_WORDS:
-                event.count[link] += 1
-                event.times[link].append(edge)
-                event.words[link].append(word)
+                firsts.append(link)
+                if event is not None:
+                    early_first = True                      # rule 2
+                else:
+                    self.open_on(link, edge, word)          # rule 1
+            elif event is not None:
+                self.deliver(event, link, edge, word)
             else:
-                self.strays.append((edge, link))
+                self.strays.append((edge, link))            # rule 3
                 self.counters.add("stray")
-        for event in list(self.inflight):
-            counts = [event.count[i] if event.joined[i] else 0 for i in range(4)]
-            if min(counts) == EVENT_WORDS:
-                event.t431 = edge
-                self.inflight.remove(event)
-                for link in range(4):
-                    if self.current[link] is event:
-                        self.current[link] = None
-                if event.status == "open":
-                    self.scheduled[edge + WRITE_DELAY].append(("complete", event))
-            elif max(counts) - min(counts) >= 4:
-                if event.status != "open":
-                    raise ValueError(f"framing error on overrun event {event.number}")
-                self.drop(event, edge, "skew")
+        skew = max(self.delivered) - min(self.delivered) >= 4    # rule 4
+        if not (early_first or skew):
+            self.merge(edge)
+            return
+
+        # drop the oldest event not merged whole, cut every later one
+        victim = next(e for e in self.sequence[self.merged:] if e.t431 is None)
+        if victim.open_edge == edge:
+            raise ValueError(f"edge {edge}: drop of an event opened at the same edge")
+        if victim.status != "open":
+            raise ValueError(f"framing drop of overrun event {victim.number}")
+        self.drop(victim, edge, "early first" if early_first else "skew")
+        cut = self.sequence[self.sequence.index(victim) + 1:]
+        if cut and self.events[-len(cut):] != cut:
+            raise ValueError(f"edge {edge}: cut events are not the newest")
+        for event in cut:
+            if event.t0 is not None:
+                raise ValueError(f"edge {edge}: cut event {event.number} has word 0 merged")
+            self.events.pop()
+            self.order.remove(event)
+
+        # first words sampled at the drop edge open the next events
+        for link in firsts:
+            if victim.times[link][-1:] == [edge]:
+                victim.count[link] -= 1
+                victim.times[link].pop()
+                victim.words[link].pop()
+        if victim.t0 == edge:
+            victim.t0 = None
+        self.sequence = []
+        self.merged = 0
+        self.opened = [0] * 4
+        self.delivered = [0] * 4
+        for link in sorted(firsts, key=self.variant.link_order.index):
+            self.open_on(link, edge, words[link])
+        self.merge(edge)
 
     def store(self, edge):
-        self.free_buffers += self.release_at.pop(edge, 0)
+        self.free_since += [edge] * self.release_at.pop(edge, 0)
         for action, event in self.scheduled.pop(edge, []):
             if event.status != "open":
                 continue
             if action == "alloc":
-                if self.free_buffers == 0:
+                if not self.free_since:
                     self.drop(event, edge, "overrun")
                 else:
-                    self.free_buffers -= 1
+                    since = min(self.free_since)
+                    self.free_since.remove(since)
                     event.holds_buffer = True
                     event.w0 = edge
+                    event.margin = edge - since
             else:
                 event.status = "complete"
                 event.w431 = edge

@@ -181,8 +181,8 @@ def skewed(rng, starts, count, max_skew, pause, lag_link, lag_pause):
             chance = lag_pause if link == lag_link else pause
             if rng.random() < chance:
                 continue
-            counts = [min(count, max(0, p - event * count)) for p in position]
-            counts[link] = k + 1
+            counts = list(position)
+            counts[link] += 1
             if max(counts) - min(counts) > max_skew:
                 continue
             timing[link].append(edge)
@@ -645,27 +645,100 @@ def build_framing(lanes, rng):
 
 def build_overrun(lanes, rng):
     stimulus, program = new_stimulus(), RegProgram(lanes)
-    start = setup_done(program)
-    contents = [content_from_hist(stimulus, rng, realistic_hist(rng)) for _ in range(6)]
-    offsets = (0, 2, 2, 2)
-
-    # link 0 leads by two words and slips a one-word event into the gap
-    send(stimulus, contents[0], aligned(start, offsets))
-    stimulus.place(start + hm.EVENT_WORDS, 0, hm.LinkWord(True, contents[5], 0))
-    edge = start + hm.EVENT_WORDS + 1
-    lead = (0, 1, 1, 1)
-    for index in range(3):
-        send(stimulus, contents[1 + index], aligned(edge + hm.EVENT_WORDS * index, lead))
-    edge += 3 * hm.EVENT_WORDS + 300
-    send(stimulus, contents[4], aligned(edge))
-    stimulus.idle(40)
+    edge = setup_done(program)
+    contents = [content_from_hist(stimulus, rng, realistic_hist(rng)) for _ in range(3)]
     case = Case("overrun", stimulus, program)
-    timeline = finish(case)
-    reasons = [e.reason for e in timeline.events if e.status in ("dropped", "marked")]
-    if reasons != ["early first", "overrun"]:
-        raise ValueError(f"overrun: drops {reasons}")
+
+    def one_word(at, links=(0,)):
+        for link in links:
+            stimulus.place(at, link, hm.LinkWord(True, contents[2], 5))
+
+    def follow(at, offsets, count, gap=(0, 0, 0, 0)):
+        """Events back to back from edge at; the slow links may idle after the first one."""
+        for index in range(count):
+            send(stimulus, contents[1 + index % 2], aligned(at, offsets))
+            if index == 0:
+                offsets = tuple(o + g for o, g in zip(offsets, gap))
+            at += hm.EVENT_WORDS
+        return at
+
+    def tail_word_drops_event(s):
+        # link 0 leads by three and slips a one-word event in before the others finish
+        send(stimulus, contents[0], aligned(s, (0, 3, 3, 3)))
+        one_word(s + 432)
+        return follow(s + 433, (0, 2, 2, 2), 2)
+
+    def first_word_at_skew_drop(s):
+        # link 2 misses one edge, so the skew reaches four at link 0's first word of the next event
+        timing = aligned(s, (0, 3, 3, 3))
+        timing[2] = [t + (t >= s + 432) for t in timing[2]]
+        send(stimulus, contents[0], timing, count=431, links=(2,))
+        send(stimulus, contents[0], timing, links=(0, 1, 3))
+        return follow(s + 432, (0, 3, 3, 3), 2)
+
+    def early_first_at_last_word(s):
+        # link 0 cuts its word 431 while the others send theirs
+        send(stimulus, contents[0], aligned(s, count=431), count=431, links=(0,))
+        send(stimulus, contents[0], aligned(s), links=(1, 2, 3))
+        return follow(s + 431, (0, 1, 1, 1), 2)
+
+    def one_word_events_between(s):
+        # each dropped event costs one edge on every link, and its marker goes out in that edge
+        at = s
+        for index in range(3):
+            if index:
+                one_word(at, range(4))
+                at += 1
+            send(stimulus, contents[index], aligned(at))
+            at += hm.EVENT_WORDS
+        return at
+
+    def leading_one_word_event(s, lead, gap):
+        # The one-word event costs the slow links nothing, yet its marker holds the next read start
+        # by one edge. With lead 1 the next first words drop it, with lead 2 it is dropped at the
+        # edge that merges the leading event's word 431.
+        send(stimulus, contents[0], aligned(s, (0, lead, lead, lead)))
+        one_word(s + 432)
+        return follow(s + 433, (0, lead - 1, lead - 1, lead - 1), 3, gap)
+
+    idle_edge = (0, 1, 1, 1)
+    full_rate = (0, 0, 0, 0)
+    sections = (
+        ("tail word drops the finishing event", tail_word_drops_event, "DRR"),
+        ("first word at a skew drop", first_word_at_skew_drop, "DRR"),
+        ("early first at the last word", early_first_at_last_word, "DRR"),
+        ("one-word events between full-rate events", one_word_events_between, "RDRDR"),
+        ("leading one-word event, one idle edge", lambda s: leading_one_word_event(s, 1, idle_edge), "RDRRR"),
+        ("leading one-word event, full rate", lambda s: leading_one_word_event(s, 1, full_rate), "RDRRO"),
+        ("drop at word 431, one idle edge", lambda s: leading_one_word_event(s, 2, idle_edge), "DRRR"),
+    )
+    overruns = 0
+    for title, build, expect in sections:
+        known = len(finish(case).events) if case.timeline else 0
+        build(edge)
+        stimulus.idle(40)
+        case.timeline = None
+        timeline = finish(case)
+        events = timeline.events[known:]
+        kinds = "".join("O" if e.reason == "overrun" else "D" if e.reason else "R" for e in events)
+        if kinds != expect:
+            raise ValueError(f"overrun, {title}: events {kinds}, planned {expect}")
+        overruns += kinds.count("O")
+        margin = min(e.margin for e in events[1:] if e.margin is not None)
+        delayed = sum(e.d for e in events if e.d)
+        case.notes.append(f"{title}: {kinds}, least buffer margin {margin}, read starts held {delayed}")
+
+        # counters in the quiet gap after the section
+        quiet = quiet_edge(case)
+        counters = segment_counters(case, quiet)
+        program.read(hm.ADDR_DROPPED, counters.dropped, quiet)
+        program.read(hm.ADDR_EVENTS, counters.events)
+        edge = program.latest_end + 40
+        stimulus.idle(edge - 1 - stimulus.edges)
+    case.timeline = None
     quiet = quiet_edge(case)
     counter_reads(program, segment_counters(case, quiet), quiet)
+    case.notes.append(f"overruns {overruns}")
     return case
 
 

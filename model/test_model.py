@@ -201,6 +201,133 @@ class Links(unittest.TestCase):
         (event,) = timeline.events
         self.assertEqual((event.open_edge, event.r0, len(timeline.strays)), (19, 19 + 431 + 5, 0))
 
+    def place(self, stimulus, content, link, edges, first=True):
+        for k, edge in enumerate(edges):
+            stimulus.place(edge, link, hm.LinkWord(first and k == 0, content, k))
+
+    def test_one_word_event_in_skew_tail(self):
+        # Link 0 leads A by three and slips a one-word event X in at 452. Its next first word at 453
+        # finds X open, so A, still short of word 431, is dropped and X goes with it. Links 1 to 3
+        # send word 431 at 454 as a stray and join B at 455, when u is 3, 1, 1, 1.
+        stimulus, content = self.stimulus()
+        self.place(stimulus, content, 0, range(20, 452))
+        self.place(stimulus, content, 0, [452])
+        self.place(stimulus, content, 0, range(453, 885))
+        for link in (1, 2, 3):
+            self.place(stimulus, content, link, range(23, 455))
+            self.place(stimulus, content, link, range(455, 887))
+        stimulus.idle(50)
+        timeline = hm.check_variants(stimulus)
+        a, b = timeline.events
+        self.assertEqual((a.status, a.reason, a.drop_edge), ("marked", "early first", 453))
+        self.assertEqual((b.open_edge, b.t0, b.t431, b.r0, b.d), (453, 455, 886, 891, 0))
+        self.assertEqual(timeline.strays, [(454, 1), (454, 2), (454, 3)])
+        self.assertEqual([k for k, _ in timeline.stream_items()], ["restart", "marker", "read"])
+        counters = timeline.segments[-1]["counters"]
+        self.assertEqual((counters.events, counters.dropped, counters.stray), (1, 1, 3))
+
+    def test_first_word_at_skew_drop(self):
+        # Link 0 leads by three, link 2 misses edge 452. At 452 u is 433, 430, 429, 430, so A is
+        # dropped, and link 0's first word of B at that edge opens B. Links 1 and 3 send A's words
+        # 430 and 431 and link 2 its words 429 and 430 as strays, then all three join B at 455.
+        stimulus, content = self.stimulus()
+        self.place(stimulus, content, 0, range(20, 452))
+        self.place(stimulus, content, 0, range(452, 884))
+        for link in (1, 3):
+            self.place(stimulus, content, link, range(23, 455))
+        self.place(stimulus, content, 2, list(range(23, 452)) + [453, 454])
+        for link in (1, 2, 3):
+            self.place(stimulus, content, link, range(455, 887))
+        stimulus.idle(50)
+        timeline = hm.check_variants(stimulus)
+        a, b = timeline.events
+        self.assertEqual((a.reason, a.drop_edge), ("skew", 452))
+        self.assertEqual((b.open_edge, b.t0, b.t431, b.r0), (452, 455, 886, 891))
+        self.assertEqual(b.times[0][:2], [452, 453])
+        self.assertEqual(len(timeline.strays), 6)
+        self.assertEqual(timeline.counters.dropped, 1)
+
+    def test_first_word_at_early_first_drop(self):
+        # Link 0 cuts A at word 10 (edge 30) and goes on with B. The other links' word 10 at 30 is
+        # cut with A, word 11 at 31 is stray, and they join B at 32 with link 0 two words ahead.
+        stimulus, content = self.stimulus()
+        self.place(stimulus, content, 0, range(20, 30))
+        self.place(stimulus, content, 0, range(30, 462))
+        for link in (1, 2, 3):
+            self.place(stimulus, content, link, range(20, 32))
+            self.place(stimulus, content, link, range(32, 464))
+        stimulus.idle(50)
+        timeline = hm.check_variants(stimulus)
+        a, b = timeline.events
+        self.assertEqual((a.reason, a.drop_edge, b.open_edge, b.t0, b.r0), ("early first", 30, 30, 32, 468))
+        self.assertEqual(timeline.strays, [(31, 1), (31, 2), (31, 3)])
+
+    def test_kept_first_word_counts(self):
+        # As above, but the other links join B at 34. The kept first word counts in u, so at 33
+        # u is 4, 0, 0, 0 and B is dropped too. Link 0's later words of B are then stray.
+        stimulus, content = self.stimulus()
+        self.place(stimulus, content, 0, range(20, 30))
+        self.place(stimulus, content, 0, range(30, 462))
+        for link in (1, 2, 3):
+            self.place(stimulus, content, link, range(20, 34))
+            self.place(stimulus, content, link, range(34, 466))
+        stimulus.idle(50)
+        timeline = hm.check_variants(stimulus)
+        a, b = timeline.events[:2]
+        self.assertEqual((a.drop_edge, b.open_edge, b.reason, b.drop_edge), (30, 30, "skew", 33))
+        self.assertEqual(timeline.strays[:3], [(31, 1), (31, 2), (31, 3)])
+
+    def leading_one_word_event(self, lead, following):
+        # Link 0 leads A by lead words and slips a one-word event X in at 452. Its first word of B
+        # at 453 drops X, and events then follow at the full rate, link 0 leading by lead - 1.
+        stimulus, content = self.stimulus()
+        self.place(stimulus, content, 0, range(20, 452))
+        self.place(stimulus, content, 0, [452])
+        for link in (1, 2, 3):
+            self.place(stimulus, content, link, range(20 + lead, 452 + lead))
+        for index in range(following):
+            start = 453 + 432 * index
+            self.place(stimulus, content, 0, range(start, start + 432))
+            for link in (1, 2, 3):
+                self.place(stimulus, content, link, range(start + lead - 1, start + lead + 431))
+        stimulus.idle(50)
+        return hm.check_variants(stimulus)
+
+    def test_drop_at_word_431(self):
+        # Lead 2: X's early first at 453 comes at the edge that samples A's word 431 on links 1 to 3.
+        # Words sampled at the drop edge are discarded, so A is dropped and X is cut without a count.
+        # B opens at 453 on link 0 and at 454 elsewhere: W431 889, read from 890 with d = 0.
+        timeline = self.leading_one_word_event(2, 1)
+        a, b = timeline.events
+        self.assertEqual((a.status, a.reason, a.drop_edge, a.t431), ("marked", "early first", 453, None))
+        self.assertEqual((b.open_edge, b.t0, b.t431, b.r0, b.d), (453, 454, 885, 890, 0))
+        self.assertEqual([k for k, _ in timeline.stream_items()], ["restart", "marker", "read"])
+        counters = timeline.segments[-1]["counters"]
+        self.assertEqual((counters.events, counters.dropped, counters.stray), (1, 1, 0))
+
+    def test_full_rate_after_drop_at_word_431(self):
+        # With A dropped there is no marker to make up, so the full rate that follows keeps its
+        # margin of zero edges and no event overruns.
+        timeline = self.leading_one_word_event(2, 4)
+        a, b, c, d, e = timeline.events
+        self.assertEqual(a.status, "marked")
+        self.assertEqual([event.status for event in (b, c, d, e)], ["read"] * 4)
+        self.assertEqual((d.margin, e.margin), (0, 0))
+        counters = timeline.segments[-1]["counters"]
+        self.assertEqual((counters.events, counters.dropped), (4, 1))
+
+    def test_overrun_after_one_word_event_at_lead_one(self):
+        # Lead 1: A is merged whole at 452, and at 453 every link sends a first word of B, which
+        # drops X and opens B on all four links. A reads 457 to 888, X's marker goes at 889 and B
+        # reads from 890. C takes A's buffer at 889 with no margin and reads from 1322, so D's
+        # word 0, written at 1321, is an overrun.
+        timeline = self.leading_one_word_event(1, 3)
+        a, x, b, c, d = timeline.events
+        self.assertEqual((a.t431, a.r0, x.drop_edge, x.t0, x.count), (452, 457, 453, None, [1, 0, 0, 0]))
+        self.assertEqual((b.open_edge, b.t0, b.r0, b.d), (453, 453, 890, 1))
+        self.assertEqual((c.w0, c.margin, c.r0), (889, 0, 1322))
+        self.assertEqual((d.reason, d.drop_edge), ("overrun", 1321))
+
 
 if __name__ == "__main__":
     unittest.main()
