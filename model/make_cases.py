@@ -879,6 +879,44 @@ def tie_directions(g, threshold):
     return found
 
 
+def step_losses(result):
+    """Maxima lost at a full queue, per step."""
+    sent = {record for beat in result.beats for record in beat.records}
+    losses = {}
+    for step, row, phi, energy in result.maxima:
+        if (row, phi, energy) not in sent:
+            losses[step] = losses.get(step, 0) + 1
+    return losses
+
+
+def near_tie_plans(rng, events=4):
+    """Row 35 maxima at width 0 whose row 34 up-left neighbour is exactly 2^bit lower.
+
+    Setting that bit in the neighbour, or clearing it in the maximum, makes a tie that the maximum
+    must lose. Every maximum also rounds up in the r/z sum. Peaks three bins apart meet every lane
+    four times an event.
+    """
+    phis = list(range(1, hm.PHI_BINS - 1, 3))
+    bits = {lane: list(range(16)) for lane in range(hm.WORD_BINS)}
+    plans = []
+    for _ in range(events):
+        hist = np.zeros((hm.ROWS, hm.PHI_BINS), dtype=np.int64)
+        planned = []
+        for phi in phis:
+            bit = bits[phi % hm.WORD_BINS].pop(0)
+            base = int(rng.integers(256, 16384)) & ~(1 << bit)
+            energy = max(base, 256) | (1 << bit)
+            # g(35, phi) = (f(34, phi) + 2 f(35, phi) + 2) >> 2, g(34, phi - 1) = (2 f(34, phi - 1) + 2) >> 2
+            x = min(hm.BIN_MAX, 2 * energy - 1)
+            hist[hm.ROWS - 1, phi] = x
+            hist[hm.ROWS - 2, phi] = 4 * energy - 2 - 2 * x
+            neighbour = energy - (1 << bit)
+            hist[hm.ROWS - 2, phi - 1] = max(0, 2 * neighbour - 1)
+            planned.append((phi, bit, energy))
+        plans.append((hist, planned))
+    return plans
+
+
 def build_dense(lanes, rng):
     stimulus, program = new_stimulus(), RegProgram(lanes)
     for row in range(hm.ROWS):
@@ -892,6 +930,8 @@ def build_dense(lanes, rng):
         hist[32, p] = 16
         hist[33, p] = height
         hist[35, p] = height + 8
+    # one step with seven maxima, so an odd number is lost in one edge
+    hist[35, 42] = 0
     # a dense row in the middle fills the queue as well
     for p in range(0, hm.PHI_BINS, 2):
         hist[10, p] = int(rng.integers(1000, 30000))
@@ -928,19 +968,39 @@ def build_dense(lanes, rng):
         threshold_peaks[row, 60 + row % 30] = 510           # g = 255
     content = content_from_hist(stimulus, rng, threshold_peaks)
     send(stimulus, content, aligned(start + hm.EVENT_WORDS * len(hists)))
+
+    # row 35 maxima one bit above their row 34 up-left neighbour, every lane and bit
+    plans = near_tie_plans(rng)
+    for index, (hist, _) in enumerate(plans):
+        content = content_from_hist(stimulus, rng, hist)
+        send(stimulus, content, aligned(start + hm.EVENT_WORDS * (len(hists) + 1 + index)))
     stimulus.idle(60)
     case = Case("dense", stimulus, program)
     timeline = finish(case)
     tables = program.tables
     tail = hm.smooth_and_search(hists[0], tables)
     per_step = max(sum(1 for m in tail.maxima if m[0] == s) for s in range(420, 432))
+    odd_losses = sum(1 for count in step_losses(tail).values() if count % 2)
     ties = hm.smooth_and_search(hists[1], tables)
     directions = tie_directions(ties.g, tables.threshold)
-    if per_step < 8 or tail.lost == 0 or len(directions) != 8:
-        raise ValueError(f"dense: tail {per_step}, lost {tail.lost}, ties {sorted(directions)}")
+    if per_step < 8 or tail.lost == 0 or odd_losses == 0 or len(directions) != 8:
+        raise ValueError(f"dense: tail {per_step}, lost {tail.lost}, odd losses {odd_losses}, "
+                         f"ties {sorted(directions)}")
+    covered = set()
+    for hist, planned in plans:
+        result = hm.smooth_and_search(hist, tables)
+        sent = {record for beat in result.beats for record in beat.records}
+        for phi, bit, energy in planned:
+            neighbour = int(result.g[hm.ROWS - 2, phi - 1])
+            if (hm.ROWS - 1, phi, energy) not in sent or neighbour != energy - (1 << bit):
+                raise ValueError(f"dense: near tie at phi {phi}, bit {bit} not sent as planned")
+            covered.add((phi % hm.WORD_BINS, bit))
+    if len(covered) != hm.WORD_BINS * 16:
+        raise ValueError(f"dense: near ties cover {len(covered)} lanes and bits")
     quiet = quiet_edge(case)
     counter_reads(program, segment_counters(case, quiet), quiet)
-    case.notes.append(f"tail maxima per step {per_step}, lost {tail.lost}, tie directions {len(directions)}")
+    case.notes.append(f"tail maxima per step {per_step}, lost {tail.lost} with {odd_losses} odd steps, "
+                      f"tie directions {len(directions)}, near ties {len(covered)}")
     return case
 
 
@@ -997,6 +1057,12 @@ def build_kernel(lanes, rng):
     for row in sorted(rng.choice(hm.ROWS, 14, replace=False)):
         program.write(hm.ADDR_WIDTH + int(row), int(rng.integers(0, 7)), trigger=trigger)
         trigger = 0
+
+    # every row runs with an odd width in one of the two table sets
+    odd_rows = {row for row, width in widths.items() if width % 2}
+    for row in range(hm.ROWS):
+        if row not in odd_rows and program.tables.width[row] % 2 == 0:
+            program.write(hm.ADDR_WIDTH + row, 1 + 2 * (row % 3))
     for width in range(7):
         program.write(hm.ADDR_NORM + width, int(rng.integers(0, 4096)))
     for row in sorted(rng.choice(hm.ROWS, 8, replace=False)):
