@@ -45,34 +45,39 @@ module hsu_merge
   end
 
   // FRAMING STATE
+  // open_q and fill_q repeat what the word count and the pointers say, so that
+  // the drop decision starts from flops and not from comparators.
   logic [8:0]           link_count_q [LINKS];     // words of the link's open event, 0 when none
+  logic [LINKS-1:0]     open_q;
+  logic [2:0]           fill_q [LINKS];           // words waiting in the FIFO, 0 to 4
   logic [2:0]           write_pointer_q [LINKS];
   logic [2:0]           read_pointer_q [LINKS];
   logic [WORD_BITS-1:0] fifo_q [LINKS][DEPTH];
   logic [8:0]           merge_index_q;
+  logic                 merge_last_q;             // merge_index_q is word 431
 
   // FRAMING RULES
-  logic [LINKS-1:0] link_open;
+  logic [LINKS-1:0] first_word;
   logic [LINKS-1:0] early_first;
   logic [LINKS-1:0] stray;
   logic [LINKS-1:0] accept;
   logic [LINKS-1:0] head_ready;
-  logic [2:0]       in_flight [LINKS];
+  logic [LINKS-1:0] link_done;
 
   always_comb begin
     for (int i = 0; i < LINKS; i++) begin
-      link_open[i] = link_count_q[i] != '0;
-      early_first[i] = port_valid_q[i] && port_first_q[i] && link_open[i];
-      stray[i] = port_valid_q[i] && !port_first_q[i] && !link_open[i];
+      first_word[i] = port_valid_q[i] && port_first_q[i];
+      early_first[i] = first_word[i] && open_q[i];
+      stray[i] = port_valid_q[i] && !port_first_q[i] && !open_q[i];
       accept[i] = port_valid_q[i] && !stray[i];
-      head_ready[i] = write_pointer_q[i] != read_pointer_q[i];
-      in_flight[i] = write_pointer_q[i] - read_pointer_q[i] + 3'(accept[i]);
+      head_ready[i] = fill_q[i] != 3'd0;
+      link_done[i] = link_count_q[i] == LAST_WORD;
     end
   end
 
-  // Skew is the spread of the in-flight counts, 0 to 5 words per link. Every
-  // link shares the same popped count, so the spread equals the spread of the
-  // per-link word counts of the event.
+  // Skew is the spread of the in-flight counts (fill plus the word at the
+  // port), 0 to 5 words per link. Every link shares the same popped count, so
+  // the spread equals the spread of the per-link word counts.
   logic any_four_up;
   logic any_five;
   logic any_zero;
@@ -86,10 +91,10 @@ module hsu_merge
     any_zero = 1'b0;
     any_one_down = 1'b0;
     for (int i = 0; i < LINKS; i++) begin
-      any_four_up |= in_flight[i] >= 3'd4;
-      any_five |= in_flight[i] == 3'd5;
-      any_zero |= in_flight[i] == 3'd0;
-      any_one_down |= in_flight[i] <= 3'd1;
+      any_four_up |= fill_q[i] == 3'd4 || (fill_q[i] == 3'd3 && accept[i]);
+      any_five |= fill_q[i] == 3'd4 && accept[i];
+      any_zero |= fill_q[i] == 3'd0 && !accept[i];
+      any_one_down |= fill_q[i] == 3'd0 || (fill_q[i] == 3'd1 && !accept[i]);
     end
     skew_drop = (any_four_up && any_zero) || (any_five && any_one_down);
     drop = skew_drop || (|early_first);
@@ -103,7 +108,7 @@ module hsu_merge
   logic pop_keep;
 
   assign pop = &head_ready;
-  assign pop_keep = pop && (!drop || merge_index_q == LAST_WORD);
+  assign pop_keep = pop && (!drop || merge_last_q);
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < LINKS; i++) begin
@@ -117,6 +122,8 @@ module hsu_merge
     if (rst) begin
       for (int i = 0; i < LINKS; i++) begin
         link_count_q[i] <= '0;
+        open_q[i] <= 1'b0;
+        fill_q[i] <= '0;
         write_pointer_q[i] <= '0;
         read_pointer_q[i] <= '0;
       end
@@ -125,16 +132,23 @@ module hsu_merge
         write_pointer_q[i] <= write_pointer_q[i] + 3'(accept[i]);
         if (drop) begin
           read_pointer_q[i] <= write_pointer_q[i] + 3'(accept[i] && !port_first_q[i]);
-        end else if (pop) begin
-          read_pointer_q[i] <= read_pointer_q[i] + 3'd1;
+          fill_q[i] <= 3'(first_word[i]);
+        end else begin
+          if (pop) begin
+            read_pointer_q[i] <= read_pointer_q[i] + 3'd1;
+          end
+          fill_q[i] <= fill_q[i] + 3'(accept[i]) - 3'(pop);
         end
 
-        if (port_valid_q[i] && port_first_q[i]) begin
+        if (first_word[i]) begin
           link_count_q[i] <= 9'd1;
+          open_q[i] <= 1'b1;
         end else if (drop) begin
           link_count_q[i] <= '0;
+          open_q[i] <= 1'b0;
         end else if (accept[i]) begin
-          link_count_q[i] <= link_count_q[i] == LAST_WORD ? '0 : link_count_q[i] + 9'd1;
+          link_count_q[i] <= link_done[i] ? '0 : link_count_q[i] + 9'd1;
+          open_q[i] <= !link_done[i];
         end
       end
     end
@@ -144,8 +158,10 @@ module hsu_merge
   always_ff @(posedge clk) begin
     if (rst || drop) begin
       merge_index_q <= '0;
+      merge_last_q <= 1'b0;
     end else if (pop) begin
-      merge_index_q <= merge_index_q == LAST_WORD ? '0 : merge_index_q + 9'd1;
+      merge_index_q <= merge_last_q ? '0 : merge_index_q + 9'd1;
+      merge_last_q <= merge_index_q == LAST_WORD - 9'd1;
     end
   end
 
