@@ -68,12 +68,7 @@ module reset_tb;
   );
 
   always #(CORE_HALF) core_clk = !core_clk;
-
-  // cfg_clk is offset so that its edges never meet those of core_clk
-  initial begin
-    #0.3;
-    forever #(CFG_HALF) cfg_clk = !cfg_clk;
-  end
+  always #(CFG_HALF) cfg_clk = !cfg_clk;
 
   // X WATCH
   int control_x = 0;
