@@ -79,22 +79,23 @@ module hsu_peak
 
   // ROW THRESHOLD
   // Decoded one beat early. The next beat is in the same row, or in the next row after the
-  // last column.
-  logic [ROW_BITS-1:0] threshold_row;
-  logic [BIN_BITS-1:0] threshold_pick;
+  // last column. Both candidates are picked by AND-OR from decodes of the registered row, so
+  // no adder or priority chain sits ahead of the 36-way select.
+  logic [BIN_BITS-1:0] threshold_same;
+  logic [BIN_BITS-1:0] threshold_next;
   logic [BIN_BITS-1:0] threshold_q;
 
-  assign threshold_row = rz_row + ROW_BITS'(rz_column == 4'(LAST_COLUMN)) - ROW_BITS'(2);
-
   always_comb begin
-    threshold_pick = '0;
-    for (int r = 0; r < ROWS; r++)
-      if (threshold_row == ROW_BITS'(r))
-        threshold_pick = threshold_table[BIN_BITS*r +: BIN_BITS];
+    threshold_same = '0;
+    threshold_next = '0;
+    for (int r = 0; r < ROWS; r++) begin
+      threshold_same |= threshold_table[BIN_BITS*r +: BIN_BITS] & {BIN_BITS{rz_row == ROW_BITS'(r + 2)}};
+      threshold_next |= threshold_table[BIN_BITS*r +: BIN_BITS] & {BIN_BITS{rz_row == ROW_BITS'(r + 1)}};
+    end
   end
 
   always_ff @(posedge clk)
-    threshold_q <= threshold_pick;
+    threshold_q <= rz_column == 4'(LAST_COLUMN) ? threshold_next : threshold_same;
 
   logic [GROUPS-1:0][BIN_BITS-1:0] threshold;
 

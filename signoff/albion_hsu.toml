@@ -30,3 +30,36 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flops become scan flops after synthesis and the chains are stitched in the layout"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.request_q"]
+reason = "register request, a level held by the four-phase handshake, into a two-flop synchronizer on core_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.core_acknowledge_q", "u_regs.reset_flag_q"]
+reason = "acknowledge and stretched core reset flag, levels, into two-flop synchronizers on cfg_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.write_q", "u_regs.address_q", "u_regs.write_data_q"]
+reason = "request fields, held from before the request rises until after it falls, taken on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.core_read_data_q"]
+reason = "read data, held by the core while the acknowledge is high, captured on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset inputs, each into its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "cfg_rst_n"]
+modes = ["shift"]
+reason = "in shift mode every flop takes its scan input, so neither reset input reaches a flop"

@@ -1,0 +1,70 @@
+Albion-HSU verification
+=======================
+
+The testbench drives only the ports of ``albion_hsu`` and checks every seed record, every ``seed_last``, the restart marker, the counters and the register port against the bit-exact Python model (``model/hsu_model.py``). It was written from the interface note and not from the RTL. The model generates each run's stimulus and expected results into ``tests/cases/`` (``model/make_cases.py``, deterministic), and the bench reads them with ``$readmemh``. The bench also computes the read schedule of the interface note from the link timing that it drives and holds every record to the 22-edge latency bound.
+
+Runs
+----
+
+=============  ==============================================================================  ===========
+Run            Content                                                                         Review
+=============  ==============================================================================  ===========
+``workload``   eight events back to back with zero gap and dense random content                R1
+``core_reset`` core resets in mid-traffic, link word and register access at edge a + 2,        R7, R8, S1, S3
+               47 resets timed around register reads and writes
+``cfg_reset``  configuration resets in mid-traffic and during a held-back write,               S2
+               access at edge a + 2
+``skew``       link skew 0 to 3 with independent gaps, and 4                                   R4
+``framing``    stray words, an early first marker, a long idle gap after an event              R2
+``overrun``    drops in the skew tail, early first markers near completion, the marker that    S1
+               holds a read start and the overrun that follows at the full rate
+``drops``      dropped events before, between and after processed events                      S1
+``tables``     width, normalization and threshold writes at every offset 0 to 40 around         R3
+               read starts, each event checked against the old and the new tables
+``dense``      dense maxima in rows 33 to 35, a full queue, odd losses in one edge, ties        R9, S5
+``kernel``     w = 0 with N = 2048, w = 6, N = 4095, full-scale bins, odd and even widths      R11
+=============  ==============================================================================  ===========
+
+Results
+-------
+
+The figures below come from ``signoff run signoff/albion_hsu.toml --only design,bench,mutants,coverage`` at the commit that added the dense and kernel cases for the mutants.
+
+=========================  =========================================
+Figure                     Result
+=========================  =========================================
+Bench runs                 10 of 10 pass, 3.0 s of simulation
+``event_cycles``           432 (specification 432, limit 675)
+Worst seed latency         17 edges (``dense``), 12 to 13 elsewhere
+Line coverage              98.8%
+Branch coverage            97.5%
+Mutants, all modules       29 of 30 caught (default draw)
+Mutants, control logic     19 of 20 caught (default draw)
+Second draw (``--seed 2``) 27 of 30 and 18 of 20
+=========================  =========================================
+
+Each kind of bench failure was seen once on a corrupted copy of a case (a seed energy, a removed marker, a counter value): ``tests/bench_fails.sh`` repeats it.
+
+Surviving mutants
+-----------------
+
+- Booth digit 111 in a lane (``booth_negative`` with ``middle && low`` stuck at 0). The digit is zero. The original adds 2^33 in the sign-extension row, and the mutant adds (2^25 - 1) 2^8 plus the constant row's one at bit 8, which is also 2^33. Nothing is truncated, because the product has 37 bits, so the mutant is equivalent.
+- A line-buffer read clock-gate enable stuck at 1. The read register then loads a new value in edges without a read. At eight lanes the reads run without a gap from row 1 to the end of the row-35 stream, and a held value is only seen where the peak finder masks its flags, so no output changes. At 12 lanes, with idle edges in each row, this would no longer hold.
+- Second draw: store SRAM 0 ``we_in`` stuck at 1 is equivalent under the SRAM model, which returns the old word on a write. The other three survivors of that draw (a queue slot in the last row, a first-beat compare in the peak finder, and the reset flag in the register block's take condition) have no test yet.
+
+Own checks
+----------
+
+These cover what ``signoff`` does not measure. Each was seen to fail once on a bad input.
+
+============================  ==============================================  ===========================================
+Check                         Command                                         Bad input shown
+============================  ==============================================  ===========================================
+Scan shift through chains     ``scripts/scan_shift_sim``                      ``--break`` cuts chain 3
+Four-state reset              ``scripts/reset_sim``                           ``--break core`` and ``--break cfg``
+SLVT share, at most 28%       ``scripts/slvt_share.py``                       a limit of 5%, a file that is no database
+Floorplan and scan targets    ``scripts/check_floorplan.py``                  ``tests/check_floorplan_fails.sh``
+Seed latency                  the bench, on every record                      ``tests/bench_fails.sh``
+============================  ==============================================  ===========================================
+
+Not run yet: gate-level simulation of the final netlist, the scan shift simulation and the reset simulation on a routed netlist, and any test at LANES other than 8.
