@@ -19,11 +19,11 @@ STAGE = flow/run_stage.sh
 
 NETLIST_INPUTS = $(sort $(wildcard rtl/*.sv)) flow/config.mk
 SYNTH_INPUTS = constraints/albion_hsu.sdc
-FLOORPLAN_INPUTS = flow/outline.tcl flow/floorplan.tcl flow/pins.tcl flow/scan_swap.tcl \
+FLOORPLAN_INPUTS = flow/floorplan.mk flow/outline.tcl flow/floorplan.tcl flow/pins.tcl flow/scan_swap.tcl \
 	flow/macros.tcl flow/pdn.tcl flow/slices.tcl
-PLACE_INPUTS = flow/config.mk
+PLACE_INPUTS = flow/place.mk flow/supplies.tcl flow/place_repair.tcl
 
-.PHONY: netlist synth floorplan place ci-flow check-floorplan check-floorplan-fails
+.PHONY: netlist synth floorplan place ci-flow check-floorplan check-floorplan-fails place-picture place-timing
 
 netlist:
 	$(STAGE) netlist $(FLOW_STAMPS) $(FLOW_RESULTS)/1_2_yosys.v "$(NETLIST_INPUTS)" "" -- \
@@ -34,9 +34,11 @@ synth: netlist
 	$(STAGE) synth $(FLOW_STAMPS) $(FLOW_RESULTS)/1_synth.odb "$(SYNTH_INPUTS)" "netlist" -- \
 		sh -c 'cp constraints/albion_hsu.sdc $(FLOW_RESULTS)/1_2_yosys.sdc && $(ORFS) do-1_synth'
 
+# The scan swap recreates every flop, which drops the flops that the SDC's crossing exceptions
+# name, so placement and later stages read the committed SDC rather than the one written here.
 floorplan: synth
 	$(STAGE) floorplan $(FLOW_STAMPS) $(FLOW_RESULTS)/2_floorplan.odb "$(FLOORPLAN_INPUTS)" "synth" -- \
-		$(ORFS) do-floorplan
+		sh -c '$(ORFS) do-floorplan && cp constraints/albion_hsu.sdc $(FLOW_RESULTS)/2_floorplan.sdc'
 
 place: floorplan
 	$(STAGE) place $(FLOW_STAMPS) $(FLOW_RESULTS)/3_place.odb "$(PLACE_INPUTS)" "floorplan" -- \
@@ -56,3 +58,57 @@ check-floorplan: place
 
 check-floorplan-fails: place
 	tests/check_floorplan_fails.sh $(FLOW_RESULTS)/3_place.odb
+
+# Layout picture and timing of the placed database, into the flow's reports.
+FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/albion_hsu/base
+
+place-picture: place
+	openroad -python -exit flow/picture_shapes.py $(FLOW_RESULTS)/3_place.odb \
+		$(FLOW_RESULTS)/sliced_registers.csv $(FLOW_REPORTS)/3_place_shapes.json
+	python3 flow/picture.py $(FLOW_REPORTS)/3_place_shapes.json $(FLOW_REPORTS)/3_place.png
+
+place-timing: place
+	$(ORFS) REPORT_ODB=$(FLOW_RESULTS)/3_place.odb RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl \
+		RUN_LOG_NAME_STEM=3_place_timing run
+	$(ORFS) REPORT_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl \
+		RUN_LOG_NAME_STEM=3_3_place_gp_timing run
+
+# FUNCTION AND SIGN-OFF
+# signoff empties its --out folder, so every target has its own.
+SIGNOFF_CONFIG = signoff/albion_hsu.toml
+SIGNOFF_OUT = build/signoff
+SIGNOFF_CORES ?= 4
+
+.PHONY: test ci model-test cases bench function bench-fails early
+
+test: ci
+
+ci:
+	scripts/ci.sh
+
+model-test:
+	python3 model/test_model.py
+
+cases:
+	python3 model/make_cases.py
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
+
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
+		--out $(SIGNOFF_OUT)/function
+	$(MAKE) --no-print-directory bench-fails
+
+# The bench's own checks are seen failing on corrupted copies of a case.
+BENCH_BINARY = build/bench_fails/obj/Valbion_hsu_tb
+RTL_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+
+bench-fails:
+	mkdir -p build/bench_fails
+	verilator --binary --timing -Wno-fatal -Irtl $(RTL_FILES) tb/models/*.v tb/albion_hsu_tb.sv \
+		--top-module albion_hsu_tb -Mdir build/bench_fails/obj -j 4 > build/bench_fails.log 2>&1
+	tests/bench_fails.sh $(BENCH_BINARY)
+
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.odb --out $(SIGNOFF_OUT)/early

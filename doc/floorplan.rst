@@ -8,9 +8,29 @@ Outline
 
 The bounding box is W by H with W = 1.6 H. The notch is the north-east 0.4 W by 0.4 H, so the L has 0.84 W H. We size the L so that standard cells, taps and macros fill 53% of it. OpenROAD keeps the die rectangular, so the notch is closed by a hard placement blockage and by an obstruction on every routing and cut layer, and no row, pin or supply strap enters it.
 
-OUTLINE_TABLE
+The figures below are the floorplan database's, from the synthesis of 57,083 cells at eight lanes. Areas are the cells' LEF outlines.
 
-The die is 272.16 um by 170.1 um (5,040 sites by 630 rows), and the core sits 1.08 um inside it. The notch starts at x = 163.296 um and y = 102.06 um, which is 0.6 W and 0.6 H rounded to the site and row grid. Sign-off reports utilization over the box, so the floorplan check reports both figures and holds only the L figure.
+==========================================  ===========
+Item                                        Area (um2)
+==========================================  ===========
+standard cells after synthesis and ties     5,109.7
+10,009 scan flops after the swap            3,648.3
+5,725 taps and endcaps                      166.9
+four ``fakeram_256x128``                    5,617.9
+six ``fakeram7_64x256``                     9,336.6
+total                                       23,879.4
+==========================================  ===========
+
+At 53% this needs an L of 45,055 um2. The core sits 1.08 um (four rows, twenty sites) inside the die, so the core's L is (W - 2.16)(H - 2.16) less the notch's part of the core, (0.4 W - 1.08)(0.4 H - 1.08). The smallest box on the site and row grid that holds it is 295.92 um by 184.95 um at 52.9%. We take one row and eight sites more, 296.352 um by 185.22 um (5,488 sites by 686 rows), so that the RTL can still grow by about 0.3% before the outline is frozen:
+
+==========================  ==============  ==============
+Figure                      L               box
+==========================  ==============  ==============
+core area                   45,292.7 um2    53,854.8 um2
+start utilization           52.7%           44.3%
+==========================  ==============  ==============
+
+The notch starts at x = 177.822 um and y = 111.24 um, which is 0.6 W and 0.6 H rounded to the site and row grid, and reaches the die's corner. Sign-off reports utilization over the box, so the floorplan check reports both figures and holds only the L figure.
 
 Macros
 ------
@@ -20,34 +40,37 @@ Every macro is found by its master and its instance name, placed on the site and
 ==========================  ====================  ==================  ===========  ================
 Instances                   Master                Lower-left (um)     Orientation  Pins face
 ==========================  ====================  ==================  ===========  ================
-store SRAM 0                ``fakeram_256x128``   172.152, 1.08       MY           east, channel A
-store SRAM 1                ``fakeram_256x128``   203.904, 1.08       R0           west, channel A
-store SRAM 2                ``fakeram_256x128``   222.642, 1.08       MY           east, channel B
-store SRAM 3                ``fakeram_256x128``   254.340, 1.08       R0           west, channel B
-``u_rz`` line buffers       ``fakeram7_64x256``   16.092, north edge  MY           east, lane array
-``u_peak`` line buffers     ``fakeram7_64x256``   130.032, north edge R0           west, lane array
+store SRAM 0                ``fakeram_256x128``   196.344, 1.08       MY           east, channel A
+store SRAM 1                ``fakeram_256x128``   228.096, 1.08       R0           west, channel A
+store SRAM 2                ``fakeram_256x128``   246.780, 1.08       MY           east, channel B
+store SRAM 3                ``fakeram_256x128``   278.532, 1.08       R0           west, channel B
+``u_rz`` line buffers       ``fakeram7_64x256``   16.038, y = 137.16  MY           east, lane array
+                                                  88.29 and 39.69
+``u_peak`` line buffers     ``fakeram7_64x256``   144.558, same y     R0           west, lane array
 ==========================  ====================  ==================  ===========  ================
 
 - The store SRAMs stand as two facing pairs flush with the south and east edges of the arm. Buffer b is SRAMs 2b and 2b + 1, and each buffer faces its own 15 um channel, where its write port and read selection are placed. SRAMs 1 and 2 stand back to back with a 2 um gap.
-- The three phi line buffers (those of ``u_rz``) stack from the north edge at x = 16 um, leaving a 15 um merge strip on the west edge for the link registers and alignment FIFOs. The three r/z line buffers (those of ``u_peak``) stack from the north edge against the inner edge of the notch. Stacked macros are 2 um apart.
+- The three phi line buffers (those of ``u_rz``, buffer 0 at the top) stack from the north edge at x = 16 um, leaving a 15 um merge strip on the west edge for the link registers and alignment FIFOs. The three r/z line buffers (those of ``u_peak``) stack from the north edge against the inner edge of the notch. Stacked macros are 2 um apart.
 - Every macro has a 1 um keep-out in which rows are cut. No row beside a macro is shorter than 14 um, since such a row would get no tap: the stacks and the store are flush with the core's edges, and the gaps between stacked macros hold no row.
 
 Lane array
 ----------
 
-The lane array fills the space between the two stacks, from their foot (y = 24.6 um) to the north edge, with a 2 um margin to each stack. That leaves 76.7 um for eight columns, a pitch of 9.59 um. Lane 0 is the west column.
+The lane array fills the space between the two stacks, from their foot (y = 39.69 um) to 2 um below the north edge of the core, with a 2 um margin to each stack. That leaves 91.27 um for eight columns, a pitch of 11.41 um. Lane 0 is the west column. The 38 um strip under the stacks and the array holds the register block, the store bus and the write bus to the store.
 
 ``flow/slices.tcl`` places, before global placement, the registers of each lane in its column, in this order from south to north:
 
-=====================  ============================================================  =========
+=====================  ============================================================  ==========
 Group                  Registers                                                     Per lane
-=====================  ============================================================  =========
-window                 ``u_lanes.column[l].u_lane.window_q``                         SLICE_WINDOW
-lane pipeline          ``mask_q``, ``stage1_q``, ``stage2_q`` and ``booth_*_q``,      SLICE_PIPELINE
+=====================  ============================================================  ==========
+window                 ``u_lanes.column[l].u_lane.window_q``                         16 or 32
+lane pipeline          ``mask_q``, ``stage1_q``, ``stage2_q`` and ``booth_*_q``,      217 to 220
                        ``stage3_q``, ``stage4_q`` of ``u_lanes.column[l].u_lane``
-phi line-buffer read   ``u_rz.lines.column[l].line_read_q``, ``line_ahead_q``        SLICE_PHI
-r/z line-buffer read   ``u_peak.lines.column[l].line_read_q``, ``line_ahead_q``      SLICE_RZ
-=====================  ============================================================  =========
+phi line-buffer read   ``u_rz.lines.column[l].line_read_q``, ``line_ahead_q``        64
+r/z line-buffer read   ``u_peak.lines.column[l].line_read_q``, ``line_ahead_q``      64
+=====================  ============================================================  ==========
+
+Synthesis keeps 2,996 of these registers. Lanes 0 and 1 read no bin of the word before, so their second window word is removed. Yosys names a register after the port that it drives, so in the netlist ``stage4_q`` is ``phi_bin``, ``stage1_q[3]`` is ``level4`` and ``line_read_q`` is the ``near_data`` and ``far_data`` outputs of ``hsu_line_buffers``, whose bit b belongs to lane b / 16. The script knows both names of each.
 
 Column l of a line-buffer read register holds bits 32 l to 32 l + 31 of the 256-bit word, which are lane l's two bins. Within a group the registers go in name and bit order. The registers of one lane are spread evenly over the rows of the column at its centre, one to a row at most, and a register whose site holds a tap moves sideways to the nearest free site. They are placed FIRM on legal sites and written to ``sliced_registers.csv`` beside the database, which the floorplan check compares with the placed design. Every register of a lane must fall in a group, so a new register in ``hsu_lane`` stops the script until it is given a place.
 

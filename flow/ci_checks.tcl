@@ -1,4 +1,5 @@
 # Run by 'make ci-flow' through ORFS's run target, on the database in CHECK_ODB.
+source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(CHECK_ODB)
 
@@ -15,13 +16,22 @@ read_sdc $::env(PROJECT_DIR)/constraints/albion_hsu.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 
+# The reset synchronizers' first stages are bounded by set_max_delay from their asynchronous
+# pins alone, which check_setup lists as unconstrained.
+set bounded {}
+foreach pin [get_pins {u_core_reset.stage1_q*/D u_cfg_reset.stage1_q*/D}] {
+    lappend bounded [get_full_name $pin]
+}
 set report $::env(OBJECTS_DIR)/ci_check_setup.txt
 check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops > $report
-set text [string trim [read [set channel [open $report]]]]
-close $channel
-if {$text ne ""} {
-    fail "check_setup:\n$text"
+set channel [open $report]
+foreach line [split [read $channel] \n] {
+    set line [string trim $line]
+    if {$line eq "" || [string match "Warning: There are * unconstrained endpoints." $line]} continue
+    if {$line in $bounded} continue
+    fail "check_setup: $line"
 }
+close $channel
 
 # MACROS
 # Placed and locked, on the manufacturing grid, inside the core, clear of the notch and of
@@ -76,8 +86,10 @@ foreach inst [$block getInsts] {
         }
     }
 }
+# Before legalization the cells don't sit on the rails yet, so the grid is checked with the
+# fixed instances only.
 foreach net {VDD VSS} {
-    if {[catch {check_power_grid -net $net} message]} {
+    if {[catch {check_power_grid -net $net -floorplanning} message]} {
         fail "$net grid: $message"
     }
 }

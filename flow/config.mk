@@ -29,19 +29,7 @@ export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export ABC_CLOCK_PERIOD_IN_PS = 889
 
-# FLOORPLAN
-# Bounding box of the L, derived in doc/floorplan.rst. The core sits four rows and twenty sites in.
-export DIE_AREA = 0 0 272.16 170.1
-export CORE_AREA = 1.08 1.08 271.08 169.02
-export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan.tcl
-export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros.tcl
-export MACRO_PLACE_HALO = 2 2
-export MACRO_ROWS_HALO_X = 1
-export MACRO_ROWS_HALO_Y = 1
-export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
-export POST_PDN_TCL = $(FLOW_SCRIPTS)/slices.tcl
-
-# PLACEMENT
-export PLACE_DENSITY = 0.55
-export HOLD_SLACK_MARGIN = 10
-export TNS_END_PERCENT = 100
+# STAGES
+# Settings of the later stages live in their own files, so that a change there redoes no synthesis.
+include $(FLOW_SCRIPTS)/floorplan.mk
+include $(FLOW_SCRIPTS)/place.mk

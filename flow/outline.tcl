@@ -1,5 +1,5 @@
 # GEOMETRY OF THE L
-# The hooks are sourced inside ORFS procedures, so everything shared lives in the global namespace.
+# ORFS sources the hooks inside its procedures, so these live in the global namespace.
 
 proc ::um {dbu} {
     return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]

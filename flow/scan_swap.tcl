@@ -48,3 +48,13 @@ if {[llength $others]} {
     error "scan swap: [llength $others] registers have no scan twin, such as [lrange $others 0 4]"
 }
 utl::info FLW 901 "Scan swap: $swapped flops now SDFH."
+
+# CONSTRAINTS AFTER THE SWAP
+# The crossing exceptions name the synchronizer flops, and OpenSTA keeps an exception whose -to
+# objects were all destroyed as a blanket one from its clock. Every exception from a clock is
+# removed here, and the stages after the floorplan read the committed SDC itself, which names
+# the new flops. Reading it again in this session crashes OpenSTA in make_path_delay.
+foreach clock {core_clk cfg_clk} {
+    unset_path_exceptions -setup -from [get_clocks $clock]
+    unset_path_exceptions -hold -from [get_clocks $clock]
+}

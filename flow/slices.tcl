@@ -1,21 +1,26 @@
 source [file join [file dirname [info script]] outline.tcl]
 
 # SLICED REGISTERS
-# Register names as the flat netlist gives them, backslashes removed, with the lane as the
-# first group. Groups go south to north in this order, the lane pipeline stage by stage.
-# A line-buffer read column l holds bits 32 l to 32 l + 31 of the 256-bit word, which are
-# lane l's two bins. Every register of a lane must fall in a group.
+# Register names as the flat netlist gives them, backslashes removed. Groups go south to north
+# in this order, the lane pipeline stage by stage. The first match of a pattern is the lane,
+# or with "bits N" a bit of a bus that has N bits for each lane. Yosys names a register after
+# the wire that it drives when that is a port, so stage4_q is phi_bin, stage1_q[3] is level4
+# and the line-buffer read registers are the near_data and far_data outputs. Column l of a
+# line-buffer read register holds bits 32 l to 32 l + 31 of the 256-bit word, which are lane
+# l's two bins. Every register of a lane must fall in a group.
 set lanes 8
 set lane_prefix {^u_lanes\.column\[(\d+)\]\.u_lane\.}
 set register_groups [list \
-    window   "${lane_prefix}window_q" \
-    pipeline "${lane_prefix}mask_q" \
-    pipeline "${lane_prefix}stage1_q" \
-    pipeline "${lane_prefix}(stage2|booth_\\w+)_q" \
-    pipeline "${lane_prefix}stage3_q" \
-    pipeline "${lane_prefix}stage4_q" \
-    phi_read {^u_rz\.lines\.column\[(\d+)\]\.line_(read|ahead)_q} \
-    rz_read  {^u_peak\.lines\.column\[(\d+)\]\.line_(read|ahead)_q} \
+    window   "${lane_prefix}window_q"                        column \
+    pipeline "${lane_prefix}mask_q"                          column \
+    pipeline "${lane_prefix}(?:stage1_q|level4)"             column \
+    pipeline "${lane_prefix}(?:stage2_q|booth_\\w+_q)"       column \
+    pipeline "${lane_prefix}stage3_q"                        column \
+    pipeline "${lane_prefix}(?:stage4_q|phi_bin)"            column \
+    phi_read {^u_rz\.lines\.column\[(\d+)\]\.line_(?:read|ahead)_q} column \
+    phi_read {^u_rz\.lines\.(?:near|far)_data\[(\d+)\]}         {bits 16} \
+    rz_read  {^u_peak\.lines\.column\[(\d+)\]\.line_(?:read|ahead)_q} column \
+    rz_read  {^u_peak\.lines\.(?:near|far)_data\[(\d+)\]}       {bits 16} \
 ]
 
 # Sort key of a register: its name without indices, then each index.
@@ -35,21 +40,30 @@ set block [ord::get_db_block]
 # registers of each lane, in group order
 array unset column
 set grouped {}
-foreach {group pattern} $register_groups {
+set matched {}
+foreach {group pattern rule} $register_groups {
     set found {}
     foreach inst [$block getInsts] {
         set name [string map {\\ {}} [$inst getName]]
         if {![regexp $pattern $name -> lane_index] || ![[$inst getMaster] isSequential]} {
             continue
         }
+        if {[lindex $rule 0] eq "bits"} {
+            set lane_index [expr {$lane_index / [lindex $rule 1]}]
+        }
         lappend found [list $lane_index [register_key $name] $inst]
         dict set grouped $name 1
     }
-    if {![llength $found]} {
-        error "slices: no register matches $group ($pattern)"
+    if {[llength $found]} {
+        dict set matched $group 1
     }
     foreach entry [lsort -index 1 $found] {
         lappend column([lindex $entry 0]) [lindex $entry 2]
+    }
+}
+foreach group {window pipeline phi_read rz_read} {
+    if {![dict exists $matched $group]} {
+        error "slices: no register found for $group"
     }
 }
 for {set lane 0} {$lane < $lanes} {incr lane} {

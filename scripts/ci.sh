@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
 # Runs every CI step, keeps going after a failure, and ends with one count line.
+# The function checks (4 threads) run beside the flow (8 threads).
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -8,31 +9,42 @@ passed=0
 failed=0
 failures=""
 
-step() {
-  local name=$1
-  shift
-  local log=build/ci/$name.log
-  local start=$SECONDS
-  if "$@" > "$log" 2>&1; then
+record() {
+  local name=$1 status=$2 seconds=$3
+  if [ "$status" -eq 0 ]; then
     passed=$((passed + 1))
-    echo "PASS  $name ($((SECONDS - start)) s)"
+    echo "PASS  $name ($seconds s)"
   else
     failed=$((failed + 1))
     failures="$failures $name"
-    echo "FAIL  $name ($((SECONDS - start)) s), last lines of $log:"
-    tail -n 15 "$log" | sed 's/^/      /'
+    echo "FAIL  $name ($seconds s), last lines of build/ci/$name.log:"
+    tail -n 15 "build/ci/$name.log" | sed 's/^/      /'
   fi
 }
 
-# FUNCTION
-step model make model-test
-step function make function
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  "$@" > "build/ci/$name.log" 2>&1
+  record "$name" $? $((SECONDS - start))
+}
 
-# FLOW THROUGH GLOBAL PLACEMENT
-step flow make ci-flow
-step early make early
-step floorplan make check-floorplan
-step floorplan-fails make check-floorplan-fails
+# FUNCTION, in the background
+function_start=$SECONDS
+make --no-print-directory function > build/ci/function.log 2>&1 &
+function_job=$!
+
+step model make --no-print-directory model-test
+
+# FLOW THROUGH PLACEMENT
+step flow make --no-print-directory ci-flow
+step early make --no-print-directory early
+step floorplan make --no-print-directory check-floorplan
+step floorplan-fails make --no-print-directory check-floorplan-fails
+
+wait "$function_job"
+record function $? $((SECONDS - function_start))
 
 echo "failed:${failures:- none}"
 echo "$passed passed, $failed failed"

@@ -1,0 +1,7 @@
+# PLACEMENT
+export PLACE_DENSITY = 0.55
+export HOLD_SLACK_MARGIN = 10
+export TNS_END_PERCENT = 100
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/supplies.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/supplies.tcl
+export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
