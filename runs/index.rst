@@ -1,0 +1,17 @@
+Runs
+====
+
+One row per run that decided something. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% derates and the uncertainties of the specification, from the flow's own reports unless the record says otherwise. Figures that involve the SRAM macros rest on their typical-only abstract views and are estimates.
+
+======================  =================  ==========  ==========  ==========  ========  =====  ==============  =====================================
+Record                  Stage reached      WNS, ps     TNS, ps     Hold, ps    Overflow  DRC    Cells           Note
+======================  =================  ==========  ==========  ==========  ========  =====  ==============  =====================================
+floorplan_sizing        floorplan                                                               57,102 synth    L sized from the synthesized area
+place_constraints       detailed place     -136.6      -9,270      -15.6 (1)             65,116 inst.   constraint and supply faults fixed
+place_convergence       global place                                           0.19                             routability loop turned off
+place_timing            detailed place     -6.9        -55.0       -15.7 (1)             59,117         RTL fixes in merge and peak
+clock_tree_sram_taps    clock tree         -23.9       -154.5      +12.8                                placement of place_constraints (2)
+======================  =================  ==========  ==========  ==========  ========  =====  ==============  =====================================
+
+(1) before the clock tree, at the fast corner.
+(2) the RTL of that placement predates the merge and peak timing changes, which keep the function.
