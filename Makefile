@@ -23,7 +23,7 @@ FLOORPLAN_INPUTS = flow/floorplan.mk flow/outline.tcl flow/floorplan.tcl flow/pi
 	flow/macros.tcl flow/pdn.tcl flow/slices.tcl
 PLACE_INPUTS = flow/place.mk flow/supplies.tcl flow/place_repair.tcl
 
-.PHONY: netlist synth floorplan place ci-flow check-floorplan check-floorplan-fails place-picture place-timing
+.PHONY: netlist synth floorplan place ci-flow ci-flow-fails check-floorplan check-floorplan-fails place-picture place-timing
 
 netlist:
 	$(STAGE) netlist $(FLOW_STAMPS) $(FLOW_RESULTS)/1_2_yosys.v "$(NETLIST_INPUTS)" "" -- \
@@ -53,7 +53,7 @@ ci-flow: floorplan
 		$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	SIGNOFF_MODE=func $(ORFS) CHECK_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb \
 		RUN_SCRIPT=$(CURDIR)/flow/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks run
-	! grep -E 'STA-[0-9]+\].* not found' $(FLOW_LOGS)/ci_checks.log
+	! grep -E "STA-[0-9]+\] [a-z ]+ '.*' not found" $(FLOW_LOGS)/ci_checks.log
 	grep -q '^CI-FLOW PASS' $(FLOW_LOGS)/ci_checks.log
 
 check-floorplan: place
@@ -61,6 +61,9 @@ check-floorplan: place
 
 check-floorplan-fails: place
 	tests/check_floorplan_fails.sh $(FLOW_RESULTS)/3_place.odb
+
+ci-flow-fails: ci-flow
+	FLOW_HOME=$(FLOW_HOME) tests/ci_flow_fails.sh $(FLOW_RESULTS)/3_3_place_gp.odb
 
 # Layout picture and timing of the placed database, into the flow's reports.
 FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/albion_hsu/base

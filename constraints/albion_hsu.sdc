@@ -97,14 +97,11 @@ set_input_delay {*}$core -min 0 [get_ports scan_en]
 set_input_delay {*}$core -max $core_scan_delay [get_ports scan_en]
 set_input_delay {*}$cfg -min 0 -add_delay [get_ports scan_en]
 set_input_delay {*}$cfg -max $cfg_scan_delay -add_delay [get_ports scan_en]
-# With scan_en free in the flow, each domain's scan enables are timed against their own clock
-# only, and over eleven core periods, because scan_en changes only at the 10 ns pace of shift.
-# The sign-off modes hold scan_en constant, so none of these applies there.
+# The flow leaves scan_en free, so that the scan paths get their hold repair, but takes no
+# timing from it: the sign-off modes hold it constant, and before buffering its 10,000 loads
+# made it the worst path and steered the timing-driven placement.
 if {$mode eq "flow"} {
-    set_false_path -from [get_clocks cfg_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
-    set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks cfg_clk]
-    set_multicycle_path -setup 11 -from [get_ports scan_en]
-    set_multicycle_path -hold 10 -from [get_ports scan_en]
+    set_false_path -from [get_ports scan_en]
 }
 
 # RESETS

@@ -8,29 +8,29 @@ Outline
 
 The bounding box is W by H with W = 1.6 H. The notch is the north-east 0.4 W by 0.4 H, so the L has 0.84 W H. We size the L so that standard cells, taps and macros fill 53% of it. OpenROAD keeps the die rectangular, so the notch is closed by a hard placement blockage and by an obstruction on every routing and cut layer, and no row, pin or supply strap enters it.
 
-The figures below are the floorplan database's, from the synthesis of 57,083 cells at eight lanes. Areas are the cells' LEF outlines.
+The figures below are the floorplan database's, from the synthesis of 57,393 cells at eight lanes. Areas are the cells' LEF outlines.
 
 ==========================================  ===========
 Item                                        Area (um2)
 ==========================================  ===========
-standard cells after synthesis and ties     5,109.7
+standard cells after synthesis and ties     5,146.3
 10,009 scan flops after the swap            3,648.3
 5,725 taps and endcaps                      166.9
 four ``fakeram_256x128``                    5,617.9
 six ``fakeram7_64x256``                     9,336.6
-total                                       23,879.4
+total                                       23,916.1
 ==========================================  ===========
 
-At 53% this needs an L of 45,055 um2. The core sits 1.08 um (four rows, twenty sites) inside the die, so the core's L is (W - 2.16)(H - 2.16) less the notch's part of the core, (0.4 W - 1.08)(0.4 H - 1.08). The smallest box on the site and row grid that holds it is 295.92 um by 184.95 um at 52.9%. We take one row and eight sites more, 296.352 um by 185.22 um (5,488 sites by 686 rows), so that the RTL can still grow by about 0.3% before the outline is frozen:
+At 53% this needs an L of 45,125 um2. The core sits 1.08 um (four rows, twenty sites) inside the die, so the core's L is (W - 2.16)(H - 2.16) less the notch's part of the core, (0.4 W - 1.08)(0.4 H - 1.08). The smallest box on the site and row grid that holds it is 295.92 um by 184.95 um at 53.0%. We take one row and eight sites more, 296.352 um by 185.22 um (5,488 sites by 686 rows), so that the RTL can still grow by about 90 um2 of cells before the outline is frozen:
 
 ==========================  ==============  ==============
 Figure                      L               box
 ==========================  ==============  ==============
 core area                   45,292.7 um2    53,854.8 um2
-start utilization           52.7%           44.3%
+start utilization           52.8%           44.4%
 ==========================  ==============  ==============
 
-The notch starts at x = 177.822 um and y = 111.24 um, which is 0.6 W and 0.6 H rounded to the site and row grid, and reaches the die's corner. Sign-off reports utilization over the box, so the floorplan check reports both figures and holds only the L figure.
+The notch starts at x = 177.822 um and y = 111.24 um, which is 0.6 W and 0.6 H rounded to the site and row grid, and reaches the die's corner. The row just below the notch also ends at x = 177.822 um, because its top rail would lie half in the notch and the obstruction cuts it away there. Sign-off reports utilization over the box, so the floorplan check reports both figures and holds only the L figure.
 
 Macros
 ------
@@ -51,7 +51,7 @@ store SRAM 3                ``fakeram_256x128``   278.532, 1.08       R0        
 
 - The store SRAMs stand as two facing pairs flush with the south and east edges of the arm. Buffer b is SRAMs 2b and 2b + 1, and each buffer faces its own 15 um channel, where its write port and read selection are placed. SRAMs 1 and 2 stand back to back with a 2 um gap.
 - The three phi line buffers (those of ``u_rz``, buffer 0 at the top) stack from the north edge at x = 16 um, leaving a 15 um merge strip on the west edge for the link registers and alignment FIFOs. The three r/z line buffers (those of ``u_peak``) stack from the north edge against the inner edge of the notch. Stacked macros are 2 um apart.
-- Every macro has a 1 um keep-out in which rows are cut. No row beside a macro is shorter than 14 um, since such a row would get no tap: the stacks and the store are flush with the core's edges, and the gaps between stacked macros hold no row.
+- Every macro has a 1 um keep-out in which rows are cut. No row beside a macro is shorter than 14 um, since such a row would get no tap: the stacks stand flush with the north edge and the store with the south and east edges, the merge strip and the store channels are 15 um wide, and the gaps between stacked macros hold no row.
 
 Lane array
 ----------
@@ -108,9 +108,11 @@ M6 and M8 both run horizontally, so the M7 straps are what joins them. The V6 ar
 Scan
 ----
 
-``scan_replace`` fails on ASAP7, so ``flow/scan_swap.tcl`` replaces every ``DFFHQNx1`` to ``x3`` after the floorplan with the ``SDFHx1`` to ``x3`` of the same threshold, under the same name. Both have only QN, with QN = !D while SE is low, so the function is unchanged and the chains will invert. SE goes to ``scan_en``, and SI is tied to the flop's own QN until the chains are stitched by location after global placement. Synthesis never uses ``DFFHQx4``, which has no scan twin. A register with no scan twin stops the flow.
+``scan_replace`` fails on ASAP7, so ``flow/scan_swap.tcl`` replaces every ``DFFHQNx1`` to ``x3`` after the floorplan with the ``SDFHx1`` to ``x3`` of the same threshold, under the same name. Both have only QN, with QN = !D while SE is low, so the function is unchanged and the chains will invert. SE goes to ``scan_en``, and SI is tied to the flop's own QN until the chains are stitched by location after global placement. Synthesis never uses ``DFFHQx4``, which has no scan twin. A register with no scan twin stops the flow. The swap recreates every flop, so the crossing exceptions of the SDC lose the flops that they name in that session. The flow removes them there, and placement and the later stages read the committed SDC instead of the one that the floorplan stage writes.
 
 Checks
 ------
 
-``make check-floorplan`` runs ``scripts/check_floorplan.py`` on the placed database. It prints the utilization of the L and of the box, at the start and after placement, and fails on a starting figure over 53%, on anything in the notch (cell, row, pin, strap or wire), on a cell inside a macro's keep-out, on a macro whose pins face another macro or the edge of the core, on a pin on the wrong side or a link out of order, on a sliced register off its scripted site or out of its column order, on a flop that is not a scan flop, and on a signal pin or wire above M7. ``make check-floorplan-fails`` shows it failing on a copy of the database with one sliced register moved by one site pitch, and on a missing database.
+``make check-floorplan`` runs ``scripts/check_floorplan.py`` on the placed database. It prints the utilization of the L and of the box, at the start and after placement, and fails on a starting figure over 53%, on anything in the notch (cell, row, pin, strap or wire), on a cell inside a macro's keep-out, on a macro whose pins face another macro or the edge of the core, on a pin on the wrong side or a link out of order, on a sliced register off its scripted site or out of its column order, on a flop that is not a scan flop, and on a signal pin or wire above M7. ``make check-floorplan-fails`` shows it failing on a copy of the database with one sliced register moved by ten sites, and on a missing database.
+
+``make ci-flow`` runs the flow through global placement and then ``flow/ci_checks.tcl`` on that database in the functional mode. It fails on a name in the SDC that matches nothing, on an unconstrained endpoint (the reset synchronizers' first stages, bounded by ``set_max_delay`` from their pins, aside), on a macro that is not locked, off the grid, outside the core, in the notch or overlapping another, and on a supply pin off its net or a supply grid that is not in one piece.

@@ -1,4 +1,4 @@
-# Run by 'make ci-flow' through ORFS's run target, on the database in CHECK_ODB.
+# Run by make ci-flow through ORFS's run target, on the database in CHECK_ODB, with SIGNOFF_MODE set.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(CHECK_ODB)
@@ -10,9 +10,13 @@ proc ::fail {message} {
 }
 
 # CONSTRAINTS
-# The committed SDC, read afresh. A name that matches nothing shows as an STA "not found"
-# warning in this log, which the make target rejects.
-read_sdc $::env(PROJECT_DIR)/constraints/albion_hsu.sdc
+# The committed SDC, read afresh. A name that matches nothing shows as a warning such as
+# "instance 'u_x' not found" in this log, which the make target rejects.
+if {[info exists ::env(CHECK_SDC)]} {
+    read_sdc $::env(CHECK_SDC)
+} else {
+    read_sdc $::env(PROJECT_DIR)/constraints/albion_hsu.sdc
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 

@@ -14,10 +14,11 @@ foreach layer [$tech getLayers] {
     }
 }
 
-# rows end at the notch
+# Rows end at the notch. So does the row just below it, whose top rail would lie half in the
+# notch and is cut away there by the obstruction.
 foreach row [$block getRows] {
     set box [$row getBBox]
-    if {[$box yMin] < $notch_y || [$box xMax] <= $notch_x} {
+    if {[$box yMax] < $notch_y || [$box xMax] <= $notch_x} {
         continue
     }
     set site [$row getSite]

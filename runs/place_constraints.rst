@@ -12,8 +12,8 @@ The first placement of the full RTL (``make place``) finished, but the timing-dr
 
 Three faults were behind it.
 
-- ``scan_en`` carries an input delay on each clock, since it reaches the scan flops and clock gates of both domains. With ``scan_en`` free in the flow, the 4 ns delay on ``cfg_clk`` was timed into every ``core_clk`` flop and clock gate. In the flow mode each domain's scan enables are now timed against their own clock only, by two false paths through ``scan_en`` that the sign-off modes never read, because there ``scan_en`` is constant.
-- The crossing exceptions name the synchronizer flops. The scan swap destroys and recreates every flop, and OpenSTA then kept each exception whose ``-to`` objects were gone as a blanket ``set_max_delay -from`` the clock. The canonical SDC written after the floorplan read ``set_max_delay -ignore_clock_latency -from [get_clocks {cfg_clk}] 889.0000`` with no ``-to``. ``flow/scan_swap.tcl`` now removes every exception from a clock after the swap and reads the committed SDC again. Sign-off reads the committed SDC itself, so it never saw this.
+- ``scan_en`` carries an input delay on each clock, since it reaches the scan flops and clock gates of both domains. With ``scan_en`` free in the flow, the 4 ns delay on ``cfg_clk`` was timed into every ``core_clk`` flop and clock gate. We first cut only the paths into the other domain, and then took all timing off ``scan_en`` in the flow (see ``place_convergence.rst``). The sign-off modes hold ``scan_en`` constant and never read these exceptions.
+- The crossing exceptions name the synchronizer flops. The scan swap destroys and recreates every flop, and OpenSTA then kept each exception whose ``-to`` objects were gone as a blanket ``set_max_delay -from`` the clock. The canonical SDC written after the floorplan read ``set_max_delay -ignore_clock_latency -from [get_clocks {cfg_clk}] 889.0000`` with no ``-to``. ``flow/scan_swap.tcl`` now removes every exception from a clock after the swap. Reading the committed SDC again in that session crashed OpenSTA in ``make_path_delay`` (signal 11), so instead the make target copies the committed SDC over ``2_floorplan.sdc``, which placement and the later stages read. Sign-off reads the committed SDC itself, so it never saw this.
 - The 5,400 buffers that placement and repair added had their supply pins unconnected, because ORFS runs ``global_connect`` only in its final report. The CI check (``flow/ci_checks.tcl``) failed on this database with ``CI-FLOW FAIL: place11325/VDD is not connected`` and 12,091 such lines. ``flow/supplies.tcl`` now runs ``global_connect`` after global placement, repair and detailed placement.
 
 Timed again with the corrected constraints (``flow/report_place.tcl``), this placement gave:

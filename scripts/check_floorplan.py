@@ -1,7 +1,6 @@
-"""Holds a placed Albion-HSU database to the floorplan and scan targets.
+"""Usage: openroad -python -exit scripts/check_floorplan.py PLACED.odb [FLOORPLAN.odb] [SLICES.csv]
 
-Run as: openroad -python -exit scripts/check_floorplan.py PLACED.odb [FLOORPLAN.odb] [SLICES.csv]
-The floorplan database (for the starting utilization) and the sliced-register record default to
+The floorplan database, for the starting utilization, and the sliced-register record default to
 2_floorplan.odb and sliced_registers.csv beside the placed database.
 """
 
@@ -315,17 +314,20 @@ def check_scan(block):
     return scan_flops
 
 
-def driven_by_buffers_of(net, root, depth=0):
-    """True where repair has put buffers between scan_en and the pin."""
-    if depth > 20:
-        return False
-    for iterm in net.getITerms():
-        if iterm.isOutputSignal():
-            inst = iterm.getInst()
-            for source in inst.getITerms():
-                if source.isInputSignal() and source.getNet() is not None:
-                    upstream = source.getNet()
-                    return upstream == root or driven_by_buffers_of(upstream, root, depth + 1)
+def driven_by_buffers_of(net, root):
+    """True where repair has put a chain of buffers between scan_en and the pin."""
+    seen = set()
+    while net is not None and net.getName() not in seen:
+        if net == root:
+            return True
+        seen.add(net.getName())
+        drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if len(drivers) != 1:
+            return False
+        inputs = [iterm for iterm in drivers[0].getInst().getITerms() if iterm.isInputSignal()]
+        if len(inputs) != 1:
+            return False
+        net = inputs[0].getNet()
     return False
 
 

@@ -9,10 +9,14 @@ sdc = ["constraints/albion_hsu.sdc"]
 name = "shift"
 sdc = ["constraints/albion_hsu.sdc"]
 
+# The flow's work folder; a run can be judged in another one with -D work=FOLDER.
+[vars]
+work = "build/flow"
+
 [files]
-synth = "build/flow/results/asap7/albion_hsu/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/albion_hsu/base/6_final.odb"
-gds = "build/flow/results/asap7/albion_hsu/base/6_final.gds"
+synth = "$work/results/asap7/albion_hsu/base/1_2_yosys.v"
+odb = "$work/results/asap7/albion_hsu/base/6_final.odb"
+gds = "$work/results/asap7/albion_hsu/base/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x128"

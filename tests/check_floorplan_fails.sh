@@ -17,7 +17,9 @@ database = odb.dbDatabase.create()
 odb.read_db(database, "$work/3_place.odb")
 inst = database.getChip().getBlock().findInst(r"$register")
 x, y = inst.getLocation()
+inst.setPlacementStatus("PLACED")
 inst.setLocation(x + 540, y)
+inst.setPlacementStatus("FIRM")
 odb.write_db(database, "$work/3_place.odb")
 PYTHON
 openroad -python -exit "$work/move.py" > "$work/move.log" 2>&1 || { echo "could not move $register"; exit 1; }

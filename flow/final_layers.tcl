@@ -1,0 +1,4 @@
+# SUPPLY MESH RESISTANCE
+# Values of the kit's extraction rules, per um of wire.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3

@@ -1,3 +1,0 @@
-# DEF of PICTURE_ODB for the layout picture.
-read_db $::env(PICTURE_ODB)
-write_def $::env(PICTURE_DEF)
