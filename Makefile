@@ -21,7 +21,7 @@ NETLIST_INPUTS = $(sort $(wildcard rtl/*.sv)) flow/config.mk
 SYNTH_INPUTS = constraints/albion_hsu.sdc
 FLOORPLAN_INPUTS = flow/floorplan.mk flow/outline.tcl flow/floorplan.tcl flow/pins.tcl flow/scan_swap.tcl \
 	flow/macros.tcl flow/pdn.tcl flow/slices.tcl
-PLACE_INPUTS = flow/place.mk flow/supplies.tcl flow/place_repair.tcl
+PLACE_INPUTS = flow/place.mk flow/global_place_done.tcl flow/scan_stitch.tcl flow/supplies.tcl flow/place_repair.tcl
 
 .PHONY: netlist synth floorplan place ci-flow ci-flow-fails check-floorplan check-floorplan-fails place-picture place-timing
 
@@ -78,6 +78,27 @@ place-timing: place
 		RUN_LOG_NAME_STEM=3_place_timing run
 	$(ORFS) REPORT_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl \
 		RUN_LOG_NAME_STEM=3_3_place_gp_timing run
+
+# CLOCK TREE, ROUTING AND GDS
+CTS_INPUTS = flow/cts.mk flow/cts_prepare.tcl flow/cts.tcl
+ROUTE_INPUTS = flow/route.mk flow/route_layers.tcl flow/route_timing.tcl
+FINAL_INPUTS = flow/route.mk flow/final_layers.tcl flow/final_timing.tcl
+
+.PHONY: cts route final gds
+
+cts: place
+	$(STAGE) cts $(FLOW_STAMPS) $(FLOW_RESULTS)/4_cts.odb "$(CTS_INPUTS)" "place" -- \
+		$(ORFS) do-cts
+
+route: cts
+	$(STAGE) route $(FLOW_STAMPS) $(FLOW_RESULTS)/5_route.odb "$(ROUTE_INPUTS)" "cts" -- \
+		$(ORFS) do-route
+
+final: route
+	$(STAGE) final $(FLOW_STAMPS) $(FLOW_RESULTS)/6_final.gds "$(FINAL_INPUTS)" "route" -- \
+		$(ORFS) do-final
+
+gds: final
 
 # FUNCTION AND SIGN-OFF
 # signoff empties its --out folder, so every target has its own.

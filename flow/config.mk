@@ -33,3 +33,5 @@ export ABC_CLOCK_PERIOD_IN_PS = 889
 # Settings of the later stages live in their own files, so that a change there redoes no synthesis.
 include $(FLOW_SCRIPTS)/floorplan.mk
 include $(FLOW_SCRIPTS)/place.mk
+include $(FLOW_SCRIPTS)/cts.mk
+include $(FLOW_SCRIPTS)/route.mk

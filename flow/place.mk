@@ -5,6 +5,6 @@ export PLACE_DENSITY = 0.55
 export GPL_ROUTABILITY_DRIVEN = 0
 export HOLD_SLACK_MARGIN = 10
 export TNS_END_PERCENT = 100
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/supplies.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/global_place_done.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/supplies.tcl
 export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
