@@ -96,7 +96,7 @@ route: cts
 
 final: route
 	$(STAGE) final $(FLOW_STAMPS) $(FLOW_RESULTS)/6_final.gds "$(FINAL_INPUTS)" "route" -- \
-		$(ORFS) do-final
+		$(ORFS) do-final do-gds
 
 gds: final
 
@@ -139,3 +139,17 @@ bench-fails:
 
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.odb --out $(SIGNOFF_OUT)/early
+
+# WHOLE SIGN-OFF
+# Every stage to GDS, the signoff command and the project's own checks of what it does not measure.
+.PHONY: signoff own-checks
+
+signoff: final
+	signoff run $(SIGNOFF_CONFIG) -j 12 --out $(SIGNOFF_OUT)/full
+	$(MAKE) --no-print-directory own-checks
+
+own-checks: final
+	scripts/scan_shift_sim
+	scripts/reset_sim
+	openroad -python -exit scripts/slvt_share.py $(FLOW_RESULTS)/6_final.odb
+	openroad -python -exit scripts/check_floorplan.py $(FLOW_RESULTS)/6_final.odb

@@ -11,6 +11,8 @@ place_constraints       detailed place     -136.6      -9,270      -15.6 (1)    
 place_convergence       global place                                           0.19                             routability loop turned off
 place_timing            detailed place     -6.9        -55.0       -15.7 (1)             59,117         RTL fixes in merge and peak
 clock_tree_sram_taps    clock tree         -23.9       -154.5      +12.8                                placement of place_constraints (2)
+ci_notch_rail           detailed place     -8.8        -68.8       -15.8 (1)             59,141         rail below the notch kept
+route_first             global route       -40.1       -153.2      +11.0       0         n/a    65,363         detailed route stopped, DRT-0255 (2)
 ======================  =================  ==========  ==========  ==========  ========  =====  ==============  =====================================
 
 (1) before the clock tree, at the fast corner.

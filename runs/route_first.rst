@@ -59,3 +59,37 @@ Both gates for detailed routing held (no overflow, and a slow-corner WNS better 
 An intermediate congestion report of the router marked the inner corner of the L (177.3 um, 111.2 um) as the most crowded place, where the line-buffer write buses of ``u_peak`` pass the notch. The final routing has no overflow there.
 
 The kit has no antenna rules and no diode cell, so the antenna repair after global routing and after detailed routing finds nothing to do (``GRT-0246``).
+
+Detailed routing
+----------------
+
+Detailed routing stopped in its first iteration, 20.8 minutes into the stage (8 minutes of pin access, then 20% of the first iteration with no violation):
+
+.. code-block:: text
+
+   [ERROR DRT-0255] Maze Route cannot find path of net u_store.store_ram\[2\].u_sram.rd_out\[4\] in worker of routeBox ( 263340 0 ) ( 267330 3990 ).
+   [ERROR DRT-0255] Maze Route cannot find path of net u_store.store_ram\[2\].u_sram.addr_in\[7\] in worker of routeBox ( 263340 79800 ) ( 267330 83790 ).
+   [ERROR DRT-0255] Maze Route cannot find path of net net13994 in worker of routeBox ( 263340 71820 ) ( 267330 75810 ).
+   Error: detail_route.tcl, 54 DRT-0255
+   Elapsed time: 20:46.97[h:]min:sec. ... Peak memory: 22672584KB.
+
+All eleven failing nets end on the east pin edge of store SRAM 2 (x = 263.5 um), in every routing box from y = 0 to 84 um. Three faults meet there.
+
+- No SRAM pin lies on an M4 track. The M4 tracks run at 12 nm + 48 nm k, and the pins of every store SRAM sit 24 nm off them (the line buffers 18, 24 or 42 nm, which the router reports as ``DRT-0418`` and ``DRT-0419``). Each of the 267 signal pins of a store SRAM then needs an off-grid access.
+- The pins are 24 nm squares on M4 at the macro's edge, inside the macro's M4 obstruction, so the access has to leave eastwards on M4. A VDD and VSS pair of M5 straps stands 2.4 um east of the edge (x = 265.9 and 266.1 um), with a via stack down to the rails of every row, which closes M4 there. The 1 um keep-out and 1.4 um of cells are all the room the pins get to turn up to M5 and M6.
+- The write data, address and enables run to all four SRAMs, so nets such as ``net13994`` (``wd_in[118]``) cross SRAMs 1 and 2 above M4 and have to drop to the pin inside that strip.
+
+We take the off-grid pins as the main cause, because they apply to every pin of the edge, but no run has yet shown that correcting them is enough. The fix belongs to the floorplan:
+
+- Place each macro so that its pin centres fall on M4 tracks. For the store SRAMs that means y at a multiple of 48 nm, and y = 2.16 um is also on the row grid. The line buffers need their own offsets (+0.27 um for the middle pair, for example).
+- Keep the core's M5 strap pairs at least one strap pitch (5.4 um) clear of a pin edge, or stop them short of the store channels.
+
+We did not run detailed routing again within this work, so the routed database, the DRC count, fill, the final report and the GDS are still open.
+
+==================================  ==============================
+Stage                               Time on six threads
+==================================  ==============================
+Clock tree with repair              14.6 min
+Global routing with repair          29.0 min
+Detailed routing (stopped)          20.8 min, 22.7 GB peak
+==================================  ==============================
