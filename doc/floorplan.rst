@@ -51,6 +51,7 @@ store SRAM 3                ``fakeram_256x128``   278.532, 1.08       R0        
 
 - The store SRAMs stand as two facing pairs flush with the south and east edges of the arm. Buffer b is SRAMs 2b and 2b + 1, and each buffer faces its own 15 um channel, where its write port and read selection are placed. SRAMs 1 and 2 stand back to back with a 2 um gap.
 - The three phi line buffers (those of ``u_rz``, buffer 0 at the top) stack from the north edge at x = 16 um, leaving a 15 um merge strip on the west edge for the link registers and alignment FIFOs. The three r/z line buffers (those of ``u_peak``) stack from the north edge against the inner edge of the notch. Stacked macros are 2 um apart.
+- Every SRAM pin must lie on an M4 track. The pins sit 12 nm above a multiple of 48 nm from the macro's origin and the tracks run at 12 nm + 48 nm k, so each macro's origin is moved by whole rows, up for the store and down for the stacks, to a multiple of 48 nm. Eight rows repeat that phase, so the move is at most 1.89 um. With the pins off the tracks, detailed routing found no access at a store SRAM's edge (runs/route_first.rst). The positions in the table above are before this move.
 - Every macro has a 1 um keep-out in which rows are cut. No row beside a macro is shorter than 14 um, since such a row would get no tap: the stacks stand flush with the north edge and the store with the south and east edges, the merge strip and the store channels are 15 um wide, and the gaps between stacked macros hold no row.
 
 Lane array
