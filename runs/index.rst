@@ -12,6 +12,7 @@ place_convergence       global place                                           0
 place_timing            detailed place     -6.9        -55.0       -15.7 (1)             59,117         RTL fixes in merge and peak
 clock_tree_sram_taps    clock tree         -23.9       -154.5      +12.8                                placement of place_constraints (2)
 ci_notch_rail           detailed place     -8.8        -68.8       -15.8 (1)             59,141         rail below the notch kept
+macro_pin_tracks        clock tree         -20.7       -28.8       +14.2                                pins on tracks, chains stitched
 route_first             global route       -40.1       -153.2      +11.0       0         n/a    65,363         detailed route stopped, DRT-0255 (2)
 ======================  =================  ==========  ==========  ==========  ========  =====  ==============  =====================================
 
