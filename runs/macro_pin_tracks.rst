@@ -12,7 +12,7 @@ The first routing trial (``route_first.rst``) had every SRAM pin 18 to 42 nm off
 
    [WARNING DRT-0418] Term u_peak.lines.buffer\[0\].sram.macro/rd_out[0] has no pins on routing grid
 
-The pins lie 12 nm above a multiple of 48 nm from each macro's origin, and the tracks at 12 nm + 48 nm k. Every macro's origin is now a multiple of 48 nm, which moved the store up one row pitch times four (y = 2.16 um) and each stack down by up to seven rows. The floorplan check passes on the placed database (53.3% of the L, 44.8% of the box, every sliced register on its site).
+The pins lie 12 nm above a multiple of 48 nm from each macro's origin, and the tracks at 12 nm + 48 nm k. Every macro's origin is now a multiple of 48 nm, which moved the store up four rows (to y = 2.16 um) and each stack down by up to seven rows. The floorplan check passes on the placed database (53.3% of the L, 44.8% of the box, every sliced register on its site).
 
 ==========================================  ==============  ==============
 Figure                                      first trial     this run

@@ -4,14 +4,15 @@ Albion-HSU is the seed-finding histogram unit of the endcap calorimeter trigger 
 
 <img src="runs/place_timing.png" width="480" alt="Placed layout: line buffers and store SRAMs in blue, the eight lane columns of sliced registers in red, the notch hatched">
 
-**The design is not signed off.** It is placed at 889 ps with its scan chains, clock tree and global routing tried, but detailed routing stops at the store SRAMs' pin edge (runs/route_first.rst), so there is no GDS and no whole sign-off run yet. The open items stand in `signoff/pending`. Each figure below names the run that gave it.
+**The design is not signed off.** It is placed at 889 ps with its scan chains stitched and its clock tree built. The first detailed routing stopped at the store SRAMs' off-track pins (runs/route_first.rst). The macros now sit with their pins on tracks (runs/macro_pin_tracks.rst), but no detailed routing has finished since, so there is no GDS and no whole sign-off run yet. The open items stand in `signoff/pending`. Each figure below names the run that gave it.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Core clock, setup at SS | 889 ps (1.125 GHz) | WNS -8.8 ps, TNS -69 ps after placement, ideal clocks | runs/place_timing.rst |
-| Core clock, setup after the tree | 889 ps | WNS -40.1 ps after global route, on an earlier placement | runs/route_first.rst |
-| Hold at FF | met | +11.0 ps after global route, on an earlier placement | runs/route_first.rst |
-| SRAM clock lead at FF | at least 45 ps | 41.8 to 60.6 ps (one macro 3.2 ps short) | runs/clock_tree_sram_taps.rst |
+| Core clock, setup after the tree | 889 ps | WNS -20.7 ps, TNS -28.8 ps after the tree with the chains stitched | runs/macro_pin_tracks.rst |
+| Core clock, setup after global route | 889 ps | WNS -40.1 ps, on an earlier placement | runs/route_first.rst |
+| Hold at FF | met | +14.2 ps after the tree, +11.0 ps after global route on an earlier placement | runs/macro_pin_tracks.rst |
+| SRAM clock lead at FF | at least 45 ps | 37.6 to 59.0 ps, store SRAMs 0 and 1 short | runs/macro_pin_tracks.rst |
 | Configuration clock | 100 MHz, asynchronous | register port and crossings met at placement | runs/place_timing.rst |
 | Event rate | at most 675 cycles, 432 at eight lanes | 432 cycles | bench `workload` |
 | Seed latency | at most 22 cycles | 17 cycles worst | bench `dense` |
@@ -20,7 +21,7 @@ Albion-HSU is the seed-finding histogram unit of the endcap calorimeter trigger 
 | Placed cells | about 48,000 | 59,141 before the tree, 65,363 after global route | runs/lane_count.rst |
 | Signal layers | M1 to M7 | M2 to M7, no overflow at global route | runs/route_first.rst |
 | Static IR drop | at most 2.5% per rail | not measured yet | |
-| Scan | full scan, 7 + 1 chains | 7 x 1,420 and 63 flops stitched on a trial placement, shift simulation passes | doc/verification.rst |
+| Scan | full scan, 7 + 1 chains | 7 x 1,421 and 63 flops stitched in the flow; shift simulation passes on a trial netlist | doc/verification.rst |
 | Coverage | 90% of lines and branches | 98.8% and 97.5% | `make function` |
 | Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 | `make function` |
 | DRC and LVS | clean | not run yet | |
