@@ -74,7 +74,7 @@ First review
      - A 60 ps early SRAM clock left 3 to 15 ps of hold slack at FF.
      - minor
      - At least 45 ps of lead at FF, reported for every macro at both corners.
-     - clock tree run: leads of 42 to 74 ps at FF, one macro 3 ps short against its earliest driver (runs/clock_tree_sram_taps.rst); sign-off hold not run yet
+     - clock tree report of every macro at both corners: 37.6 to 59.0 ps at FF against the earliest driver, store SRAMs 0 and 1 short (runs/macro_pin_tracks.rst); sign-off hold not run yet
    * - R13
      - Nothing joined M8 to M6, both horizontal.
      - minor

@@ -67,4 +67,6 @@ Floorplan and scan targets    ``scripts/check_floorplan.py``                  ``
 Seed latency                  the bench, on every record                      ``tests/bench_fails.sh``
 ============================  ==============================================  ===========================================
 
+The CI run (``make test``) passed in a fresh clone in about 31 minutes, with the function checks beside the flow.
+
 Not run yet: gate-level simulation of the final netlist, the scan shift simulation and the reset simulation on a routed netlist, and any test at LANES other than 8.
