@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was read against the requirements by reviewers with no part in it, who worked concrete cases through it and reported only faults that they could show. A second reading of the plan added cases S1 to S5. Every fix below is in the specification. The last column names the bench run or flow run that covers the case and its result on the current design.
+The plan was read against the requirements in independent passes that worked concrete cases through it and kept only the faults that a failing case showed. A second reading of the plan added cases S1 to S5. Every fix below is in the specification. The last column names the bench run or flow run that covers the case and its result on the current design.
 
 First review
 ------------
