@@ -21,7 +21,7 @@ Macros with origin on a 48 nm multiple      0 of 10         10 of 10
 DRT-0418 and DRT-0419 warnings at access    2,002           0
 ==========================================  ==============  ==============
 
-Detailed routing of this database was started but had not finished when the work stopped, so whether the pins now route, and whether the M5 strap pair 2.4 um from the store SRAMs' pin edge still blocks them, is open.
+Global routing of the tree's database then ended with no overflow (25.0% of the resources used, 65,781 cells), and its repair started from a setup WNS of -37.3 ps at the slow corner over 488 endpoints, the worst in ``u_lanes.column[5].u_lane.stage2_q``. That repair and detailed routing had not finished when the work stopped, so whether the pins now route, and whether the M5 strap pair 2.4 um from the store SRAMs' pin edge still blocks them, is open.
 
 Clock tree
 ----------
