@@ -20,6 +20,10 @@ WRITE_DELAY = 4    # merged word k is written at t_k + 4
 HOLD_EDGES = 41    # requests are held from R_0 to R_0 + 40
 COUNTER_MAX = 0xFFFF
 
+# LANE SCHEDULE
+LANE_COUNTS = (6, 8)
+DEFAULT_LANES = 8
+
 # REGISTER MAP
 ADDR_WIDTH = 0x0000
 ADDR_NORM = 0x0040
@@ -36,11 +40,44 @@ NORM_RESET = (2048, 1024, 819, 745, 712, 697, 690)
 
 
 def package_lanes(root):
+    """The committed lane count: the HSU_LANES default, or a plain LANES value."""
     text = Path(root, "rtl", "hsu_pkg.sv").read_text()
-    match = re.search(r"localparam\s+int\s+LANES\s*=\s*(\d+)", text)
+    match = re.search(r"`define\s+HSU_LANES\s+(\d+)", text)
+    match = match or re.search(r"localparam\s+int\s+LANES\s*=\s*(\d+)", text)
     if not match:
         raise ValueError("LANES not found in rtl/hsu_pkg.sv")
     return int(match.group(1))
+
+
+def check_lanes(lanes):
+    if lanes not in LANE_COUNTS:
+        raise ValueError(f"LANES = {lanes} has no read schedule, only {LANE_COUNTS}")
+    return lanes
+
+
+def row_beats(lanes=DEFAULT_LANES):
+    return PHI_BINS // check_lanes(lanes)
+
+
+def event_beats(lanes=DEFAULT_LANES):
+    return ROWS * row_beats(lanes)
+
+
+def read_beat(word, lanes=DEFAULT_LANES):
+    """Beat of the read of store word k after R_0."""
+    if check_lanes(lanes) == 8:
+        return word
+    # three reads, then a beat without one
+    return 4 * (word // 3) + word % 3
+
+
+def read_edge(r0, word, lanes=DEFAULT_LANES):
+    return r0 + read_beat(word, lanes)
+
+
+def free_edge(r0, lanes=DEFAULT_LANES):
+    """First edge at which the buffer of an event read from r0 is free."""
+    return read_edge(r0, EVENT_WORDS - 1, lanes) + 1
 
 
 # TABLES AND REGISTERS
@@ -138,8 +175,8 @@ def rz_smooth(f):
     return (padded[:-2] + 2 * padded[1:-1] + padded[2:] + 2) >> 2
 
 
-def decide_step(row, phi):
-    return ROW_WORDS * min(row + 2, ROWS - 1) + phi // WORD_BINS
+def decide_step(row, phi, lanes=DEFAULT_LANES):
+    return row_beats(lanes) * min(row + 2, ROWS - 1) + phi // lanes
 
 
 def dependency_word(row, phi):
@@ -150,7 +187,7 @@ EARLIER = ((-1, -1), (-1, 0), (-1, 1), (0, -1))
 LATER = ((0, 1), (1, -1), (1, 0), (1, 1))
 
 
-def find_maxima(g, threshold):
+def find_maxima(g, threshold, lanes=DEFAULT_LANES):
     """Maxima as (step, row, phi, energy), in queue order."""
     padded = np.zeros((ROWS + 2, PHI_BINS + 2), dtype=np.int64)
     padded[1:-1, 1:-1] = g
@@ -160,7 +197,7 @@ def find_maxima(g, threshold):
         keep &= centre > padded[1 + dr:ROWS + 1 + dr, 1 + dp:PHI_BINS + 1 + dp]
     for dr, dp in LATER:
         keep &= centre >= padded[1 + dr:ROWS + 1 + dr, 1 + dp:PHI_BINS + 1 + dp]
-    found = [(decide_step(int(r), int(p)), int(r), int(p), int(g[r, p])) for r, p in zip(*np.nonzero(keep))]
+    found = [(decide_step(int(r), int(p), lanes), int(r), int(p), int(g[r, p])) for r, p in zip(*np.nonzero(keep))]
     return sorted(found)
 
 
@@ -175,8 +212,9 @@ class Beat:
     last: bool
 
 
-def queue_beats(maxima):
+def queue_beats(maxima, lanes=DEFAULT_LANES):
     """Beats of one event: each step pops up to two records, then pushes its maxima."""
+    steps = event_beats(lanes)
     by_step = collections.defaultdict(list)
     for step, row, phi, energy in maxima:
         by_step[step].append((row, phi, energy))
@@ -186,13 +224,13 @@ def queue_beats(maxima):
     step = 0
     while True:
         out = [queue.popleft() for _ in range(min(SEED_SLOTS, len(queue)))]
-        if step < EVENT_WORDS:
+        if step < steps:
             for record in by_step[step]:
                 if len(queue) < QUEUE_DEPTH:
                     queue.append(record)
                 else:
                     lost += 1
-        last = step >= EVENT_WORDS - 1 and not queue
+        last = step >= steps - 1 and not queue
         if out or last:
             beats.append(Beat(step, out, last))
         if last:
@@ -216,11 +254,11 @@ class EventResult:
         return tuple((b.last, tuple(b.records)) for b in self.beats)
 
 
-def smooth_and_search(hist, tables):
+def smooth_and_search(hist, tables, lanes=DEFAULT_LANES):
     f = phi_smooth(hist, tables)
     g = rz_smooth(f)
-    maxima = find_maxima(g, tables.threshold)
-    beats, lost = queue_beats(maxima)
+    maxima = find_maxima(g, tables.threshold, lanes)
+    beats, lost = queue_beats(maxima, lanes)
     return EventResult(f, g, maxima, beats, lost)
 
 
@@ -325,9 +363,11 @@ class Event:
 class Timeline:
     """Edge-by-edge account of the links, the store and the reader."""
 
-    def __init__(self, stimulus, variant=Variant()):
+    def __init__(self, stimulus, variant=Variant(), lanes=DEFAULT_LANES):
         self.stimulus = stimulus
         self.variant = variant
+        self.lanes = check_lanes(lanes)
+        self.beats = event_beats(lanes)
         self.events = []
         self.segments = []          # per reset segment: dict(start, counters)
         self.resets = []            # (assert edge e1, release edge a)
@@ -499,9 +539,9 @@ class Timeline:
             self.marker_edges = []
             head.status = "read"
             self.order.popleft()
-            self.read_end = edge + EVENT_WORDS - 1
+            self.read_end = edge + self.beats - 1
             self.previous_end = self.read_end
-            self.release_at[edge + EVENT_WORDS] += 1
+            self.release_at[free_edge(edge, self.lanes)] += 1
             head.holds_buffer = False
             self.counters.add("events")
             self.reader_beats.append((edge, "read", head))
@@ -511,7 +551,7 @@ class Timeline:
             if event.fate is not None:
                 continue
             if event.status == "read":
-                event.fate = "required" if event.r0 + EVENT_WORDS - 1 + 40 <= edge else "optional"
+                event.fate = "required" if event.r0 + self.beats - 1 + 40 <= edge else "optional"
             elif event.status == "marked":
                 event.fate = "required" if event.marker_edge + 40 <= edge else "optional"
             else:
@@ -581,12 +621,12 @@ class Timeline:
         )
 
 
-def check_variants(stimulus):
+def check_variants(stimulus, lanes=DEFAULT_LANES):
     """Run every variant and insist on one answer; returns the first timeline."""
-    first = Timeline(stimulus, VARIANTS[0])
+    first = Timeline(stimulus, VARIANTS[0], lanes)
     reference = first.summary()
     for variant in VARIANTS[1:]:
-        other = Timeline(stimulus, variant).summary()
+        other = Timeline(stimulus, variant, lanes).summary()
         if other[:2] != reference[:2] or [(k, n) for _, k, n in other[2]] != [(k, n) for _, k, n in reference[2]]:
             raise ValueError(f"stimulus depends on unspecified internal timing ({variant})")
         read_edges = [(e, n) for e, k, n in reference[2] if k == "read"]
