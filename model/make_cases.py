@@ -150,6 +150,13 @@ def content_from_parts(stimulus, parts):
     return stimulus.add_content(np.stack([hm.hist_to_words(p) for p in parts]))
 
 
+def realistic_contents(stimulus, rng, lanes, count, limit=3, **shape):
+    """Contents for count events. Other lane counts send at most limit of them again, to keep the case files small."""
+    distinct = count if lanes == hm.DEFAULT_LANES else min(count, limit)
+    contents = [content_from_hist(stimulus, rng, realistic_hist(rng, **shape)) for _ in range(distinct)]
+    return [contents[index % distinct] for index in range(count)]
+
+
 # LINK TIMING
 
 def send(stimulus, content, timing, first=True, count=hm.EVENT_WORDS, links=range(4)):
@@ -239,6 +246,10 @@ class Case:
     results: dict = dataclasses.field(default_factory=dict)
     notes: list = dataclasses.field(default_factory=list)
 
+    @property
+    def lanes(self):
+        return self.program.lanes
+
 
 def tables_at(case, event):
     """Staging tables at the read start, and the alternative if a write may land on it."""
@@ -275,22 +286,27 @@ def tables_at(case, event):
 def evaluate(case, event, tables):
     key = (event.number, tables.key())
     if key not in case.results:
-        case.results[key] = hm.smooth_and_search(case.timeline.histogram(event), tables)
+        case.results[key] = hm.smooth_and_search(case.timeline.histogram(event), tables, case.lanes)
     return case.results[key]
 
 
 def finish(case):
     """Run the model, check the case is well defined and fill in counters."""
     if case.timeline is None:
-        case.timeline = hm.check_variants(case.stimulus)
+        case.timeline = hm.check_variants(case.stimulus, case.lanes)
     pending = [e.number for e in case.timeline.events if e.fate == "pending"]
     if pending:
         raise ValueError(f"{case.name}: events {pending} never decided")
     return case.timeline
 
 
+def case_folder(lanes):
+    return CASES if lanes == hm.DEFAULT_LANES else CASES / f"lanes{lanes}"
+
+
 def write_case(case):
     timeline = finish(case)
+    folder = case_folder(case.lanes)
     stimulus = case.stimulus
     processed = {e.number: i for i, e in enumerate(timeline.processed())}
 
@@ -331,7 +347,7 @@ def write_case(case):
     if level == 0:
         raise ValueError(f"{case.name}: stimulus ends in reset")
     lines.append("0" * 32)
-    (CASES / f"{case.name}_links.hex").write_text(HEADER + "\n".join(lines) + "\n")
+    (folder / f"{case.name}_links.hex").write_text(HEADER + "\n".join(lines) + "\n")
 
     # contents
     content_lines = []
@@ -342,7 +358,7 @@ def write_case(case):
                 content_lines.append("".join(f"{int(b):04x}" for b in reversed(bins)))
     if len(content_lines) > 65536:
         raise ValueError(f"{case.name}: too many contents")
-    (CASES / f"{case.name}_content.hex").write_text(HEADER + "\n".join(content_lines) + "\n")
+    (folder / f"{case.name}_content.hex").write_text(HEADER + "\n".join(content_lines) + "\n")
 
     # expected seed stream
     seed_lines = []
@@ -383,7 +399,7 @@ def write_case(case):
         summary["lost"] += result.lost
         first_after_reset = False
     seed_lines.append("0" * 32)
-    (CASES / f"{case.name}_seeds.hex").write_text(HEADER + "\n".join(seed_lines) + "\n")
+    (folder / f"{case.name}_seeds.hex").write_text(HEADER + "\n".join(seed_lines) + "\n")
 
     # register program: a table write must be acknowledged before the first read start that relies on it
     near_ops = {id(op) for op in case.near.values()}
@@ -396,7 +412,7 @@ def write_case(case):
     # register program, ending with the watchdog edge
     last_edge = max(stimulus.edges, case.program.latest_end)
     ops = list(case.program.ops) + [RegOp(OP_END, trigger=last_edge + 4000, param=getattr(case, "end_param", 0))]
-    (CASES / f"{case.name}_regs.hex").write_text(HEADER + "\n".join(op.line() for op in ops) + "\n")
+    (folder / f"{case.name}_regs.hex").write_text(HEADER + "\n".join(op.line() for op in ops) + "\n")
     return summary
 
 
@@ -419,7 +435,7 @@ def segment_counters(case, edge):
 
 def quiet_edge(case):
     timeline = finish(case)
-    ends = [e.r0 + hm.EVENT_WORDS for e in timeline.processed()] + [case.stimulus.edges]
+    ends = [e.r0 + hm.event_beats(case.lanes) for e in timeline.processed()] + [case.stimulus.edges]
     ends += [e.marker_edge for e in timeline.events if e.marker_edge is not None]
     return max(ends) + 100
 
@@ -438,9 +454,10 @@ def build_workload(lanes, rng):
         program.write(hm.ADDR_THRESHOLD + int(row), int(rng.integers(200, 900)))
     program.add(RegOp(OP_LANES, hm.ADDR_CONFIG, expect=lanes, expect2=lanes, flags=FLAG_CHECK))
     start = setup_done(program)
-    for index in range(8):
-        content = content_from_hist(stimulus, rng, realistic_hist(rng, clusters=(40, 60)))
-        send(stimulus, content, aligned(start + hm.EVENT_WORDS * index))
+    spacing = hm.event_beats(lanes)
+    contents = realistic_contents(stimulus, rng, lanes, 8, limit=4, clusters=(40, 60))
+    for index, content in enumerate(contents):
+        send(stimulus, content, aligned(start + spacing * index))
     stimulus.idle(40)
     case = Case("workload", stimulus, program)
     case.end_param = 1
@@ -457,13 +474,14 @@ def build_core_reset(lanes, rng):
     program.write(hm.ADDR_THRESHOLD + 7, 999)
     program.write(hm.ADDR_WIDTH + 20, 4)
     start = setup_done(program)
-    contents = [content_from_hist(stimulus, rng, realistic_hist(rng)) for _ in range(5)]
+    spacing = hm.event_beats(lanes)
+    contents = realistic_contents(stimulus, rng, lanes, 5)
 
     # first reset: E0 being read, E1 being written, a read in flight
     send(stimulus, contents[0], aligned(start))
     reset_edge = start + 436 + 250
-    partial = reset_edge - (start + hm.EVENT_WORDS)
-    send(stimulus, contents[1], aligned(start + hm.EVENT_WORDS, count=partial), count=partial)
+    partial = reset_edge - (start + spacing)
+    send(stimulus, contents[1], aligned(start + spacing, count=partial), count=partial)
     stimulus.idle(reset_edge - 1 - stimulus.edges)
     release = core_reset(stimulus, 20)
     program.read(hm.ADDR_THRESHOLD + 7, 999, trigger=reset_edge - 4, expect2=hm.THRESHOLD_RESET)
@@ -473,10 +491,10 @@ def build_core_reset(lanes, rng):
     stimulus.edge(words=[hm.LinkWord(False, contents[1], 300), hm.LinkWord(True, contents[1], 0), None, None])
     first = stimulus.edges + 1
     send(stimulus, contents[2], aligned(first))
-    send(stimulus, contents[3], aligned(first + hm.EVENT_WORDS))
+    send(stimulus, contents[3], aligned(first + spacing))
     stimulus.idle(40)
     case = Case("core_reset", stimulus, program)
-    case.timeline = hm.check_variants(stimulus)
+    case.timeline = hm.check_variants(stimulus, lanes)
     events = case.timeline.processed()
     e3 = events[-1]
     program.read(hm.ADDR_STRAY, 0, trigger=events[-2].r0 + 100)
@@ -491,7 +509,7 @@ def build_core_reset(lanes, rng):
     write.flags |= FLAG_IMMEDIATE
     send(stimulus, contents[4], aligned(release + 2))
     stimulus.idle(60)
-    case.timeline = hm.check_variants(stimulus)
+    case.timeline = hm.check_variants(stimulus, lanes)
     last = case.timeline.processed()[-1]
     write.deadline = last.r0
     program.read_table(hm.ADDR_THRESHOLD + 9)
@@ -527,18 +545,29 @@ def build_cfg_reset(lanes, rng):
         program.write(hm.ADDR_WIDTH + row, 1 + row % 2 * 2)
     program.write(hm.ADDR_THRESHOLD + 4, 300)
     start = setup_done(program)
-    for index in range(6):
-        content = content_from_hist(stimulus, rng, realistic_hist(rng))
-        send(stimulus, content, aligned(start + hm.EVENT_WORDS * index))
+    spacing = hm.event_beats(lanes)
+
+    # The held write needs a configuration edge 1.5 to 6.5 ns after the read start of event 3,
+    # so events 3 to 5 come later by as many edges as that takes.
+    def held_phase(r0):
+        return cfg_time(first_cfg_after(core_time(r0) + 1.5)) - core_time(r0)
+
+    delay = 0
+    while not 1.5 < held_phase(start + 3 * spacing + delay + hm.EVENT_WORDS + hm.WRITE_DELAY) <= 6.5:
+        delay += 1
+    for index, content in enumerate(realistic_contents(stimulus, rng, lanes, 6)):
+        send(stimulus, content, aligned(start + spacing * index + (delay if index >= 3 else 0)))
     stimulus.idle(40)
     case = Case("cfg_reset", stimulus, program)
-    case.timeline = hm.check_variants(stimulus)
+    case.timeline = hm.check_variants(stimulus, lanes)
     events = case.timeline.processed()
+    if not 1.5 < held_phase(events[3].r0) <= 6.5:
+        raise ValueError("cfg_reset: no configuration edge shortly after the read start of event 3")
     program.read_table(hm.ADDR_THRESHOLD + 4, trigger=events[0].r0 + 150)
     program.add(RegOp(OP_CFG_READ, hm.ADDR_THRESHOLD + 4, expect=300, expect2=300, trigger=events[1].r0 + 150,
                       param=2, flags=FLAG_CHECK), span=700)
     program.add(RegOp(OP_CFG_HELD, hm.ADDR_NORM + 6, 1234, expect=hm.NORM_RESET[6], expect2=hm.NORM_RESET[6],
-                      trigger=events[3].r0 - 80, event=3, param=3, flags=FLAG_CHECK), span=3 * 432 + 700)
+                      trigger=events[3].r0 - 80, event=3, param=3, flags=FLAG_CHECK), span=3 * spacing + 700)
     program.write(hm.ADDR_NORM + 5, 777)
     program.read(hm.ADDR_NORM + 5, 777)
     program.read(hm.ADDR_NORM + 6, hm.NORM_RESET[6])
@@ -551,7 +580,7 @@ def build_cfg_reset(lanes, rng):
 def build_skew(lanes, rng):
     stimulus, program = new_stimulus(), RegProgram(lanes)
     start = setup_done(program)
-    contents = [content_from_hist(stimulus, rng, realistic_hist(rng)) for _ in range(8)]
+    contents = realistic_contents(stimulus, rng, lanes, 8)
     seen = []
 
     # skew 0 to 3 with pauses
@@ -571,13 +600,14 @@ def build_skew(lanes, rng):
         edge = max(max(t) for t in timing) + int(rng.integers(0, 12))
 
     # back to back with a fixed skew of up to three words
+    spacing = hm.event_beats(lanes)
     offsets = (0, 3, 1, 2)
     send(stimulus, contents[4], aligned(edge, offsets))
-    send(stimulus, contents[5], aligned(edge + hm.EVENT_WORDS, offsets))
-    edge += 2 * hm.EVENT_WORDS + 3
+    send(stimulus, contents[5], aligned(edge + spacing, offsets))
+    edge += 2 * spacing + 3
 
     # with pauses across the boundary of two events
-    timing_pair = skewed(rng, [edge, edge + hm.EVENT_WORDS], hm.EVENT_WORDS, 3, 0.05, 2, 0.3)
+    timing_pair = skewed(rng, [edge, edge + spacing], hm.EVENT_WORDS, 3, 0.05, 2, 0.3)
     for index, timing in enumerate(timing_pair):
         send(stimulus, contents[6 + index], timing)
     edge = max(max(t) for t in timing_pair[1]) + 20
@@ -629,12 +659,17 @@ def build_framing(lanes, rng):
         raise ValueError(f"framing: {counters}")
     counter_reads(program, counters, quiet)
 
+    # The stray counter is the same at every lane count, so only the eight-lane set saturates it
+    # and the other sets stay small.
+    if lanes != hm.DEFAULT_LANES:
+        return case
+
     # enough stray words to saturate the counter
     stimulus.idle(max(0, program.latest_end + 20 - stimulus.edges))
     for k in range(16400):
         stimulus.edge(words=[hm.LinkWord(False, contents[k % 4], k % hm.EVENT_WORDS)] * 4)
     stimulus.idle(40)
-    case.timeline = hm.check_variants(stimulus)
+    case.timeline = hm.check_variants(stimulus, lanes)
     quiet = quiet_edge(case)
     counters = segment_counters(case, quiet)
     if counters.stray != hm.COUNTER_MAX:
@@ -646,6 +681,7 @@ def build_framing(lanes, rng):
 def build_overrun(lanes, rng):
     stimulus, program = new_stimulus(), RegProgram(lanes)
     edge = setup_done(program)
+    spacing = hm.event_beats(lanes)
     contents = [content_from_hist(stimulus, rng, realistic_hist(rng)) for _ in range(3)]
     case = Case("overrun", stimulus, program)
 
@@ -653,13 +689,13 @@ def build_overrun(lanes, rng):
         for link in links:
             stimulus.place(at, link, hm.LinkWord(True, contents[2], 5))
 
-    def follow(at, offsets, count, gap=(0, 0, 0, 0)):
+    def follow(at, offsets, count, gap=(0, 0, 0, 0), gaps=()):
         """Events back to back from edge at; the slow links may idle after the first one."""
         for index in range(count):
             send(stimulus, contents[1 + index % 2], aligned(at, offsets))
             if index == 0:
                 offsets = tuple(o + g for o, g in zip(offsets, gap))
-            at += hm.EVENT_WORDS
+            at += gaps[index] if index < len(gaps) else spacing
         return at
 
     def tail_word_drops_event(s):
@@ -690,16 +726,35 @@ def build_overrun(lanes, rng):
                 one_word(at, range(4))
                 at += 1
             send(stimulus, contents[index], aligned(at))
-            at += hm.EVENT_WORDS
+            at += spacing
         return at
 
     def leading_one_word_event(s, lead, gap):
         # The one-word event costs the slow links nothing, yet its marker holds the next read start
         # by one edge. With lead 1 the next first words drop it, with lead 2 it is dropped at the
-        # edge that merges the leading event's word 431.
+        # edge that merges the leading event's word 431. The event after next takes the first
+        # event's buffer in the edge it is freed, so at six lanes it comes one edge short of E.
         send(stimulus, contents[0], aligned(s, (0, lead, lead, lead)))
         one_word(s + 432)
-        return follow(s + 433, (0, lead - 1, lead - 1, lead - 1), 3, gap)
+        gaps = (hm.free_edge(0, lanes), spacing)
+        return follow(s + 433, (0, lead - 1, lead - 1, lead - 1), 3, gap, gaps)
+
+    def buffer_free_edge(s, early):
+        # The third event's word 0 comes at the free edge of the first one's buffer, or one edge
+        # before it. The second event's read start waits for the first read.
+        send(stimulus, contents[0], aligned(s))
+        send(stimulus, contents[1], aligned(s + hm.EVENT_WORDS))
+        first_read = s + hm.EVENT_WORDS + hm.WRITE_DELAY
+        third = hm.free_edge(first_read, lanes) - hm.WRITE_DELAY - early
+        send(stimulus, contents[2], aligned(third))
+        return third + hm.EVENT_WORDS
+
+    def word_rate(s):
+        at = s
+        for index in range(3):
+            send(stimulus, contents[index], aligned(at))
+            at += hm.EVENT_WORDS
+        return at
 
     idle_edge = (0, 1, 1, 1)
     full_rate = (0, 0, 0, 0)
@@ -712,11 +767,19 @@ def build_overrun(lanes, rng):
         ("leading one-word event, full rate", lambda s: leading_one_word_event(s, 1, full_rate), "RDRRO"),
         ("drop at word 431, one idle edge", lambda s: leading_one_word_event(s, 2, idle_edge), "DRRR"),
     )
+    if lanes != 8:
+        sections += (
+            ("one event per 432 edges", word_rate, "RRO"),
+            ("word 0 at the free edge of a buffer", lambda s: buffer_free_edge(s, 0), "RRR"),
+            ("word 0 one edge before the free edge", lambda s: buffer_free_edge(s, 1), "RRO"),
+        )
+    # at six lanes the reads can trail the last link word by two events' idle beats
+    settle = 40 + 2 * (spacing - hm.EVENT_WORDS)
     overruns = 0
     for title, build, expect in sections:
         known = len(finish(case).events) if case.timeline else 0
         build(edge)
-        stimulus.idle(40)
+        stimulus.idle(settle)
         case.timeline = None
         timeline = finish(case)
         events = timeline.events[known:]
@@ -745,7 +808,8 @@ def build_overrun(lanes, rng):
 def build_drops(lanes, rng):
     stimulus, program = new_stimulus(), RegProgram(lanes)
     start = setup_done(program)
-    contents = [content_from_hist(stimulus, rng, realistic_hist(rng)) for _ in range(6)]
+    spacing = hm.event_beats(lanes)
+    contents = realistic_contents(stimulus, rng, lanes, 6)
 
     def skew_drop(edge, content, link, at):
         timing = aligned(edge)
@@ -755,15 +819,15 @@ def build_drops(lanes, rng):
 
     edge = skew_drop(start, contents[0], 3, 10) + 25                     # before any processed event
     send(stimulus, contents[1], aligned(edge))                            # E0
-    edge += hm.EVENT_WORDS + 10
+    edge += spacing + 10
     send(stimulus, contents[2], aligned(edge, count=50), count=50)         # cut by the next first
     edge = skew_drop(edge + 50, contents[3], 0, 200) + 15                 # right behind it
     send(stimulus, contents[4], aligned(edge))                            # E1
-    edge += hm.EVENT_WORDS
+    edge += spacing
     send(stimulus, contents[0], aligned(edge, count=20), count=20)         # while E1 is read
     edge += 20
     send(stimulus, contents[5], aligned(edge))                            # E2
-    edge += hm.EVENT_WORDS + 600
+    edge += spacing + 600
     send(stimulus, contents[3], aligned(edge))                            # E3
     edge += hm.EVENT_WORDS + 5
     edge = skew_drop(edge, contents[1], 1, 431 - 5) + 900                 # after the last processed event
@@ -795,6 +859,7 @@ def candidate_write(rng, kind, tables, hist):
 def build_tables(lanes, rng):
     stimulus, program = new_stimulus(), RegProgram(lanes)
     start = setup_done(program)
+    spacing = hm.event_beats(lanes)
     hists = [realistic_hist(rng, clusters=(35, 50)) for _ in range(4)]
     contents = [content_from_hist(stimulus, rng, h) for h in hists]
 
@@ -804,7 +869,7 @@ def build_tables(lanes, rng):
     plan = []
     index = 0
     while len(covered) < 41 or pre_offsets:
-        r0 = start + 436 + hm.EVENT_WORDS * index
+        r0 = start + 436 + spacing * index
         if index % 4 == 3 and pre_offsets:
             plan.append(("pre", pre_offsets.pop(0), 0))
         else:
@@ -822,7 +887,7 @@ def build_tables(lanes, rng):
         if index > 90:
             raise ValueError("tables: offsets not covered")
     for index in range(len(plan)):
-        send(stimulus, contents[index % 4], aligned(start + hm.EVENT_WORDS * index))
+        send(stimulus, contents[index % 4], aligned(start + spacing * index))
     stimulus.idle(60)
     case = Case("tables", stimulus, program)
     timeline = finish(case)
@@ -830,16 +895,16 @@ def build_tables(lanes, rng):
 
     kinds = ("width", "norm", "threshold")
     for index, ((when, offset, cfg_edge), event) in enumerate(zip(plan, events)):
-        if event.r0 != start + 436 + hm.EVENT_WORDS * index:
+        if event.r0 != start + 436 + spacing * index:
             raise ValueError("tables: read start differs from the plan")
         old = program.tables.copy()
         hist = hists[index % 4]
-        before = hm.smooth_and_search(hist, old).signature()
+        before = hm.smooth_and_search(hist, old, lanes).signature()
         for attempt in range(200):
             addr, data = candidate_write(rng, kinds[index % 3], old, hist)
             new = old.copy()
             hm.register_write(new, hm.Counters(), addr, data)
-            if new.key() != old.key() and hm.smooth_and_search(hist, new).signature() != before:
+            if new.key() != old.key() and hm.smooth_and_search(hist, new, lanes).signature() != before:
                 break
         else:
             raise ValueError(f"tables: no visible write for event {index}")
@@ -889,21 +954,24 @@ def step_losses(result):
     return losses
 
 
-def near_tie_plans(rng, events=4):
+def near_tie_plans(rng, lanes):
     """Row 35 maxima at width 0 whose row 34 up-left neighbour is exactly 2^bit lower.
 
     Setting that bit in the neighbour, or clearing it in the maximum, makes a tie that the maximum
-    must lose. Every maximum also rounds up in the r/z sum. Peaks three bins apart meet every lane
-    four times an event.
+    must lose. Every maximum also rounds up in the r/z sum. Peaks three bins apart meet each of
+    eight lanes four times an event. Three shares a factor with six, so at six lanes the peaks are
+    five bins apart and six events are needed.
     """
-    phis = list(range(1, hm.PHI_BINS - 1, 3))
-    bits = {lane: list(range(16)) for lane in range(hm.WORD_BINS)}
+    spread, events = (3, 4) if lanes == 8 else (5, 6)
+    phis = list(range(1, hm.PHI_BINS - 1, spread))
+    bits = {lane: 0 for lane in range(lanes)}
     plans = []
     for _ in range(events):
         hist = np.zeros((hm.ROWS, hm.PHI_BINS), dtype=np.int64)
         planned = []
         for phi in phis:
-            bit = bits[phi % hm.WORD_BINS].pop(0)
+            bit = bits[phi % lanes] % 16
+            bits[phi % lanes] += 1
             base = int(rng.integers(256, 16384)) & ~(1 << bit)
             energy = max(base, 256) | (1 << bit)
             # g(35, phi) = (f(34, phi) + 2 f(35, phi) + 2) >> 2, g(34, phi - 1) = (2 f(34, phi - 1) + 2) >> 2
@@ -923,14 +991,14 @@ def build_dense(lanes, rng):
         program.write(hm.ADDR_WIDTH + row, 0)
     hists = []
 
-    # tail: four maxima in row 33 and four in row 35 in every step of the last row
+    # tail: maxima on every other bin of rows 33 and 35, LANES of them in each step of the last row
     hist = np.zeros((hm.ROWS, hm.PHI_BINS), dtype=np.int64)
     for p in range(0, hm.PHI_BINS, 2):
         height = int(rng.integers(2000, 60000))
         hist[32, p] = 16
         hist[33, p] = height
         hist[35, p] = height + 8
-    # one step with seven maxima, so an odd number is lost in one edge
+    # one maximum fewer in one step, so an odd number is lost in one edge
     hist[35, 42] = 0
     # a dense row in the middle fills the queue as well
     for p in range(0, hm.PHI_BINS, 2):
@@ -959,43 +1027,45 @@ def build_dense(lanes, rng):
     for index in range(hm.ROWS):
         program.write(hm.ADDR_THRESHOLD + index, [0, 200, 256][index % 3])
     start = setup_done(program)
+    spacing = hm.event_beats(lanes)
     contents = [content_from_hist(stimulus, rng, np.minimum(h, hm.BIN_MAX)) for h in hists]
     for index, content in enumerate(contents):
-        send(stimulus, content, aligned(start + hm.EVENT_WORDS * index))
+        send(stimulus, content, aligned(start + spacing * index))
     threshold_peaks = np.zeros((hm.ROWS, hm.PHI_BINS), dtype=np.int64)
     for row in range(2, hm.ROWS, 3):
         threshold_peaks[row, 10 + row] = 511                # g = 256, equal to the threshold
         threshold_peaks[row, 60 + row % 30] = 510           # g = 255
     content = content_from_hist(stimulus, rng, threshold_peaks)
-    send(stimulus, content, aligned(start + hm.EVENT_WORDS * len(hists)))
+    send(stimulus, content, aligned(start + spacing * len(hists)))
 
     # row 35 maxima one bit above their row 34 up-left neighbour, every lane and bit
-    plans = near_tie_plans(rng)
+    plans = near_tie_plans(rng, lanes)
     for index, (hist, _) in enumerate(plans):
         content = content_from_hist(stimulus, rng, hist)
-        send(stimulus, content, aligned(start + hm.EVENT_WORDS * (len(hists) + 1 + index)))
+        send(stimulus, content, aligned(start + spacing * (len(hists) + 1 + index)))
     stimulus.idle(60)
     case = Case("dense", stimulus, program)
     timeline = finish(case)
     tables = program.tables
-    tail = hm.smooth_and_search(hists[0], tables)
-    per_step = max(sum(1 for m in tail.maxima if m[0] == s) for s in range(420, 432))
+    tail = hm.smooth_and_search(hists[0], tables, lanes)
+    last_row = range(spacing - hm.row_beats(lanes), spacing)
+    per_step = max(sum(1 for m in tail.maxima if m[0] == s) for s in last_row)
     odd_losses = sum(1 for count in step_losses(tail).values() if count % 2)
-    ties = hm.smooth_and_search(hists[1], tables)
+    ties = hm.smooth_and_search(hists[1], tables, lanes)
     directions = tie_directions(ties.g, tables.threshold)
-    if per_step < 8 or tail.lost == 0 or odd_losses == 0 or len(directions) != 8:
+    if per_step < lanes or tail.lost == 0 or odd_losses == 0 or len(directions) != 8:
         raise ValueError(f"dense: tail {per_step}, lost {tail.lost}, odd losses {odd_losses}, "
                          f"ties {sorted(directions)}")
     covered = set()
     for hist, planned in plans:
-        result = hm.smooth_and_search(hist, tables)
+        result = hm.smooth_and_search(hist, tables, lanes)
         sent = {record for beat in result.beats for record in beat.records}
         for phi, bit, energy in planned:
             neighbour = int(result.g[hm.ROWS - 2, phi - 1])
             if (hm.ROWS - 1, phi, energy) not in sent or neighbour != energy - (1 << bit):
                 raise ValueError(f"dense: near tie at phi {phi}, bit {bit} not sent as planned")
-            covered.add((phi % hm.WORD_BINS, bit))
-    if len(covered) != hm.WORD_BINS * 16:
+            covered.add((phi % lanes, bit))
+    if len(covered) != lanes * 16:
         raise ValueError(f"dense: near ties cover {len(covered)} lanes and bits")
     quiet = quiet_edge(case)
     counter_reads(program, segment_counters(case, quiet), quiet)
@@ -1045,11 +1115,12 @@ def build_kernel(lanes, rng):
     contents = [content_from_parts(stimulus, full), content_from_parts(stimulus, high),
                 content_from_parts(stimulus, spikes),
                 content_from_hist(stimulus, rng, realistic_hist(rng, amplitude=(2000, 65000)))]
+    spacing = hm.event_beats(lanes)
     for index, content in enumerate(contents):
-        send(stimulus, content, aligned(start + hm.EVENT_WORDS * index))
+        send(stimulus, content, aligned(start + spacing * index))
     stimulus.idle(40)
     case = Case("kernel", stimulus, program)
-    timeline = hm.check_variants(stimulus)
+    timeline = hm.check_variants(stimulus, lanes)
     last = timeline.processed()[-1]
 
     # random tables for two more events
@@ -1070,9 +1141,9 @@ def build_kernel(lanes, rng):
     edge = setup_done(program)
     stimulus.idle(edge - 1 - stimulus.edges)
     send(stimulus, content_from_parts(stimulus, high[::-1]), aligned(edge))
-    send(stimulus, content_from_hist(stimulus, rng, realistic_hist(rng)), aligned(edge + hm.EVENT_WORDS))
+    send(stimulus, content_from_hist(stimulus, rng, realistic_hist(rng)), aligned(edge + spacing))
     stimulus.idle(60)
-    case.timeline = hm.check_variants(stimulus)
+    case.timeline = hm.check_variants(stimulus, lanes)
     quiet = quiet_edge(case)
     counter_reads(program, segment_counters(case, quiet), quiet)
     saturated = sum(int((evaluate(case, e, tables_at(case, e)[0]).f == hm.BIN_MAX).sum())
@@ -1096,13 +1167,13 @@ BUILDERS = {
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Write the bench cases into tests/cases.")
+    parser = argparse.ArgumentParser(description="Write the bench cases into tests/cases, or tests/cases/lanesN.")
     parser.add_argument("names", nargs="*", default=list(BUILDERS))
+    parser.add_argument("--lanes", type=int, choices=hm.LANE_COUNTS, default=hm.package_lanes(ROOT))
     args = parser.parse_args()
-    lanes = hm.package_lanes(ROOT)
-    if lanes != 8:
-        raise SystemExit(f"the model covers LANES = 8 only, hsu_pkg has {lanes}")
-    CASES.mkdir(parents=True, exist_ok=True)
+    lanes = args.lanes
+    folder = case_folder(lanes)
+    folder.mkdir(parents=True, exist_ok=True)
     for seed, name in enumerate(BUILDERS):
         if name not in args.names:
             continue
@@ -1111,7 +1182,7 @@ def main():
         summary = write_case(case)
         extra = getattr(case, "extra_restarts", 0)
         if extra:
-            path = CASES / f"{name}_seeds.hex"
+            path = folder / f"{name}_seeds.hex"
             lines = path.read_text().splitlines()
             lines[-1:] = [f"{4 << 124:032x}"] * extra + ["0" * 32]
             path.write_text("\n".join(lines) + "\n")
