@@ -106,7 +106,7 @@ SIGNOFF_CONFIG = signoff/albion_hsu.toml
 SIGNOFF_OUT = build/signoff
 SIGNOFF_CORES ?= 4
 
-.PHONY: test ci model-test cases bench function bench-fails early
+.PHONY: test ci model-test cases bench function bench-fails bench-lanes6 early
 
 test: ci
 
@@ -136,6 +136,24 @@ bench-fails:
 	verilator --binary --timing -Wno-fatal -Irtl $(RTL_FILES) tb/models/*.v tb/albion_hsu_tb.sv \
 		--top-module albion_hsu_tb -Mdir build/bench_fails/obj -j 4 > build/bench_fails.log 2>&1
 	tests/bench_fails.sh $(BENCH_BINARY)
+
+# Six lanes: the same runs against the six-lane cases, with LANES set on the command line.
+LANES6_BINARY = build/bench_lanes6/obj/Valbion_hsu_tb
+BENCH_RUNS = $(shell python3 -c "import json; print(' '.join(a.split('=')[1] for a in json.load(open('design.json'))['bench']['plusargs']))")
+
+bench-lanes6:
+	mkdir -p build/bench_lanes6
+	verilator --binary --timing -Wno-fatal -DHSU_LANES=6 -Irtl $(RTL_FILES) tb/models/*.v tb/albion_hsu_tb.sv \
+		--top-module albion_hsu_tb -Mdir build/bench_lanes6/obj -j 4 > build/bench_lanes6/build.log 2>&1
+	@status=0; for run in $(BENCH_RUNS); do \
+		log=build/bench_lanes6/$$run.log; \
+		$(LANES6_BINARY) +test=$$run +cases=tests/cases/lanes6 +period_ns=0.889 > $$log 2>&1; \
+		if grep -q '^BENCH PASS$$' $$log && ! grep -q 'BENCH FAIL' $$log; then \
+			echo "$$run: BENCH PASS"; \
+		else \
+			echo "$$run: BENCH FAIL"; grep -m 3 ERROR $$log; status=1; \
+		fi; \
+	done; exit $$status
 
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.odb --out $(SIGNOFF_OUT)/early

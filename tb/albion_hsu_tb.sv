@@ -10,6 +10,9 @@ module albion_hsu_tb;
   localparam int MAX_EVENTS = 256;
   localparam int MAX_RESETS = 256;
   localparam int EVENT_WORDS = 432;
+  localparam int LANES = hsu_pkg::LANES;
+  localparam int ROW_BEATS = 96 / LANES;
+  localparam int EVENT_BEATS = 36 * ROW_BEATS;
   localparam int LATENCY_BOUND = 22;
   localparam int HOLD_EDGES = 41;
   localparam real CFG_PERIOD = 10.0;
@@ -89,6 +92,7 @@ module albion_hsu_tb;
 
   // CASE FILES
   string test_name;
+  string case_folder = "tests/cases";
   logic [127:0] link_program [LINK_LINES];
   logic [127:0] content [CONTENT_LINES];
   logic [127:0] expected [SEED_LINES];
@@ -202,7 +206,7 @@ module albion_hsu_tb;
   task automatic load_file(input string kind, output bit ok);
     string path;
     int handle;
-    path = {"tests/cases/", test_name, "_", kind, ".hex"};
+    path = {case_folder, "/", test_name, "_", kind, ".hex"};
     handle = $fopen(path, "r");
     ok = handle != 0;
     if (!ok) begin
@@ -320,6 +324,12 @@ module albion_hsu_tb;
   end
 
   // READ SCHEDULE
+  // Store word k is read in beat k, or at six lanes three words in every four beats.
+  function automatic int read_beat(input int word);
+    if (LANES == 6) return 4 * (word / 3) + word % 3;
+    return word;
+  endfunction
+
   task automatic note_last_word(input int index, input int edge_number);
     int start;
     if (index >= events_known) begin
@@ -333,7 +343,7 @@ module albion_hsu_tb;
     if (!header_first[index] && previous_end + 1 > start) start = previous_end + 1;
     read_start[index] = start + header_d[index];
     read_start_known[index] = 1'b1;
-    previous_end = read_start[index] + EVENT_WORDS - 1;
+    previous_end = read_start[index] + EVENT_BEATS - 1;
     if (read_start[index] != header_r0[index])
       error($sformatf("event %0d: read start %0d from the link timing, the case expects %0d",
                       index, read_start[index], header_r0[index]));
@@ -477,7 +487,7 @@ module albion_hsu_tb;
         row = int'(seed_data[29 * slot +: 6]);
         phi = int'(seed_data[29 * slot + 6 +: 7]);
         word = 12 * (row + 2 > 35 ? 35 : row + 2) + (phi + 7 > 95 ? 95 : phi + 7) / 8;
-        latency = loaded - (event_read_start(index) + word);
+        latency = loaded - (event_read_start(index) + read_beat(word));
         if (latency > max_latency) max_latency = latency;
         if (latency > LATENCY_BOUND || latency < 1)
           error($sformatf("event %0d: record (%0d,%0d) left %0d edges after the read of word %0d",
@@ -495,8 +505,8 @@ module albion_hsu_tb;
       error($sformatf("event %0d used a table write whose request came after its read start", index));
     if (need[index] == 2 && !done_new && done_old)
       error($sformatf("event %0d missed a table write acknowledged before its read start", index));
-    if (loaded > event_read_start(index) + EVENT_WORDS - 1 + LATENCY_BOUND)
-      error($sformatf("event %0d: seed_last at edge %0d, later than %0d edges after its last read",
+    if (loaded > event_read_start(index) + EVENT_BEATS - 1 + LATENCY_BOUND)
+      error($sformatf("event %0d: seed_last at edge %0d, later than %0d edges after its last beat",
                       index, loaded, LATENCY_BOUND));
     last_edge[index] = loaded;
     finish_step[index] = done_new && !done_old ? int'(header[11:0]) : int'(header[23:12]);
@@ -708,7 +718,10 @@ module albion_hsu_tb;
     if (int'(op[63:32]) > 0 && acked >= core_time(int'(op[63:32])))
       error($sformatf("access to %h acknowledged after core edge %0d, later than the case allows",
                       addr, int'(op[63:32])));
-    if (kind == OP_LANES) $display("FIGURE lanes %0d", rdata);
+    if (kind == OP_LANES) begin
+      $display("FIGURE lanes %0d", rdata);
+      if (rdata != LANES) error($sformatf("CONFIG reads %0d, the design is built with %0d lanes", rdata, LANES));
+    end
   endtask
 
   task automatic near_write(input logic [255:0] op);
@@ -915,6 +928,8 @@ module albion_hsu_tb;
     core_end_time[0] = 0.0;
     core_resets = 1;
     verbose = $test$plusargs("verbose");
+    void'($value$plusargs("cases=%s", case_folder));
+    if (LANES != 6 && LANES != 8) error($sformatf("no read schedule for %0d lanes", LANES));
     if (!$value$plusargs("test=%s", test_name)) begin
       $display("ERROR no +test=NAME given");
       $display("BENCH FAIL");
@@ -951,10 +966,14 @@ module albion_hsu_tb;
 
   task automatic report_figures();
     int hit;
+    int event_cycles;
     if (end_param[0] && events_known >= 2) begin
-      $display("FIGURE event_cycles %0d",
-               (last_edge[events_known - 1] - finish_step[events_known - 1] - last_edge[0] + finish_step[0]
-                + (events_known - 1) / 2) / (events_known - 1));
+      event_cycles = (last_edge[events_known - 1] - finish_step[events_known - 1] - last_edge[0] + finish_step[0]
+                      + (events_known - 1) / 2) / (events_known - 1);
+      $display("FIGURE event_cycles %0d", event_cycles);
+      if (event_cycles != EVENT_BEATS)
+        error($sformatf("events back to back take %0d edges each, the read schedule gives %0d",
+                        event_cycles, EVENT_BEATS));
     end
     hit = 0;
     for (int index = 0; index < 41; index++) if (post_offsets_hit[index] > 0) hit++;
