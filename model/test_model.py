@@ -329,5 +329,107 @@ class Links(unittest.TestCase):
         self.assertEqual((d.reason, d.drop_edge), ("overrun", 1321))
 
 
+class SixLanes(unittest.TestCase):
+
+    def test_read_schedule(self):
+        # three reads, then a beat without one; each row is 12 words in 16 beats
+        self.assertEqual((hm.row_beats(6), hm.event_beats(6)), (16, 576))
+        self.assertEqual([hm.read_beat(k, 6) for k in (0, 1, 2, 3, 11, 12, 431)], [0, 1, 2, 4, 14, 16, 574])
+        self.assertEqual([hm.read_beat(12 * row, 6) for row in range(36)], [16 * row for row in range(36)])
+        self.assertEqual(len({hm.read_beat(k, 6) for k in range(hm.EVENT_WORDS)}), hm.EVENT_WORDS)
+        self.assertEqual((hm.free_edge(1000, 6), hm.free_edge(1000, 8)), (1575, 1432))
+        self.assertEqual([hm.read_beat(k) for k in (0, 3, 431)], [0, 3, 431])
+        with self.assertRaises(ValueError):
+            hm.event_beats(12)
+
+    def test_dependency_read_near_step(self):
+        # The last word a bin depends on is read up to two beats after the step that decides it at
+        # six lanes (bin 17 needs word 3, read in beat 4 of the row), and up to one at eight.
+        for lanes, spread in ((6, {-1, 0, 1, 2}), (8, {0, 1})):
+            found = {hm.read_beat(hm.dependency_word(row, phi), lanes) - hm.decide_step(row, phi, lanes)
+                     for row in range(hm.ROWS) for phi in range(hm.PHI_BINS)}
+            self.assertEqual(found, spread)
+        self.assertEqual(hm.read_beat(hm.dependency_word(0, 17), 6) - hm.decide_step(0, 17, 6), 2)
+
+    def test_single_peak_queue_timing(self):
+        # decided in step 16 * 12 + 50 // 6 = 200, leaves in step 201, seed_last alone in step 575
+        hist = empty()
+        hist[10, 50] = 1000
+        result = hm.smooth_and_search(hist, tables(width=0), 6)
+        self.assertEqual(result.maxima, [(200, 10, 50, 500)])
+        self.assertEqual([(b.step, b.records, b.last) for b in result.beats],
+                         [(201, [(10, 50, 500)], False), (575, [], True)])
+        self.assertEqual([(b.step, b.last) for b in hm.queue_beats([], 6)[0]], [(575, True)])
+
+    def test_tail_rows_interleave(self):
+        # rows 33 to 35 are all decided while row 35 streams, in steps 560 to 575
+        self.assertEqual([hm.decide_step(row, 95, 6) for row in (32, 33, 34, 35)], [559, 575, 575, 575])
+        self.assertEqual([hm.decide_step(row, 0, 6) for row in (31, 33)], [528, 560])
+
+    def test_queue_overflow(self):
+        # six maxima in each of steps 560, 561 and 562: the queue holds 6, 10 and then 12, so 2 are lost
+        maxima = [(step, 33, 6 * (step - 560) + phi, 1000) for step in (560, 561, 562) for phi in range(6)]
+        beats, lost = hm.queue_beats(maxima, 6)
+        self.assertEqual(lost, 2)
+        self.assertEqual(sum(len(b.records) for b in beats), 16)
+        self.assertEqual((beats[0].step, beats[-2].step), (561, 568))
+        self.assertEqual((beats[-1].step, beats[-1].records, beats[-1].last), (575, [], True))
+
+    def test_config(self):
+        table = hm.Tables.defaults()
+        self.assertEqual(hm.register_write(table, hm.Counters(), hm.ADDR_CONFIG, 8, 6), 6)
+
+    def timeline(self, starts):
+        stimulus = hm.Stimulus()
+        stimulus.idle(16, level=0)
+        content = stimulus.add_content(np.full((4, hm.EVENT_WORDS, hm.WORD_BINS), 100, dtype=np.int64))
+        for start in starts:
+            for link in range(4):
+                for k in range(hm.EVENT_WORDS):
+                    stimulus.place(start + k, link, hm.LinkWord(k == 0, content, k))
+        stimulus.idle(1500)
+        return hm.check_variants(stimulus, 6)
+
+    def test_full_rate(self):
+        # first words 576 apart: read back to back, and a buffer has been free 145 edges at word 0
+        events = self.timeline([20 + 576 * index for index in range(5)]).events
+        self.assertEqual([e.status for e in events], ["read"] * 5)
+        self.assertEqual([e.r0 for e in events], [456 + 576 * index for index in range(5)])
+        self.assertEqual([e.margin for e in events[2:]], [145, 145, 145])
+
+    def test_word_rate_overruns(self):
+        # first words 432 apart: B waits for A's read, C finds no buffer at W_0 = 888
+        a, b, c = self.timeline([20, 452, 884]).events
+        self.assertEqual((a.r0, b.r0, b.d), (456, 1032, 0))
+        self.assertEqual((c.reason, c.drop_edge), ("overrun", 888))
+
+    def test_buffer_free_edge(self):
+        # A reads from 456, so its buffer is free from 456 + 574 + 1 = 1031
+        a, b, c = self.timeline([20, 452, 1027]).events
+        self.assertEqual((c.status, c.w0, c.margin, c.r0), ("read", 1031, 0, 1608))
+        a, b, c = self.timeline([20, 452, 1026]).events
+        self.assertEqual((c.reason, c.drop_edge), ("overrun", 1030))
+
+    def test_marker_hold_then_overrun(self):
+        # A reads from 457 after a lead of one. X, a one-word event on link 0 at 452, is dropped by
+        # B's first words at 453, and its marker at 1033 holds B's read start to 1034. C takes A's
+        # buffer in the edge it is freed, and D, 576 edges after C, misses B's buffer by that edge.
+        stimulus = hm.Stimulus()
+        stimulus.idle(16, level=0)
+        content = stimulus.add_content(np.full((4, hm.EVENT_WORDS, hm.WORD_BINS), 100, dtype=np.int64))
+        for link in range(4):
+            for k in range(hm.EVENT_WORDS):
+                stimulus.place(20 + k + (link > 0), link, hm.LinkWord(k == 0, content, k))
+                for start in (453, 1028, 1604):
+                    stimulus.place(start + k, link, hm.LinkWord(k == 0, content, k))
+        stimulus.place(452, 0, hm.LinkWord(True, content, 0))
+        stimulus.idle(1500)
+        a, x, b, c, d = hm.check_variants(stimulus, 6).events
+        self.assertEqual((a.r0, x.status, x.marker_edge), (457, "marked", 1033))
+        self.assertEqual((b.r0, b.d), (1034, 1))
+        self.assertEqual((c.w0, c.margin, c.r0), (1032, 0, 1610))
+        self.assertEqual((d.reason, d.drop_edge), ("overrun", 1608))
+
+
 if __name__ == "__main__":
     unittest.main()
