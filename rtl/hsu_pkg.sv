@@ -1,8 +1,12 @@
 // Sizes, table map and defaults shared by every unit.
+`ifndef HSU_LANES
+`define HSU_LANES 8
+`endif
+
 package hsu_pkg;
 
   // LANE COUNT
-  localparam int LANES = 8;  // legal: 6, 8, 12
+  localparam int LANES = `HSU_LANES;  // built: 6 and 8
 
   // HISTOGRAM GEOMETRY
   localparam int ROWS = 36;
@@ -12,7 +16,7 @@ package hsu_pkg;
   localparam int WORD_BITS = WORD_BINS * BIN_BITS;
   localparam int ROW_WORDS = PHI_BINS / WORD_BINS;
   localparam int EVENT_WORDS = ROWS * ROW_WORDS;
-  localparam int LANE_CYCLES = PHI_BINS / LANES;  // lane cycles per row
+  localparam int LANE_CYCLES = PHI_BINS / LANES;  // beats per row
 
   // KERNEL
   localparam int MAX_WIDTH = 6;
