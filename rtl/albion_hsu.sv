@@ -58,6 +58,7 @@ module albion_hsu
   logic       marker_take;
 
   logic                read_valid;
+  logic                read_fetch;
   logic                read_buffer;
   logic [8:0]          read_index;
   logic [ROW_BITS-1:0] read_row;
@@ -65,7 +66,7 @@ module albion_hsu
   logic                read_marker;
   logic                read_start;
 
-  logic [WORD_BITS-1:0] store_data;
+  logic [BIN_BITS*LANES-1:0] store_data;
 
   logic [ROWS*3-1:0]           width_table;
   logic [WIDTHS*NORM_BITS-1:0] norm_table;
@@ -99,6 +100,10 @@ module albion_hsu
   logic [2:0][ROW_SLOTS-1:0][LANE_BITS-1:0] peak_lane;
   logic [2:0][ROW_SLOTS-1:0][BIN_BITS-1:0]  peak_energy;
   logic [3:0]                               seed_lost_count;
+
+  if (LANES != 6 && LANES != 8) begin : lane_count
+    $fatal(1, "LANES must be 6 or 8");
+  end
 
   // RESETS
   hsu_reset_sync u_core_reset (
@@ -141,9 +146,10 @@ module albion_hsu
     .markers_waiting (markers_waiting),
     .next_take       (next_take),
     .marker_take     (marker_take),
-    .read_valid      (read_valid),
+    .read_valid      (read_fetch),
     .read_buffer     (read_buffer),
     .read_index      (read_index),
+    .read_phase      (read_column[1:0]),
     .store_data      (store_data),
     .overrun_pulse   (overrun_pulse)
   );
@@ -158,6 +164,7 @@ module albion_hsu
     .next_take       (next_take),
     .marker_take     (marker_take),
     .read_valid      (read_valid),
+    .read_fetch      (read_fetch),
     .read_buffer     (read_buffer),
     .read_index      (read_index),
     .read_row        (read_row),

@@ -67,8 +67,8 @@ module hsu_lanes
 
   // ROW CONSTANTS
   // The active tables change at the read start of the next event while the
-  // last words of this one are still in flight. Width and normalization are
-  // therefore looked up at the first word of each row, in the edge after its
+  // last beats of this one are still in flight. Width and normalization are
+  // therefore looked up at the first beat of each row, in the edge after its
   // read, and held for the rest of the row.
   logic [2:0]           row_width_q [2];
   logic [NORM_BITS-1:0] row_norm_q [3];
@@ -86,7 +86,7 @@ module hsu_lanes
   end
 
   // COLUMN CLOCK ENABLE
-  // A column loads from the window edge to the output edge of each word. Reset
+  // A column loads from the window edge to the output edge of each beat. Reset
   // opens every gate.
   logic column_enable;
 
@@ -107,8 +107,8 @@ module hsu_lanes
       .gated_clk   (column_clk)
     );
 
-    // Window wrap: tap j of lane l reads bin l + j - 6 of the word before,
-    // the current word or the word after, which sits on the store bus.
+    // Window wrap: tap j of lane l reads bin l + j - 6 of the beat before,
+    // the current beat or the beat after, which sits on the store bus.
     for (genvar j = 0; j < TAPS; j++) begin : tap
       localparam int POSITION = l + j - MAX_WIDTH;
 

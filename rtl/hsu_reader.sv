@@ -15,6 +15,7 @@ module hsu_reader
 
   // beat for the next edge
   output logic                  read_valid,
+  output logic                  read_fetch,     // the beat reads a store word
   output logic                  read_buffer,
   output logic [8:0]            read_index,
   output logic [ROW_BITS-1:0]   read_row,
@@ -23,18 +24,20 @@ module hsu_reader
   output logic                  read_start
 );
 
-  localparam logic [8:0] LAST_WORD = 9'(EVENT_WORDS - 1);
+  localparam logic [ROW_BITS-1:0] LAST_ROW = ROW_BITS'(ROWS - 1);
   localparam logic [3:0] LAST_COLUMN = 4'(LANE_CYCLES - 1);
 
   // BEAT REGISTERS
   // Loaded one edge ahead of the beat, so they drive the SRAM address directly.
   logic                read_valid_q;
+  logic                read_fetch_q;
   logic                read_marker_q;
   logic                read_start_q;
   logic                read_buffer_q;
   logic [8:0]          read_index_q;
   logic [ROW_BITS-1:0] read_row_q;
   logic [3:0]          read_column_q;
+  logic                last_beat_q;      // the beat register holds the last beat of an event
 
   // MARKER PHASE
   logic       event_markers_q;       // marker beats of a taken event are being sent
@@ -49,7 +52,7 @@ module hsu_reader
   logic start_markers;
 
   always_comb begin
-    reading_on = read_valid_q && read_index_q != LAST_WORD;
+    reading_on = read_valid_q && !last_beat_q;
     markers_on = event_markers_q && markers_left_q != '0;
     free = !reading_on && !event_markers_q;
     next_take = free && next_valid;
@@ -85,25 +88,56 @@ module hsu_reader
     end
   end
 
-  // WORD ADDRESS AND TAGS
+  // BEAT TAGS
+  logic row_end;
+  logic next_fetch;
+
+  assign row_end = read_column_q == LAST_COLUMN;
+
   always_ff @(posedge clk) begin
     if (start_read) begin
       read_buffer_q <= event_markers_q ? event_buffer_q : next_buffer;
-      read_index_q <= '0;
       read_row_q <= '0;
       read_column_q <= '0;
+      last_beat_q <= 1'b0;
     end else if (reading_on) begin
-      read_index_q <= read_index_q + 9'd1;
-      if (read_column_q == LAST_COLUMN) begin
+      if (row_end) begin
         read_column_q <= '0;
         read_row_q <= read_row_q + 6'd1;
       end else begin
         read_column_q <= read_column_q + 4'd1;
       end
+      last_beat_q <= read_row_q == LAST_ROW && read_column_q == LAST_COLUMN - 4'd1;
+    end
+  end
+
+  // WORD ADDRESS
+  // Six lanes take 16 beats for the 12 words of a row, a word in each of beats 0 to 2 of
+  // every group of four and none in beat 3, whose bins are all in the word before.
+  if (LANES == 8) begin : word_per_beat
+    assign next_fetch = 1'b1;
+  end else begin : three_in_four
+    assign next_fetch = read_column_q[1:0] != 2'd2;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_fetch_q <= 1'b0;
+    end else begin
+      read_fetch_q <= start_read || (reading_on && next_fetch);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start_read) begin
+      read_index_q <= '0;
+    end else if (reading_on && read_fetch_q) begin
+      read_index_q <= read_index_q + 9'd1;
     end
   end
 
   assign read_valid = read_valid_q;
+  assign read_fetch = read_fetch_q;
   assign read_marker = read_marker_q;
   assign read_start = read_start_q;
   assign read_buffer = read_buffer_q;

@@ -24,9 +24,12 @@ module hsu_store
   input  logic                  read_valid,
   input  logic                  read_buffer,
   input  logic [8:0]            read_index,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [1:0]            read_phase,     // beat within its group of four, six lanes only
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // store bus to the lane array, two edges after the read
-  output logic [WORD_BITS-1:0]  store_data,
+  output logic [BIN_BITS*LANES-1:0] store_data,
 
   output logic                  overrun_pulse
 );
@@ -212,10 +215,42 @@ module hsu_store
   end
 
   // STORE BUS REGISTER
-  logic [WORD_BITS-1:0] store_data_q;
+  logic [BIN_BITS*LANES-1:0] store_data_q;
 
-  always_ff @(posedge clk) begin
-    store_data_q <= read_data_q;
+  if (LANES == 8) begin : word_bus
+    always_ff @(posedge clk) begin
+      store_data_q <= read_data_q;
+    end
+  end else begin : lane_bus
+    // Beat 4m + p of a row carries bins 6p to 6p + 5 of the 24 in words 3m to 3m + 2. The
+    // rotation sits at the read register, ahead of the 60 um bus wire to the lane array, so it
+    // adds a 4:1 mux to that path and no edge to the latency. Beat 4m + 3 reads nothing and
+    // takes the upper six bins of the word still in the read register.
+    logic [1:0]            phase_q [2];
+    logic [4*BIN_BITS-1:0] previous_q;   // bins 4 to 7 of the word before
+    logic [BIN_BITS*LANES-1:0] rotated;
+
+    always_ff @(posedge clk) begin
+      phase_q[0] <= read_phase;
+      phase_q[1] <= phase_q[0];
+    end
+
+    always_ff @(posedge read_clk) begin
+      previous_q <= read_data_q[4*BIN_BITS +: 4*BIN_BITS];
+    end
+
+    always_comb begin
+      case (phase_q[1])
+        2'd0: rotated = read_data_q[0 +: 6*BIN_BITS];
+        2'd1: rotated = {read_data_q[0 +: 4*BIN_BITS], previous_q[2*BIN_BITS +: 2*BIN_BITS]};
+        2'd2: rotated = {read_data_q[0 +: 2*BIN_BITS], previous_q};
+        default: rotated = read_data_q[2*BIN_BITS +: 6*BIN_BITS];
+      endcase
+    end
+
+    always_ff @(posedge clk) begin
+      store_data_q <= rotated;
+    end
   end
 
   assign store_data = store_data_q;
