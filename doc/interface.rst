@@ -9,6 +9,14 @@ Conventions
 - An edge is a rising edge of the named clock. A port value is sampled at an edge, and a registered output changes just after the edge that loads it.
 - A histogram has 36 rows (r/z) by 96 phi bins of 16-bit unsigned energy. Word k of an event (0 to 431) carries row k / 12 and bins 8 (k mod 12) to 8 (k mod 12) + 7, with bin j of the word in bits 16 j + 15 to 16 j.
 - A processed event is one that reaches the reader. A dropped event is counted and never gives a seed.
+- The lane count L is fixed when the block is built and reads back in CONFIG. The core reads a row in B = 96 / L beats and an event in E = 36 B beats, one beat per edge.
+
+==========  ====================  ======================
+Lanes L     Beats a row (B)       Beats an event (E)
+==========  ====================  ======================
+8           12                    432
+6           16                    576
+==========  ====================  ======================
 
 Ports
 -----
@@ -62,10 +70,12 @@ Store schedule
 The store holds two buffers. The schedule below fixes when each word is read, which is what the seed latency is measured from.
 
 - Let t_k be the edge at which the last of the four links' word k is sampled. Merged word k is written at edge W_k = t_k + 4.
-- A buffer is free from the edge after the last read of its event. Word 0 of an event takes a free buffer at W_0. With no free buffer, the event is an overrun: it is dropped and counted, and its later words are discarded.
-- Reads go one word per edge in word order, from a read start edge R_0 to R_0 + 431. The read start of a processed event is R_0 = max(W_431 + 1, end of the previous read + 1) + d, where d is the number of dropped-event markers that are due before it (see the seed port). Events are read in the order in which they completed.
+- An event is read in E beats from its read start R_0, beat b at edge R_0 + b. Beat b covers row floor(b / B) and lane cycle c = b mod B, which is bins L c to L c + L - 1 of that row.
+- Word k is read at edge R_0 + g(k). At eight lanes g(k) = k. At six lanes g(k) = 4 floor(k / 3) + (k mod 3), so three reads are followed by a beat without one, and a row of 12 words takes its 16 beats.
+- A buffer is free from the edge after the read of its word 431, R_0 + g(431) + 1 (R_0 + 432 at eight lanes, R_0 + 575 at six). Word 0 of an event takes a free buffer at W_0. With no free buffer, the event is an overrun: it is dropped and counted, and its later words are discarded.
+- The read start of a processed event is R_0 = max(W_431 + 1, R_0' + E) + d, where R_0' is the read start of the previous processed event and d is the number of dropped-event markers that are due before it (see the seed port). Events are read in the order in which they completed.
 
-Events at the full rate, with first words 432 edges apart on every link, are read back to back and none is lost. A dropped event's marker can hold the next read start by one edge (the term d), and events that then follow at the full rate never make that edge up, so the third of them is an overrun.
+Events at the full rate, with first words E edges apart on every link, are read back to back and none is lost. At eight lanes a dropped event's marker can hold the next read start by one edge (the term d), and events that then follow at the full rate never make that edge up, so the third of them is an overrun. At six lanes the links deliver an event in 432 edges while its read takes 576. At the full rate a buffer has then been free for 145 edges when the next word 0 takes it, and a held read start causes no overrun. Events closer than E back the reads up instead, and with first words 432 edges apart the third event is an overrun.
 
 Seed port
 ---------
@@ -75,14 +85,14 @@ Seed records
 
 For each processed event, every bin that is a maximum and at least the threshold of its row gives one seed record (row, phi, energy). The energy is the r/z-smoothed value of the bin. Up to two records leave per edge. ``seed_valid`` is ``2'b00``, ``2'b01`` or ``2'b11`` while records flow, with slot 0 filling first.
 
-The maxima of one event enter a twelve-record queue in the order of the step that decides them, then by row, then by phi. Peak row r is decided during the read of histogram row min(r + 2, 35), in step 12 min(r + 2, 35) + floor(phi / 8). Rows 33 to 35 therefore interleave. In each step, up to two records leave the queue first, and then the step's maxima enter in order while there is room. A maximum that finds the queue full is dropped and counted.
+The maxima of one event enter a twelve-record queue in the order of the step that decides them, then by row, then by phi. Step s of an event is its beat s. Peak row r is decided during the read of histogram row min(r + 2, 35), in step B min(r + 2, 35) + floor(phi / L). Rows 33 to 35 therefore interleave. In each step, up to two records leave the queue first, and then the step's maxima enter in order while there is room. A maximum that finds the queue full is dropped and counted.
 
-``seed_last`` is high in exactly one edge for each event, processed or dropped, and the events' markers leave in the order in which the events were opened. For a processed event it is high in the first edge, from the event's last step on, after which the queue holds none of the event's records. It comes with the records that leave in that edge, or alone (``seed_valid`` = ``2'b00``) when none leave then, as for an event without seeds. For a dropped event it is high alone. A dropped event's marker is sent after the markers and seeds of all earlier events and before any seed of a later one. The reader holds the next read start until the markers of dropped events that precede it in event order have been sent, one per edge (the term d above).
+``seed_last`` is high in exactly one edge for each event, processed or dropped, and the events' markers leave in the order in which the events were opened. For a processed event it is high in the first edge, from the event's last step (E - 1) on, after which the queue holds none of the event's records. It comes with the records that leave in that edge, or alone (``seed_valid`` = ``2'b00``) when none leave then, as for an event without seeds. For a dropped event it is high alone. A dropped event's marker is sent after the markers and seeds of all earlier events and before any seed of a later one. The reader holds the next read start until the markers of dropped events that precede it in event order have been sent, one per edge (the term d above).
 
 Latency
 ~~~~~~~
 
-A record must leave within 22 edges of the read of the last histogram word that it depends on. A seed at row r and phi p depends on word 12 min(r + 2, 35) + floor(min(p + 7, 95) / 8). The latency is s - r, where r is the read edge of that word and s is the edge that loads the record into the seed output registers.
+A record must leave within 22 edges of the read of the last histogram word that it depends on. A seed at row r and phi p depends on word k = 12 min(r + 2, 35) + floor(min(p + 7, 95) / 8), read at edge R_0 + g(k). The latency is the number of edges from that read to the edge that loads the record into the seed output registers. The rule is the same at both lane counts.
 
 Restart marker
 ~~~~~~~~~~~~~~
@@ -112,18 +122,18 @@ The access is carried out in the core domain, so ``reg_ack`` rises eight to nine
 Map
 ~~~
 
-=================  ==========  ====  ================================================  ===============
-Address            Name        Bits  Content                                           Reset
-=================  ==========  ====  ================================================  ===============
-0x0000 to 0x0023   WIDTH[r]    2:0   phi kernel half-width of row r, 0 to 6            2
-0x0040 to 0x0046   NORM[w]     11:0  normalization for width w, 11 fractional bits     see below
-0x0080 to 0x00A3   THRESHOLD[r] 15:0 seed threshold of row r                           256
-0x0100             EVENTS      15:0  processed events, saturating, read only           0
-0x0101             DROPPED     15:0  dropped events, saturating, read only             0
-0x0102             STRAY       15:0  stray words, saturating, read only                0
-0x0103             SEEDS_LOST  15:0  maxima dropped at a full queue, saturating        0
-0x0104             CONFIG      3:0   LANES, read only                                  8
-=================  ==========  ====  ================================================  ===============
+=================  ============  ====  ================================================  ===============
+Address            Name          Bits  Content                                           Reset
+=================  ============  ====  ================================================  ===============
+0x0000 to 0x0023   WIDTH[r]      2:0   phi kernel half-width of row r, 0 to 6            2
+0x0040 to 0x0046   NORM[w]       11:0  normalization for width w, 11 fractional bits     see below
+0x0080 to 0x00A3   THRESHOLD[r]  15:0  seed threshold of row r                           256
+0x0100             EVENTS        15:0  processed events, saturating, read only           0
+0x0101             DROPPED       15:0  dropped events, saturating, read only             0
+0x0102             STRAY         15:0  stray words, saturating, read only                0
+0x0103             SEEDS_LOST    15:0  maxima dropped at a full queue, saturating        0
+0x0104             CONFIG        3:0   lane count L, read only                           L
+=================  ============  ====  ================================================  ===============
 
 A write of 7 to WIDTH is stored as 6. The reset values of NORM give unity gain, round(2^17 / sum of weights): 2048, 1024, 819, 745, 712, 697 and 690 for widths 0 to 6. Unused bits read 0. Reads of unmapped addresses return 0, and writes to them or to read-only registers are ignored. Every request is acknowledged. The counters clear on a core reset.
 

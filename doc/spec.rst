@@ -1,7 +1,7 @@
 Albion-HSU design specification
 ===============================
 
-Albion-HSU turns the four stage-1 partial histograms of one endcap sector into seeds. Each event is 36 r/z rows by 96 phi bins, 432 words of eight bins. The merge adds the four links into a double-buffered store, a reader streams the stored event through eight phi lanes, and two line-buffer sets carry the r/z smoothing and the 3x3 maximum search. The block is one flat ASAP7 macro, top module ``albion_hsu``. Port behaviour is given in the interface note. This note gives the units, their internal interfaces and timing, the floorplan and the clocking.
+Albion-HSU turns the four stage-1 partial histograms of one endcap sector into seeds. Each event is 36 r/z rows by 96 phi bins, 432 words of eight bins. The merge adds the four links into a double-buffered store, a reader streams the stored event through LANES phi lanes (eight, or six), and two line-buffer sets carry the r/z smoothing and the 3x3 maximum search. The block is one flat ASAP7 macro, top module ``albion_hsu``. Port behaviour is given in the interface note. This note gives the units, their internal interfaces and timing, the floorplan and the clocking.
 
 Units
 -----
@@ -21,7 +21,26 @@ Registers         ``hsu_regs``        register port, crossing, staging and activ
 Wrappers          ``hsu_sram_256x128``, ``hsu_sram_64x256``, ``hsu_icg``, ``hsu_sync``, ``hsu_reset_sync``
 ================  ==================  ===============================================================
 
-LANES is ``hsu_pkg::LANES``. Lane l handles bins 8 c + l of each word column c, so at eight lanes one store word is one lane cycle.
+Lane count
+----------
+
+LANES is ``hsu_pkg::LANES``, taken from the define ``HSU_LANES`` (8 unless set on the command line, for example ``-DHSU_LANES=6``). Lane l handles bin LANES c + l of lane cycle c. A lane cycle is one beat of the reader, and a row takes B = 96 / LANES beats.
+
+===============================  ================  ==================================
+Figure                           Eight lanes       Six lanes
+===============================  ================  ==================================
+Beats a row (B)                  12                16
+Beats an event (E)               432               576
+Store reads a row                12 in 12 beats    12 in 16 beats
+Read edge of word k              R_0 + k           R_0 + 4 floor(k / 3) + (k mod 3)
+Buffer free from                 R_0 + 432         R_0 + 575
+Line-buffer words a row          6                 8
+Line-buffer bits used            256               192
+===============================  ================  ==================================
+
+At eight lanes one store word is one lane cycle. At six lanes the reader reads a word in beats 0 to 2 of each group of four and none in beat 3, and the 24 bins of three words make four beats of six. Beat 4m + p of a row carries bins 6p to 6p + 5 of words 3m to 3m + 2, taken from the word just read and the upper bins of the word before, and beat 4m + 3 takes the upper six bins of the word still in the read register. The rotation is placed at the store read register, ahead of the bus to the lane array, so it adds a 4:1 multiplexer to that path and no edge.
+
+The event rate goal is max(432, 3456 / LANES) edges an event, which is 432 at eight lanes and 576 at six.
 
 Internal interfaces
 -------------------
@@ -48,7 +67,7 @@ Store and reader
 
 The store owns the four ``fakeram_256x128`` (buffer b in SRAMs 2b and 2b + 1, word k at address k / 2 of SRAM k mod 2). It drops an overrun at word 0 and counts it with ``overrun_pulse``. It keeps a saturating count of dropped events whose markers are not yet due (8 bits, saturating at 255). When an event completes, it records that count with the event and clears it. The reader, when idle, first sends one marker beat for each drop recorded with the next complete event, then reads that event. With no complete event waiting and dropped events pending, it sends their marker beats one per cycle.
 
-``read_start`` is a pulse at edge R_0 of each processed event.
+The reader issues E beats an event and reads store word k in beat g(k) of the interface note. The buffer goes back to the store after the read of word 431, one beat before the last beat at six lanes. ``read_start`` is a pulse at edge R_0 of each processed event.
 
 Phi stream (lane array to r/z filter)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -58,18 +77,18 @@ Signal              Bits         Meaning
 ==================  ===========  ======================================================================
 ``phi_valid``       1            one lane cycle of phi-smoothed bins
 ``phi_row``         6            its row
-``phi_column``      4            its lane cycle in the row, 0 to 11 at eight lanes
+``phi_column``      4            its lane cycle in the row, 0 to B - 1
 ``phi_data``        16 LANES     lane l in bits 16 l + 15 to 16 l, bin LANES c + l
 ``phi_first``       1            row 0, column 0
 ``phi_marker``      1            a marker beat for a dropped event, no data
 ==================  ===========  ======================================================================
 
-The 432 lane cycles of an event come on consecutive edges in row and column order. Marker beats come only between events, in event order, and pass through the r/z filter and the peak finder with the same latency as the data so that they keep their place.
+The E lane cycles of an event come on consecutive edges in row and column order. Marker beats come only between events, in event order, and pass through the r/z filter and the peak finder with the same latency as the data so that they keep their place.
 
 Peak finder to seed output
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The peak finder presents each step's maxima in order (row, then phi), up to eight a step, with an end-of-event and a marker flag. The seed output queues them, drains two a cycle, raises ``seed_last`` with the last records of each event, sends each marker's ``seed_last`` alone in its place, and gives ``seed_lost_count``, the number of maxima dropped in the edge.
+The peak finder presents each step's maxima in order (row, then phi), up to LANES a step, with an end-of-event and a marker flag. The seed output queues them, drains two a cycle, raises ``seed_last`` with the last records of each event, sends each marker's ``seed_last`` alone in its place, and gives ``seed_lost_count``, the number of maxima dropped in the edge.
 
 Tables
 ~~~~~~
@@ -79,7 +98,7 @@ Tables
 Pipeline and seed latency
 -------------------------
 
-"Read" is the edge at which a store SRAM samples the address. The budget at eight lanes:
+"Read" is the edge at which a store SRAM samples the address. The budget is the same in edges at both lane counts:
 
 ======================================================  ======
 Step                                                    Edges
@@ -97,7 +116,9 @@ Seed queue, twelve records at two an edge               up to 6
 Worst case                                              19
 ======================================================  ======
 
-While row 35 streams, the r/z filter produces rows 34 and 35 side by side and the peak finder rows 33, 34 and 35, so no flush rows are needed and the next event's read can start in the cycle after the last read. The bound is 22 edges.
+While row 35 streams, the r/z filter produces rows 34 and 35 side by side and the peak finder rows 33, 34 and 35, so no flush rows are needed and the next event's read can start in the cycle after the last beat. The bound is 22 edges.
+
+The latency is measured from the read of the last word that a seed depends on, and that read does not sit at a fixed place against the step that decides the seed. At eight lanes it comes in that step or one beat later. At six lanes it comes from one beat before to two beats after, because of the beat without a read (bin 17 of a row is decided in beat 2 and depends on word 3, read in beat 4). Queueing aside, six-lane records therefore see from one edge less to one edge more than at eight lanes.
 
 Kernel
 ~~~~~~
@@ -112,9 +133,9 @@ The lane keeps a three-word window (the word before, its own and the next), mask
 Line buffers
 ~~~~~~~~~~~~
 
-A line-buffer word holds two lane cycles at eight lanes (16 bins). Bits 32 l to 32 l + 31 carry lane l's two bins, the even lane cycle in the low half. A row is six words, written every other edge, so no single-port buffer needs two accesses in one edge. The three buffers of a set rotate by row.
+A line-buffer word holds two lane cycles of one row, 2 LANES bins (16 at eight lanes, 12 at six). Bits 32 l to 32 l + 31 carry lane l's two bins at both lane counts, the even lane cycle in the low half, so each lane column owns one slice of every bus. At six lanes the upper 64 bits are written as zero and never read. A row is B / 2 words, written every other edge, so no single-port buffer needs two accesses in one edge. The three buffers of a set rotate by row.
 
 Other lane counts
 ~~~~~~~~~~~~~~~~~
 
-LANES may also be 6 or 12, the other divisors of 96 in the accepted range. At 6 the reader rotates store words ahead of the window and a line-buffer word holds two lane cycles (12 bins). At 12 a line-buffer word holds one lane cycle, a row is eight words in eight edges, and the window spans four store words. A single-port line buffer would then need a read and a write in the same edge at every row change, because row r + 1 reads row r's word 0 while row r's word 7 is written. At 12 lanes the reader therefore leaves two idle edges after each row while the pipeline advances, which makes an event 360 edges, still below 432. Only LANES = 8 is built and tested so far.
+LANES = 12 is the other divisor of 96 in the accepted range and is not built. At 12 a line-buffer word holds one lane cycle, a row is eight words in eight edges, and the window spans four store words. A single-port line buffer would then need a read and a write in the same edge at every row change, because row r + 1 reads row r's word 0 while row r's word 7 is written. At 12 lanes the reader therefore leaves two idle edges after each row while the pipeline advances, which makes an event 360 edges, still below 432.
