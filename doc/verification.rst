@@ -45,6 +45,29 @@ Second draw (``--seed 2``) 27 of 30 and 18 of 20
 
 Each kind of bench failure was seen once on a corrupted copy of a case (a seed energy, a removed marker, a counter value): ``tests/bench_fails.sh`` repeats it.
 
+Six lanes
+---------
+
+The model takes the lane count as a parameter, and ``python3 model/make_cases.py --lanes 6`` writes the same ten runs for six lanes into ``tests/cases/lanes6/``. The eight-lane cases come out unchanged byte for byte. The bench takes LANES from ``hsu_pkg::LANES``, so the same source checks either build. It computes the read edge R_0 + g(k) for the latency check and the last beat R_0 + 575 for the ``seed_last`` bound, and it fails when ``event_cycles`` differs from E or CONFIG differs from LANES. ``make bench-lanes6`` builds the bench with ``-DHSU_LANES=6`` and requires BENCH PASS from every run.
+
+The six-lane runs follow the eight-lane ones with E = 576 edges between events. They differ where six lanes change what can happen:
+
+- ``overrun`` adds three events 432 edges apart (the third is an overrun), and a third event whose word 0 comes exactly at the free edge R_0 + 575 of the first buffer and one edge before it. The marker that holds a read start leads to an overrun only with the events after it 575 and then 576 edges apart.
+- ``dense`` spaces the near ties five bins apart over six events, because three shares a factor with six, and checks six maxima in each step of the last row.
+- ``cfg_reset`` delays events 3 to 5 by a few edges so that the held write finds a configuration edge 1.5 to 6.5 ns after the read start.
+- To keep the set at 4.9 MB, the runs that test framing and resets send at most three different contents (four in ``workload``), and ``framing`` leaves out the stray-counter saturation, which does not depend on the lane count.
+
+==========================  =========================================
+Figure, six lanes           Result
+==========================  =========================================
+Bench runs                  10 of 10 pass
+``event_cycles``            576 (goal max(432, 3456 / LANES) = 576)
+Worst seed latency          18 edges (``dense``), 14 (``kernel``), 13 elsewhere
+Post-offsets covered        41 of 41 in ``tables``, 54 hold checks
+==========================  =========================================
+
+Coverage, mutants and the corrupted-case checks of ``tests/bench_fails.sh`` run at eight lanes only.
+
 Surviving mutants
 -----------------
 
@@ -69,4 +92,4 @@ Seed latency                  the bench, on every record                      ``
 
 The CI run (``make test``) passed in a fresh clone in about 31 minutes, with the function checks beside the flow.
 
-Not run yet: gate-level simulation of the final netlist, the scan shift simulation and the reset simulation on a routed netlist, and any test at LANES other than 8.
+Not run yet: gate-level simulation of the final netlist, the scan shift simulation and the reset simulation on a routed netlist, and coverage or mutants at six lanes.
