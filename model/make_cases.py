@@ -151,7 +151,7 @@ def content_from_parts(stimulus, parts):
 
 
 def realistic_contents(stimulus, rng, lanes, count, limit=3, **shape):
-    """Contents for count events. Other lane counts send at most limit of them again, to keep the case files small."""
+    """Contents for count events. Away from eight lanes only limit of them differ, which keeps the files small."""
     distinct = count if lanes == hm.DEFAULT_LANES else min(count, limit)
     contents = [content_from_hist(stimulus, rng, realistic_hist(rng, **shape)) for _ in range(distinct)]
     return [contents[index % distinct] for index in range(count)]
@@ -767,7 +767,7 @@ def build_overrun(lanes, rng):
         ("leading one-word event, full rate", lambda s: leading_one_word_event(s, 1, full_rate), "RDRRO"),
         ("drop at word 431, one idle edge", lambda s: leading_one_word_event(s, 2, idle_edge), "DRRR"),
     )
-    if lanes != 8:
+    if lanes != hm.DEFAULT_LANES:
         sections += (
             ("one event per 432 edges", word_rate, "RRO"),
             ("word 0 at the free edge of a buffer", lambda s: buffer_free_edge(s, 0), "RRR"),
