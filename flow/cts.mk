@@ -6,9 +6,10 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
 	-buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L
 
 # Lead of each SRAM's clock pin over the earliest register that drives it, in ps. The macros
-# need 50 ps of hold (55 with the derate of a typical-only view), which the lead covers.
+# need 50 ps of hold (55 with the derate of a typical-only view), which the lead covers. The
+# fast minimum keeps 7 ps over the plan's 45 ps for the step from estimated to extracted wires.
 export SRAM_LEAD_SLOW = 85
-export SRAM_LEAD_FAST_MIN = 48
+export SRAM_LEAD_FAST_MIN = 52
 
 # REPAIR AFTER THE TREE
 # The port budgets follow the tree, so the constraints are read again once it is built and the

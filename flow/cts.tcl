@@ -210,9 +210,9 @@ foreach entry $::sram_clock_pins {
 }
 
 # Each round measures every chain and sets its length from the delay per stage seen at the last
-# change. A chain starts beside its tap's driver and drives its own wire to the macro, so the
-# chains do not load the tree's wires and do not move each other.
-set rounds 6
+# change. A chain starts beside its tap's driver and drives its own wire to the macro. Its first
+# stage still loads the tap, so a change can move the other chains on that tap by a few ps.
+set rounds 8
 for {set round 1} {$round <= $rounds} {incr round} {
     estimate_parasitics -placement
     set changed 0
@@ -231,20 +231,33 @@ for {set round 1} {$round <= $rounds} {incr round} {
             }
         }
         dict set ::chains $index history [list $length $lead]
-        if {abs($lead - $lead_slow) <= max($step / 2, 8 * $::ps) && $lead_fast >= $lead_fast_min} continue
+
+        # The fast-corner lead is the hold requirement and wins. A slow lead above the target only
+        # costs write-side setup slack, so a chain is lengthened only while the fast lead allows.
+        set tolerance [expr {max($step / 2, 8 * $::ps)}]
+        set short [expr {$lead_fast < $lead_fast_min || $lead < $lead_slow - $tolerance}]
+        set long [expr {$lead > $lead_slow + $tolerance}]
+        if {!$short && !$long} continue
         if {$round == $rounds} continue
         set change [expr {int(round(($lead - $lead_slow) / $step))}]
-        if {$lead_fast < $lead_fast_min} { set change [expr {min($change, -1)}] }
+        if {$short} {
+            set change [expr {min($change, -1)}]
+        } else {
+            set fast_room [expr {($lead_fast - $lead_fast_min) / ($step * $lead_fast / $lead)}]
+            set change [expr {min($change, int(floor($fast_room)))}]
+            if {$change < 1} continue
+        }
         set new_length [expr {$length + $change}]
+        set new_level $level
         if {$new_length < 1} {
             if {$level == [llength $taps] - 1} continue
-            incr level
-            dict set ::chains $index level $level
+            incr new_level
+            dict set ::chains $index level $new_level
             dict set ::chains $index history {}
             set new_length 1
         }
-        if {$new_length == $length} continue
-        build_chain $index [lindex $taps $level] $new_length
+        if {$new_length == $length && $new_level == $level} continue
+        build_chain $index [lindex $taps $new_level] $new_length
         incr changed
     }
     if {!$changed} break

@@ -15,7 +15,6 @@ START_UTILIZATION = 53.0  # percent of the L
 NOTCH_FRACTION = 0.4
 MACRO_KEEPOUT = 1.0  # um of cell-free space around each macro
 TOP_SIGNAL_LAYER = "M7"
-LANES = 8
 PIN_SIDES = {
     "west": [r"link\d_.*"],
     "south": [r"reg_.*", r"core_clk", r"cfg_clk", r"core_rst_n", r"cfg_rst_n", r"scan_.*"],
@@ -277,8 +276,15 @@ def check_slices(block, record_path):
         if inst.getPlacementStatus() not in ("FIRM", "LOCKED"):
             fail(f"sliced register {row['register']} is {inst.getPlacementStatus()}")
         lanes.setdefault(int(row["lane"]), []).append((x, y))
-    if sorted(lanes) != list(range(LANES)):
-        fail(f"sliced registers cover lanes {sorted(lanes)}")
+    columns = set()
+    for inst in block.getInsts():
+        match = re.match(r"u_lanes\.column\[(\d+)\]\.", inst.getName().replace("\\", ""))
+        if match:
+            columns.add(int(match.group(1)))
+    if not columns:
+        fail("no lane column found in the design")
+    if sorted(lanes) != sorted(columns):
+        fail(f"sliced registers cover lanes {sorted(lanes)}, the design has lanes {sorted(columns)}")
     previous_x = None
     for lane in sorted(lanes):
         sites = lanes[lane]
