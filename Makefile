@@ -106,7 +106,7 @@ SIGNOFF_CONFIG = signoff/albion_hsu.toml
 SIGNOFF_OUT = build/signoff
 SIGNOFF_CORES ?= 4
 
-.PHONY: test ci model-test cases bench function bench-fails bench-lanes6 early
+.PHONY: test ci model-test cases bench function bench-fails bench-lanes8 early
 
 test: ci
 
@@ -116,8 +116,10 @@ ci:
 model-test:
 	python3 model/test_model.py
 
+# The package's lane count goes to tests/cases, the other one to tests/cases/lanesN.
 cases:
-	python3 model/make_cases.py
+	python3 model/make_cases.py --lanes 6
+	python3 model/make_cases.py --lanes 8
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
@@ -126,6 +128,7 @@ function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
 		--out $(SIGNOFF_OUT)/function
 	$(MAKE) --no-print-directory bench-fails
+	$(MAKE) --no-print-directory bench-lanes8
 
 # The bench's own checks are seen failing on corrupted copies of a case.
 BENCH_BINARY = build/bench_fails/obj/Valbion_hsu_tb
@@ -137,17 +140,17 @@ bench-fails:
 		--top-module albion_hsu_tb -Mdir build/bench_fails/obj -j 4 > build/bench_fails.log 2>&1
 	tests/bench_fails.sh $(BENCH_BINARY)
 
-# Six lanes: the same runs against the six-lane cases, with LANES set on the command line.
-LANES6_BINARY = build/bench_lanes6/obj/Valbion_hsu_tb
+# Eight lanes: the same runs against the eight-lane cases, with LANES set on the command line.
+LANES8_BINARY = build/bench_lanes8/obj/Valbion_hsu_tb
 BENCH_RUNS = $(shell python3 -c "import json; print(' '.join(a.split('=')[1] for a in json.load(open('design.json'))['bench']['plusargs']))")
 
-bench-lanes6:
-	mkdir -p build/bench_lanes6
-	verilator --binary --timing -Wno-fatal -DHSU_LANES=6 -Irtl $(RTL_FILES) tb/models/*.v tb/albion_hsu_tb.sv \
-		--top-module albion_hsu_tb -Mdir build/bench_lanes6/obj -j 4 > build/bench_lanes6/build.log 2>&1
+bench-lanes8:
+	mkdir -p build/bench_lanes8
+	verilator --binary --timing -Wno-fatal -DHSU_LANES=8 -Irtl $(RTL_FILES) tb/models/*.v tb/albion_hsu_tb.sv \
+		--top-module albion_hsu_tb -Mdir build/bench_lanes8/obj -j 4 > build/bench_lanes8/build.log 2>&1
 	@status=0; for run in $(BENCH_RUNS); do \
-		log=build/bench_lanes6/$$run.log; \
-		$(LANES6_BINARY) +test=$$run +cases=tests/cases/lanes6 +period_ns=0.889 > $$log 2>&1; \
+		log=build/bench_lanes8/$$run.log; \
+		$(LANES8_BINARY) +test=$$run +cases=tests/cases/lanes8 +period_ns=0.889 > $$log 2>&1; \
 		if grep -q '^BENCH PASS$$' $$log && ! grep -q 'BENCH FAIL' $$log; then \
 			echo "$$run: BENCH PASS"; \
 		else \
