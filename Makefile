@@ -84,18 +84,25 @@ CTS_INPUTS = flow/cts.mk flow/cts_prepare.tcl flow/cts.tcl
 ROUTE_INPUTS = flow/route.mk flow/route_layers.tcl flow/route_timing.tcl
 FINAL_INPUTS = flow/route.mk flow/final_layers.tcl flow/final_timing.tcl
 
-.PHONY: cts route final gds
+.PHONY: cts route eco final gds
 
 cts: place
 	$(STAGE) cts $(FLOW_STAMPS) $(FLOW_RESULTS)/4_cts.odb "$(CTS_INPUTS)" "place" -- \
 		$(ORFS) do-cts
 
 route: cts
-	$(STAGE) route $(FLOW_STAMPS) $(FLOW_RESULTS)/5_route.odb "$(ROUTE_INPUTS)" "cts" -- \
-		$(ORFS) do-route
+	$(STAGE) route $(FLOW_STAMPS) $(FLOW_RESULTS)/5_3_fillcell.odb "$(ROUTE_INPUTS)" "cts" -- \
+		$(ORFS) do-5_1_grt do-5_2_route do-5_3_fillcell
 
-final: route
-	$(STAGE) final $(FLOW_STAMPS) $(FLOW_RESULTS)/6_final.gds "$(FINAL_INPUTS)" "route" -- \
+# Timing ECO on the routed database (flow/eco.tcl). ORFS's run target ends with tee, so the
+# stage passes only on the script's last line.
+eco: route
+	$(STAGE) eco $(FLOW_STAMPS) $(FLOW_RESULTS)/5_route.odb "flow/eco.tcl" "route" -- \
+		sh -c '$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run && \
+		grep -q "^eco: done" $(FLOW_LOGS)/5_4_eco.log'
+
+final: eco
+	$(STAGE) final $(FLOW_STAMPS) $(FLOW_RESULTS)/6_final.gds "$(FINAL_INPUTS)" "eco" -- \
 		$(ORFS) do-final do-gds
 
 gds: final

@@ -14,6 +14,7 @@ clock_tree_sram_taps    clock tree         -23.9       -154.5      +12.8        
 ci_notch_rail           detailed place     -8.8        -68.8       -15.8 (1)             59,141         rail below the notch kept
 macro_pin_tracks        clock tree         -20.7       -28.8       +14.2                                pins on tracks, chains stitched
 route_first             global route       -40.1       -153.2      +11.0       0         n/a    65,363         detailed route stopped, DRT-0255 (2)
+sram_clock_leads        clock tree         -20.7       -28.5       +14.4                                every SRAM leads by 53.8 ps or more
 ======================  =================  ==========  ==========  ==========  ========  =====  ==============  =====================================
 
 (1) before the clock tree, at the fast corner.
