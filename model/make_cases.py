@@ -1,4 +1,5 @@
 import argparse
+import collections
 import dataclasses
 import math
 import sys
@@ -618,13 +619,27 @@ def build_skew(lanes, rng):
     timing[2] = [t + (4 if k >= 10 else 0) for k, t in enumerate(timing[2])]
     send(stimulus, contents[0], timing)
     edge = max(max(t) for t in timing) + 30
+
+    # The leading link is three words ahead with every link holding a word, then sends a fifth
+    # word while the lagging link pauses. The words of the next edge are stray.
+    shapes = ((0, 1), (3, 2), (1, 3), (2, 0))
+    for lead, lag in shapes:
+        for k in range(3):
+            stimulus.place(edge + k, lead, hm.LinkWord(k == 0, contents[2], k))
+        for link in range(4):
+            k = 3 if link == lead else 0
+            stimulus.place(edge + 3, link, hm.LinkWord(k == 0, contents[2], k))
+            if link != lag:
+                stimulus.place(edge + 4, link, hm.LinkWord(False, contents[2], k + 1))
+            stimulus.place(edge + 5, link, hm.LinkWord(False, contents[2], k + 1 + int(link != lag)))
+        edge += 30
     send(stimulus, contents[1], aligned(edge))
     stimulus.idle(40)
 
     case = Case("skew", stimulus, program)
     quiet = quiet_edge(case)
     counters = segment_counters(case, quiet)
-    if counters.dropped != 1 or len(case.timeline.processed()) != 9:
+    if counters.dropped != 1 + len(shapes) or len(case.timeline.processed()) != 9:
         raise ValueError(f"skew: unexpected drops {counters}")
     counter_reads(program, counters, quiet)
     case.notes.append(f"skews {seen}")
@@ -986,6 +1001,45 @@ def near_tie_plans(rng, lanes):
     return plans
 
 
+def last_row_slots(result, lanes):
+    """(slot, row, later) of every record that a last-row step pushes; later marks a record after
+    the first of its row in that step."""
+    steps = hm.event_beats(lanes)
+    last_row = range(steps - hm.row_beats(lanes), steps)
+    by_step = collections.defaultdict(list)
+    for step, row, _, _ in result.maxima:
+        by_step[step].append(row)
+    seen = set()
+    queue = 0
+    for step in range(steps):
+        queue -= min(hm.SEED_SLOTS, queue)
+        rows = by_step[step]
+        for index, row in enumerate(rows):
+            if queue < hm.QUEUE_DEPTH and step in last_row:
+                seen.add((queue, row, index > 0 and rows[index - 1] == row))
+            queue = min(hm.QUEUE_DEPTH, queue + 1)
+    return seen
+
+
+def last_row_ramps(rng, lanes):
+    """Pairs of events whose last row pushes three maxima of one row in each of its first 11 steps.
+
+    The queue keeps one more record after every step, so the records of step k enter slots k to
+    k + 2. A single bin of 2 E - 1 at width 0 gives g = E. The second event of a pair carries the
+    complemented energies, so every slot sees energy bits 0 to 14 both at 0 and at 1.
+    """
+    events = []
+    for row in range(hm.ROWS - 3, hm.ROWS):
+        energies = rng.integers(256, 32768 - 256, size=(11, 3))
+        for values in (energies, energies ^ 0x7FFF):
+            hist = np.zeros((hm.ROWS, hm.PHI_BINS), dtype=np.int64)
+            for cycle, step_values in enumerate(values):
+                for index, energy in enumerate(step_values):
+                    hist[row, lanes * cycle + 2 * index] = 2 * int(energy) - 1
+            events.append(hist)
+    return events
+
+
 def build_dense(lanes, rng):
     stimulus, program = new_stimulus(), RegProgram(lanes)
     for row in range(hm.ROWS):
@@ -1044,6 +1098,19 @@ def build_dense(lanes, rng):
     for index, (hist, _) in enumerate(plans):
         content = content_from_hist(stimulus, rng, hist)
         send(stimulus, content, aligned(start + spacing * (len(hists) + 1 + index)))
+
+    # last-row queue slots, each row first in its step and after another
+    wanted = {(slot, row, later) for row in range(hm.ROWS - 3, hm.ROWS)
+              for slot, later in [(s, False) for s in range(hm.QUEUE_DEPTH - 1)]
+              + [(s, True) for s in range(1, hm.QUEUE_DEPTH)]}
+    slots = set()
+    first_ramp = len(hists) + 1 + len(plans)
+    for index, hist in enumerate(last_row_ramps(rng, lanes)):
+        slots |= last_row_slots(hm.smooth_and_search(hist, program.tables, lanes), lanes)
+        content = content_from_hist(stimulus, rng, hist)
+        send(stimulus, content, aligned(start + spacing * (first_ramp + index)))
+    if not wanted <= slots:
+        raise ValueError(f"dense: last-row slots missing {sorted(wanted - slots)}")
     stimulus.idle(60)
     case = Case("dense", stimulus, program)
     timeline = finish(case)
@@ -1071,7 +1138,8 @@ def build_dense(lanes, rng):
     quiet = quiet_edge(case)
     counter_reads(program, segment_counters(case, quiet), quiet)
     case.notes.append(f"tail maxima per step {per_step}, lost {tail.lost} with {odd_losses} odd steps, "
-                      f"tie directions {len(directions)}, near ties {len(covered)}")
+                      f"tie directions {len(directions)}, near ties {len(covered)}, "
+                      f"last-row slots {len(slots & wanted)} of {len(wanted)}")
     return case
 
 
