@@ -24,7 +24,7 @@ Wrappers          ``hsu_sram_256x128``, ``hsu_sram_64x256``, ``hsu_icg``, ``hsu_
 Lane count
 ----------
 
-LANES is ``hsu_pkg::LANES``, taken from the define ``HSU_LANES`` (8 unless set on the command line, for example ``-DHSU_LANES=6``). Lane l handles bin LANES c + l of lane cycle c. A lane cycle is one beat of the reader, and a row takes B = 96 / LANES beats.
+LANES is ``hsu_pkg::LANES``, taken from the define ``HSU_LANES`` (6 unless set on the command line, for example ``-DHSU_LANES=8``). Lane l handles bin LANES c + l of lane cycle c. A lane cycle is one beat of the reader, and a row takes B = 96 / LANES beats.
 
 ===============================  ================  ==================================
 Figure                           Eight lanes       Six lanes

@@ -1,79 +1,87 @@
 Albion-HSU verification
 =======================
 
-The testbench drives only the ports of ``albion_hsu`` and checks every seed record, every ``seed_last``, the restart marker, the counters and the register port against the bit-exact Python model (``model/hsu_model.py``). It was written from the interface note and not from the RTL. The model generates each run's stimulus and expected results into ``tests/cases/`` (``model/make_cases.py``, deterministic), and the bench reads them with ``$readmemh``. The bench also computes the read schedule of the interface note from the link timing that it drives and holds every record to the 22-edge latency bound.
+The testbench drives only the ports of ``albion_hsu`` and checks every seed record, every ``seed_last``, the restart marker, the counters and the register port against the bit-exact Python model (``model/hsu_model.py``). It was written from the interface note and not from the RTL. The model generates each run's stimulus and expected results (``model/make_cases.py``, deterministic), and the bench reads them with ``$readmemh``. The design is built with six lanes. The cases for the lane count of ``rtl/hsu_pkg.sv`` go to ``tests/cases/`` and those for the other count to ``tests/cases/lanesN/``, and ``make cases`` writes both sets. The bench also computes the read schedule of the interface note from the link timing that it drives and holds every record to the 22-edge latency bound.
 
 Runs
 ----
 
-=============  ==============================================================================  ===========
-Run            Content                                                                         Review
-=============  ==============================================================================  ===========
-``workload``   eight events back to back with zero gap and dense random content                R1
-``core_reset`` core resets in mid-traffic, link word and register access at edge a + 2,        R7, R8, S1, S3
-               47 resets timed around register reads and writes
-``cfg_reset``  configuration resets in mid-traffic and during a held-back write,               S2
-               access at edge a + 2
-``skew``       link skew 0 to 3 with independent gaps, and 4                                   R4
-``framing``    stray words, an early first marker, a long idle gap after an event              R2
-``overrun``    drops in the skew tail, early first markers near completion, the marker that    S1
-               holds a read start and the overrun that follows at the full rate
-``drops``      dropped events before, between and after processed events                      S1
-``tables``     width, normalization and threshold writes at every offset 0 to 40 around         R3
-               read starts, each event checked against the old and the new tables
-``dense``      dense maxima in rows 33 to 35, a full queue, odd losses in one edge, ties        R9, S5
-``kernel``     w = 0 with N = 2048, w = 6, N = 4095, full-scale bins, odd and even widths      R11
-=============  ==============================================================================  ===========
+==============  ============================================================================  ==============
+Run             Content                                                                       Review
+==============  ============================================================================  ==============
+``workload``    eight events back to back with zero gap and dense random content              R1
+``core_reset``  core resets in mid-traffic, link word and register access at edge a + 2,      R7, R8, S1, S3
+                47 resets timed around register reads and writes
+``cfg_reset``   configuration resets in mid-traffic and during a held-back write,             S2
+                access at edge a + 2
+``skew``        link skew 0 to 3 with independent gaps, and 4, also reached by a leading      R4
+                link's fifth word while every link holds a word
+``framing``     stray words, an early first marker, a long idle gap after an event            R2
+``overrun``     drops in the skew tail, early first markers near completion, the marker that  S1
+                holds a read start and the overrun that follows at the full rate
+``drops``       dropped events before, between and after processed events                     S1
+``tables``      width, normalization and threshold writes at every offset 0 to 40 around      R3
+                read starts, each event checked against the old and the new tables
+``dense``       dense maxima in rows 33 to 35, a full queue, odd losses in one edge, ties,    R9, S5
+                every queue slot taken by each of rows 33 to 35
+``kernel``      w = 0 with N = 2048, w = 6, N = 4095, full-scale bins, odd and even widths    R11
+==============  ============================================================================  ==============
 
 Results
 -------
 
-The figures below come from ``signoff run signoff/albion_hsu.toml --only design,bench,mutants,coverage`` at the commit that added the dense and kernel cases for the mutants.
+The figures at six lanes come from ``signoff run signoff/albion_hsu.toml --only lock,design,bench,coverage,mutants -j 4``, and the second draw from the same command with ``--seed 2``.
 
-=========================  =========================================
-Figure                     Result
-=========================  =========================================
-Bench runs                 10 of 10 pass, 3.0 s of simulation
-``event_cycles``           432 (specification 432, limit 675)
-Worst seed latency         17 edges (``dense``), 12 to 13 elsewhere
-Line coverage              98.8%
-Branch coverage            97.5%
-Mutants, all modules       29 of 30 caught (default draw)
-Mutants, control logic     19 of 20 caught (default draw)
-Second draw (``--seed 2``) 27 of 30 and 18 of 20
-=========================  =========================================
-
-Each kind of bench failure was seen once on a corrupted copy of a case (a seed energy, a removed marker, a counter value): ``tests/bench_fails.sh`` repeats it.
-
-Six lanes
----------
-
-The model takes the lane count as a parameter, and ``python3 model/make_cases.py --lanes 6`` writes the same ten runs for six lanes into ``tests/cases/lanes6/``. The eight-lane cases come out unchanged byte for byte. The bench takes LANES from ``hsu_pkg::LANES``, so the same source checks either build. It computes the read edge R_0 + g(k) for the latency check and the last beat R_0 + 575 for the ``seed_last`` bound, and it fails when ``event_cycles`` differs from E or CONFIG differs from LANES. ``make bench-lanes6`` builds the bench with ``-DHSU_LANES=6`` and requires BENCH PASS from every run.
-
-The six-lane runs follow the eight-lane ones with E = 576 edges between events. They differ where six lanes change what can happen:
-
-- ``overrun`` adds three events 432 edges apart (the third is an overrun), and a third event whose word 0 comes exactly at the free edge R_0 + 575 of the first buffer and one edge before it. The marker that holds a read start leads to an overrun only with the events after it 575 and then 576 edges apart.
-- ``dense`` spaces the near ties five bins apart over six events, because three shares a factor with six, and checks six maxima in each step of the last row.
-- ``cfg_reset`` delays events 3 to 5 by a few edges so that the held write finds a configuration edge 1.5 to 6.5 ns after the read start.
-- To keep the set at 4.9 MB, the runs that test framing and resets send at most three different contents (four in ``workload``), and ``framing`` leaves out the stray-counter saturation, which does not depend on the lane count.
-
-==========================  =========================================
+==========================  ===================================================
 Figure, six lanes           Result
-==========================  =========================================
-Bench runs                  10 of 10 pass
-``event_cycles``            576 (goal max(432, 3456 / LANES) = 576)
+==========================  ===================================================
+Bench runs                  10 of 10 pass, 2.9 s of simulation
+``event_cycles``            576 (goal max(432, 3456 / LANES) = 576, limit 675)
 Worst seed latency          18 edges (``dense``), 14 (``kernel``), 13 elsewhere
 Post-offsets covered        41 of 41 in ``tables``, 54 hold checks
-==========================  =========================================
+Line coverage               98.9% (713 of 721)
+Branch coverage             97.2% (239 of 246)
+Mutants, all modules        29 of 30 caught (default draw)
+Mutants, control logic      20 of 20 caught (default draw)
+Second draw (``--seed 2``)  28 of 30 and 18 of 20
+==========================  ===================================================
 
-Coverage, mutants and the corrupted-case checks of ``tests/bench_fails.sh`` run at eight lanes only.
+``make bench-fails`` builds the six-lane bench and sees it fail on a copy of ``drops`` with one seed energy, one dropped-event marker or one counter value changed (``tests/bench_fails.sh``).
+
+Eight lanes
+-----------
+
+``make bench-lanes8`` builds the bench with ``-DHSU_LANES=8`` and requires BENCH PASS from every run on ``tests/cases/lanes8/``, and ``make function`` runs it after ``bench-fails``. The bench takes LANES from ``hsu_pkg::LANES``, so the same source checks either build. It computes the read edge R_0 + g(k) for the latency check and the last beat R_0 + E - 1 for the ``seed_last`` bound, and it fails when ``event_cycles`` differs from E or CONFIG differs from LANES.
+
+The two sets differ where the lane count changes what can happen:
+
+- ``overrun`` at six lanes adds three events 432 edges apart (the third is an overrun), and an event whose word 0 comes exactly at the free edge R_0 + 575 of the first buffer and one edge before it. The marker that holds a read start leads to an overrun at six lanes only with the events after it 575 and then 576 edges apart.
+- ``dense`` spaces the near ties five bins apart over six events at six lanes, because three shares a factor with six, and checks six maxima in each step of the last row.
+- ``cfg_reset`` at six lanes delays events 3 to 5 by a few edges so that the held write finds a configuration edge 1.5 to 6.5 ns after the read start.
+- To keep the six-lane set at 5.3 MB, the runs that test framing and resets send at most three different contents (four in ``workload``), and ``framing`` leaves the stray-counter saturation to the eight-lane set, because it does not depend on the lane count.
+
+=====================  ===================================================  ==============================
+Figure, eight lanes    Result                                               Command
+=====================  ===================================================  ==============================
+Bench runs             10 of 10 pass                                        ``make bench-lanes8``
+``event_cycles``       432                                                  ``make bench-lanes8``
+Worst seed latency     17 edges (``dense``), 13 (``kernel``), 12 elsewhere  ``make bench-lanes8``
+Line, branch coverage  98.8% and 97.5%                                      ``signoff run`` at eight lanes
+Mutants                29 of 30 and 19 of 20, second draw 27 and 18         ``signoff run`` at eight lanes
+=====================  ===================================================  ==============================
+
+The coverage and mutant figures at eight lanes were taken while eight lanes were the design's value, before the skew and queue-slot additions, and have not been repeated since.
+
+One survivor of that eight-lane draw, a line-buffer read clock-gate enable stuck at 1, was argued from reads that run without a gap from row 1 to the end of the row-35 stream. It has not been drawn at six lanes.
 
 Surviving mutants
 -----------------
 
-- Booth digit 111 in a lane (``booth_negative`` with ``middle && low`` stuck at 0). The digit is zero. The original adds 2^33 in the sign-extension row, and the mutant adds (2^25 - 1) 2^8 plus the constant row's one at bit 8, which is also 2^33. Nothing is truncated, because the product has 37 bits, so the mutant is equivalent.
-- A line-buffer read clock-gate enable stuck at 1. The read register then loads a new value in edges without a read. At eight lanes the reads run without a gap from row 1 to the end of the row-35 stream, and a held value is only seen where the peak finder masks its flags, so no output changes. At 12 lanes, with idle edges in each row, this would no longer hold.
-- Second draw: store SRAM 0 ``we_in`` stuck at 1 is equivalent under the SRAM model, which returns the old word on a write. The other three survivors of that draw (a queue slot in the last row, a first-beat compare in the peak finder, and the reset flag in the register block's take condition) have no test yet.
+- Booth digit 111 in a lane taken as negative (``booth_negative`` reduced to ``high``, drawn as ``middle && low`` stuck at 0 and as ``!(middle && low)`` stuck at 1). The digit is zero. For digit i the original row adds 2^(25 + 2i) through its inverted sign bit, and the mutant adds (2^25 - 1) 2^(2i) plus the one at bit 2i from the shared row, which is the same 2^(25 + 2i). Nothing is truncated, because the product has 37 bits, so the mutant is equivalent.
+- Store SRAM 0 ``we_in`` stuck at 1. The extra writes go to the address that is being read in that edge, and the macro returns the old word. That word is read once per event and is written again before the next read of the buffer, so the mutant is equivalent.
+- ``phi_first`` held for every beat of row 0 (``column_q == 0`` stuck at 1). ``peak_start`` then repeats for B beats and reloads the threshold copy from R_0 + 10 to R_0 + 9 + B. Requests are held from R_0 to R_0 + 40, so the staging table cannot change in that time and the copy is the same. The mutant is equivalent at both lane counts.
+- The reset flag in the register block's take condition stuck open. The core then carries out a request that is pending across a core reset up to 40 edges earlier, while the flag still shows. The repeat and ``reg_ack`` follow the interface note either way, and only a counter read taken while link words arrive in those 40 edges could show the difference. The note fixes no time for that access, so no test is written.
+- Answered by new stimulus and seen failing on the second draw's mutant netlist: the skew comparison that finds a fifth word against a lagging link at one word (``skew``, the stray count read back), and a row 34 record in queue slot 5 (``dense``, a seed energy).
 
 Own checks
 ----------
@@ -92,4 +100,4 @@ Seed latency                  the bench, on every record                      ``
 
 The CI run (``make test``) passed in a fresh clone in about 31 minutes, with the function checks beside the flow.
 
-Not run yet: gate-level simulation of the final netlist, the scan shift simulation and the reset simulation on a routed netlist, and coverage or mutants at six lanes.
+Not run yet: gate-level simulation of the final netlist, the scan shift simulation and the reset simulation on a routed netlist, and coverage or mutants at eight lanes since six became the design's value.
