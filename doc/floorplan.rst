@@ -8,29 +8,31 @@ Outline
 
 The bounding box is W by H with W = 1.6 H. The notch is the north-east 0.4 W by 0.4 H, so the L has 0.84 W H. We size the L so that standard cells, taps and macros fill 53% of it. OpenROAD keeps the die rectangular, so the notch is closed by a hard placement blockage and by an obstruction on every routing and cut layer, and no row, pin or supply strap enters it.
 
-The figures below are the floorplan database's, from the synthesis of 57,393 cells at eight lanes. Areas are the cells' LEF outlines.
+The figures below are the floorplan database's, from the synthesis of 50,100 cells at six lanes. Areas are the cells' LEF outlines.
 
 ==========================================  ===========
 Item                                        Area (um2)
 ==========================================  ===========
-standard cells after synthesis and ties     5,146.3
-10,009 scan flops after the swap            3,648.3
-5,725 taps and endcaps                      166.9
+standard cells after synthesis and ties     4,405.3
+9,032 scan flops after the swap             3,292.2
+5,656 taps and endcaps                      164.9
 four ``fakeram_256x128``                    5,617.9
 six ``fakeram7_64x256``                     9,336.6
-total                                       23,916.1
+total                                       22,816.9
 ==========================================  ===========
 
-At 53% this needs an L of 45,125 um2. The core sits 1.08 um (four rows, twenty sites) inside the die, so the core's L is (W - 2.16)(H - 2.16) less the notch's part of the core, (0.4 W - 1.08)(0.4 H - 1.08). The smallest box on the site and row grid that holds it is 295.92 um by 184.95 um at 53.0%. We take one row and eight sites more, 296.352 um by 185.22 um (5,488 sites by 686 rows), so that the RTL can still grow by about 90 um2 of cells before the outline is frozen:
+At 53% this needs an L of 43,051 um2. The core sits 1.08 um (four rows, twenty sites) inside the die, so the core's L is (W - 2.16)(H - 2.16) less the notch's part of the core. The smallest box on the site and row grid near W = 1.6 H that holds it is 288.792 um by 180.36 um. We take one row and eight sites more, 289.224 um by 180.63 um (5,356 sites by 669 rows). The start comes to 52.98%, so the RTL has almost no room left to grow:
 
 ==========================  ==============  ==============
 Figure                      L               box
 ==========================  ==============  ==============
-core area                   45,292.7 um2    53,854.8 um2
-start utilization           52.8%           44.4%
+core area                   43,064.5 um2    51,232.3 um2
+start utilization           53.0%           44.5%
 ==========================  ==============  ==============
 
-The notch starts at x = 177.822 um and y = 111.24 um, which is 0.6 W and 0.6 H rounded to the site and row grid, and reaches the die's corner. The row just below the notch also ends at x = 177.822 um, because its top rail would lie half in the notch and the obstruction cuts it away there. Sign-off reports utilization over the box, so the floorplan check reports both figures and holds only the L figure.
+The notch starts at x = 173.556 um and y = 108.27 um, which is 0.6 W and 0.6 H rounded to the site and row grid, and reaches the die's corner. The row just below the notch also ends at the notch's x, because its top rail would lie half in the notch and the obstruction cuts it away there. Sign-off reports utilization over the box, so the floorplan check reports both figures and holds only the L figure.
+
+At eight lanes the same rule gave a box of 296.352 um by 185.22 um for 23,916 um2 (runs/floorplan_sizing.rst). The lane count is chosen in runs/lane_count.rst.
 
 Macros
 ------
@@ -40,24 +42,24 @@ Every macro is found by its master and its instance name, placed on the site and
 ==========================  ====================  ==================  ===========  ================
 Instances                   Master                Lower-left (um)     Orientation  Pins face
 ==========================  ====================  ==================  ===========  ================
-store SRAM 0                ``fakeram_256x128``   196.344, 1.08       MY           east, channel A
-store SRAM 1                ``fakeram_256x128``   228.096, 1.08       R0           west, channel A
-store SRAM 2                ``fakeram_256x128``   246.780, 1.08       MY           east, channel B
-store SRAM 3                ``fakeram_256x128``   278.532, 1.08       R0           west, channel B
-``u_rz`` line buffers       ``fakeram7_64x256``   16.038, y = 137.16  MY           east, lane array
-                                                  88.29 and 39.69
-``u_peak`` line buffers     ``fakeram7_64x256``   144.558, same y     R0           west, lane array
+store SRAM 0                ``fakeram_256x128``   189.216, 2.16       MY           east, channel A
+store SRAM 1                ``fakeram_256x128``   220.968, 2.16       R0           west, channel A
+store SRAM 2                ``fakeram_256x128``   239.652, 2.16       MY           east, channel B
+store SRAM 3                ``fakeram_256x128``   271.404, 2.16       R0           west, channel B
+``u_rz`` line buffers       ``fakeram7_64x256``   16.038, y = 131.76  MY           east, lane array
+                                                  82.08 and 32.4
+``u_peak`` line buffers     ``fakeram7_64x256``   140.292, same y     R0           west, lane array
 ==========================  ====================  ==================  ===========  ================
 
 - The store SRAMs stand as two facing pairs flush with the south and east edges of the arm. Buffer b is SRAMs 2b and 2b + 1, and each buffer faces its own 15 um channel, where its write port and read selection are placed. SRAMs 1 and 2 stand back to back with a 2 um gap.
 - The three phi line buffers (those of ``u_rz``, buffer 0 at the top) stack from the north edge at x = 16 um, leaving a 15 um merge strip on the west edge for the link registers and alignment FIFOs. The three r/z line buffers (those of ``u_peak``) stack from the north edge against the inner edge of the notch. Stacked macros are 2 um apart.
-- Every SRAM pin must lie on an M4 track. The pins sit 12 nm above a multiple of 48 nm from the macro's origin and the tracks run at 12 nm + 48 nm k, so each macro's origin is moved by whole rows, up for the store and down for the stacks, to a multiple of 48 nm. Eight rows repeat that phase, so the move is at most 1.89 um. With the pins off the tracks, detailed routing found no access at a store SRAM's edge (runs/route_first.rst). The positions in the table above are before this move.
+- Every SRAM pin must lie on an M4 track. The pins sit 12 nm above a multiple of 48 nm from the macro's origin and the tracks run at 12 nm + 48 nm k, so each macro's origin is moved by whole rows, up for the store and down for the stacks, to a multiple of 48 nm. Eight rows repeat that phase, so the move is at most 1.89 um. With the pins off the tracks, detailed routing found no access at a store SRAM's edge (runs/route_first.rst). The positions in the table above are after this move.
 - Every macro has a 1 um keep-out in which rows are cut. No row beside a macro is shorter than 14 um, since such a row would get no tap: the stacks stand flush with the north edge and the store with the south and east edges, the merge strip and the store channels are 15 um wide, and the gaps between stacked macros hold no row.
 
 Lane array
 ----------
 
-The lane array fills the space between the two stacks, from their foot (y = 39.69 um) to 2 um below the north edge of the core, with a 2 um margin to each stack. That leaves 91.27 um for eight columns, a pitch of 11.41 um. Lane 0 is the west column. The 38 um strip under the stacks and the array holds the register block, the store bus and the write bus to the store.
+The lane array fills the space between the two stacks, from their foot (y = 32.4 um) to 2 um below the north edge of the core, with a 2 um margin to each stack. That leaves 87.0 um for six columns, a pitch of 14.50 um. Lane 0 is the west column. The 31 um strip under the stacks and the array holds the register block, the store bus and the write bus to the store.
 
 ``flow/slices.tcl`` places, before global placement, the registers of each lane in its column, in this order from south to north:
 

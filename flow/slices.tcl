@@ -8,7 +8,6 @@ source [file join [file dirname [info script]] outline.tcl]
 # and the line-buffer read registers are the near_data and far_data outputs. Column l of a
 # line-buffer read register holds bits 32 l to 32 l + 31 of the 256-bit word, which are lane
 # l's two bins. Every register of a lane must fall in a group.
-set lanes 8
 set lane_prefix {^u_lanes\.column\[(\d+)\]\.u_lane\.}
 set register_groups [list \
     window   "${lane_prefix}window_q"                        column \
@@ -66,6 +65,7 @@ foreach group {window pipeline phi_read rz_read} {
         error "slices: no register found for $group"
     }
 }
+set lanes [llength [array names column]]
 for {set lane 0} {$lane < $lanes} {incr lane} {
     if {![info exists column($lane)]} {
         error "slices: lane $lane has no registers"

@@ -1,6 +1,6 @@
 // Sizes, table map and defaults shared by every unit.
 `ifndef HSU_LANES
-`define HSU_LANES 8
+`define HSU_LANES 6
 `endif
 
 package hsu_pkg;
