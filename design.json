@@ -82,7 +82,7 @@
   },
   "goal": {
     "figure": "bench_event_cycles",
-    "claimed": 432
+    "claimed": 576
   },
   "lineage": {
     "kind": "own",
