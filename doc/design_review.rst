@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was read against the requirements in independent passes that worked concrete cases through it and kept only the faults that a failing case showed. A second reading of the plan added cases S1 to S5. Every fix below is in the specification. The last column names the bench run or flow run that covers the case and its result on the current design.
+The plan was read against the requirements in independent passes that worked concrete cases through it and kept only the faults that a failing case showed. A second reading of the plan added cases S1 to S5, and a review of the six-lane change added L1 to L7. Every fix below is in the specification, the interface note or the floorplan note unless the row says otherwise. The last column names the bench run or flow run that covers the case and its result on the current design, which has six lanes.
 
 First review
 ------------
@@ -16,10 +16,10 @@ First review
      - Fix
      - Test or run, result
    * - R1
-     - Events at the full rate lost every third event, because the hand-over was decided three registers ahead of the store (648 edges per event instead of 432).
+     - Events at the full rate lost every third event, because the hand-over was decided three registers ahead of the store (648 edges per event instead of 432 at eight lanes).
      - serious
      - Every hand-over is decided at the store's write port. A buffer is free from the edge after its last read, and the reader starts in the edge after an event's last write.
-     - bench ``test=workload``: eight events with zero gap, no drop, ``event_cycles`` = 432, passes
+     - bench ``test=workload``: eight events with zero gap, no drop, ``event_cycles`` = 576 at six lanes and 432 at eight (``make bench-lanes8``), passes
    * - R2
      - A long event could not be dropped whole without waiting for the next first marker, which held every event at the 675-edge slot and never released the last one.
      - serious
@@ -39,7 +39,7 @@ First review
      - At 6 and 12 lanes the line-buffer layout, the window and the floorplan did not fit.
      - serious
      - A line-buffer word holds whole lane cycles, the reader rotates words at 6 and 12, the window spans four words at 12, and the lane count is chosen from placed counts at two legal values.
-     - bench and model at LANES = 8 pass. Only eight lanes are built, so the count rule is still open (runs/lane_count.rst)
+     - six and eight lanes both placed, 51,864 and 59,141 placed cells, six chosen (runs/lane_count.rst). Bench and model pass at six lanes and at eight (``make bench-lanes8``)
    * - R6
      - Gated registers missed the synchronous reset and could surface a false seed.
      - minor
@@ -58,8 +58,8 @@ First review
    * - R9
      - Three maxima in one edge of the side-by-side tail overflowed a small queue.
      - minor
-     - A twelve-record queue drained two an edge, 19 edges at worst.
-     - bench ``test=dense``: dense peaks in rows 33 to 35, worst latency 17 edges, passes
+     - A twelve-record queue drained two an edge, 18 edges at worst at six lanes and 17 at eight.
+     - bench ``test=dense``: dense peaks in rows 33 to 35, worst latency 18 edges at six lanes and 17 at eight, passes
    * - R10
      - Scan stitching by location could break a synchronizer.
      - minor
@@ -74,7 +74,7 @@ First review
      - A 60 ps early SRAM clock left 3 to 15 ps of hold slack at FF.
      - minor
      - At least 45 ps of lead at FF, reported for every macro at both corners.
-     - clock tree report of every macro at both corners: 37.6 to 59.0 ps at FF against the earliest driver, store SRAMs 0 and 1 short (runs/macro_pin_tracks.rst); sign-off hold not run yet
+     - clock tree of the eight-lane placement: every SRAM leads by 53.8 ps or more at FF (runs/sram_clock_leads.rst). The six-lane clock tree has no run record yet, and sign-off hold is not run yet
    * - R13
      - Nothing joined M8 to M6, both horizontal.
      - minor
@@ -84,17 +84,17 @@ First review
      - Kernel stage 1 held about 550 ps of logic.
      - minor
      - The last compressor level moves into stage 2.
-     - placement: WNS -6.9 ps at SS (runs/place_timing.rst)
+     - placement at eight lanes: WNS -6.9 ps at SS (runs/place_timing.rst). Six-lane placement: WNS -20.3 ps at SS with ideal clocks (runs/lane_count.rst)
    * - R15
      - Utilization over the box reads 44.5% where the L reads 53%.
      - minor
      - The floorplan check reports both and holds only the L figure to 53%.
-     - floorplan check: 53.3% of the L, 44.8% of the box, passes, and fails on a moved sliced register
+     - floorplan check on the six-lane placement: 53.0% of the L and 44.5% of the box at the start, 53.4% and 44.9% placed, passes. Seen failing on a moved sliced register at eight lanes
    * - R16
      - At 12 lanes the rate stays 432 edges, since the links carry one word an edge.
      - minor
      - The rate is max(432, 3456 / LANES).
-     - locked throughput goal, bench ``event_cycles`` = 432
+     - locked throughput goal, bench ``event_cycles`` = 576 at six lanes and 432 at eight (``make bench-lanes8``)
 
 Second reading
 --------------
@@ -126,10 +126,68 @@ Second reading
    * - S4
      - At 12 lanes a single-port line buffer needs a read and a write in one edge at every row change, and delaying the data breaks the 22-edge bound.
      - serious
-     - At 12 lanes the reader leaves two idle edges after each row (360 edges an event). Only LANES = 8 is built.
+     - At 12 lanes the reader leaves two idle edges after each row (360 edges an event). Six and eight lanes are built, and 12 is not.
      - not built yet; the rule is in the specification
    * - S5
      - Row-then-phi seed order is impossible for rows 33 to 35, which are decided side by side.
      - minor
      - The order is by deciding step, then row, then phi. Rows 33 to 35 interleave, and the model drops in the same order.
      - bench ``test=dense`` and the model tests, pass
+
+Six-lane review
+---------------
+
+The review traced the six-lane read schedule, word rotation, window, line buffers, table hold-back, seed order and clock gating through the RTL and found them consistent with the specification. Its seven findings are faults in the notes' figures and stated limits. None of them breaks the 22-edge bound or the read schedule.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run, result
+   * - L1
+     - A seed of rows 33 to 35 at phi 90 to 95 is decided in step 575, which reads nothing, and depends on word 431, read at R_0 + 574. The latency table was the eight-lane one (13 edges, up to 6 of queueing, worst case 19 at both lane counts), which gives 20 edges here, while the RTL gives 18.
+     - minor
+     - The specification lists the stage edges as the RTL has them (seed port register at s + 12, no separate peak look-ahead edge, queue wait up to 5) and gives the latency per lane count, worst case 18 edges at six lanes and 17 at eight.
+     - bench ``test=dense``: queue full in rows 33 to 35, worst latency 18 edges at six lanes and 17 at eight (``make bench-lanes8``), bound 22, passes
+   * - L2
+     - At six lanes tap 0 of lane 0 reads bin 6 c - 6, so every column keeps both window words (32 bits). The floorplan note still gave 16 or 32 window bits a lane and the eight-lane total of 2,996 sliced registers.
+     - minor
+     - The floorplan note gives the six-lane groups: 32 window bits in every column and 2,274 registers in all.
+     - six-lane floorplan: 2,274 sliced registers placed in six columns of 14.50 um. ``make check-floorplan`` on the six-lane placement: 2,274 sliced registers on their sites, passes
+   * - L3
+     - The outline sizing called 288.792 um by 180.36 um the smallest box that holds the L and took one row and eight sites more. That box gives an L of 42,952.4 um2, 53.12%, and the chosen 289.224 um by 180.63 um is the smallest near W = 1.6 H that reaches 53% (52.98%).
+     - minor
+     - The floorplan note names the chosen box as the smallest and states the margin: the L is 13.7 um2 larger than 53% needs, room for 7.3 um2 of cells (about 20 scan flops). Whether to size the outline with a stated margin before the RTL is frozen is not decided.
+     - ``make check-floorplan`` on the six-lane placement: 53.0% of the L at the start, passes. It must be repeated after each RTL change
+   * - L4
+     - The floorplan note said no row beside a macro is shorter than 14 um, because such a row would get no tap, and that the 2 um gaps between stacked macros hold no row. The six-lane floorplan has 1,388 rows under 14 um (12.96 um in the store channels, 13.608 um beside the ``u_peak`` stack, 13.932 um in the merge strip), and the stacked line buffers stand 2.88 um apart with two rows in each gap.
+     - minor
+     - The widths stay. The floorplan note gives the row lengths and the 2.88 um gap, and states that every short row holds the kit's tap cell as an endcap at both ends.
+     - six-lane floorplan database, measured once: every row holds a tap cell, and the gap rows hold inner taps. ``make check-floorplan`` reports neither row lengths nor taps per row, so no check covers this yet
+   * - L5
+     - With one stray first word on link 0 in each 144-edge gap of a full-rate train, every event after the first carries one drop (d = 1). Each read start is then held one edge more than the last, and the 149th event is an overrun, where the interface note said that a held read start causes no overrun at six lanes.
+     - minor
+     - The interface note states that the 145 edges of slack at the full rate are shared by every held read start, and that an event is an overrun once the read start two events before it has been held by more than 145 edges in total.
+     - not covered: neither a model test nor a bench run of about 150 full-rate events with a stray first word in each gap exists yet
+   * - L6
+     - While the reader reads an event and no other event completes, first words on link 0 in 300 edges in a row drop 299 events. The pending count stops at 255, so 44 dropped events give no ``seed_last`` while DROPPED reads 299, against one ``seed_last`` for every event. The same holds at eight lanes.
+     - minor
+     - The interface note states the limit of 255 pending markers and that drops beyond it are counted in DROPPED without a ``seed_last``. The count is not widened, because the reader sends no marker during a read and the links cannot be held off, so a wider count would only move the limit.
+     - not covered: no bench case sends more than 255 drops within one read yet
+   * - L7
+     - The floorplan note placed the seed pins at x = 0.6 W = 173.534 um from y = 0.6 H + 4 um = 112.378 um. The notch's edge lies at 173.556 um and its foot at 108.27 um, so pins at those figures would stop 22 nm short of the edge.
+     - minor
+     - The floorplan note gives the notch's x and a start 4 um above the notch's foot. ``flow/pins.tcl`` is left as it is, because it already draws the pins from the notch's corner.
+     - six-lane floorplan: all 61 seed pins on M6 from x = 173.316 to 173.556 um and from y = 112.768 um. ``make check-floorplan``, which requires every seed pin to end on the notch's x at or above its foot, passes on the six-lane placement
+
+In short:
+
+- Fixed in the notes: L1 in the specification, L2, L3, L4 and L7 in the floorplan note, and L5 and L6 in the interface note.
+- Covered by a passing run: L1 (bench ``dense`` at both lane counts), L2, L3 and L7 (the six-lane floorplan and ``make check-floorplan``).
+- Not covered by any test yet: L4 has only the one measurement of the floorplan database, the 150-event run and model test for L5 do not exist, and the bench case for L6 does not exist.
+- Left as it is: the store channels and the merge strip keep their widths (L4), the pending count keeps 8 bits (L6) and ``flow/pins.tcl`` is unchanged (L7), each for the reason in its row.
+- Open: whether the outline carries a stated margin before the RTL is frozen (L3).

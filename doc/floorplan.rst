@@ -21,7 +21,7 @@ six ``fakeram7_64x256``                     9,336.6
 total                                       22,816.9
 ==========================================  ===========
 
-At 53% this needs an L of 43,051 um2. The core sits 1.08 um (four rows, twenty sites) inside the die, so the core's L is (W - 2.16)(H - 2.16) less the notch's part of the core. The smallest box on the site and row grid near W = 1.6 H that holds it is 288.792 um by 180.36 um. We take one row and eight sites more, 289.224 um by 180.63 um (5,356 sites by 669 rows). The start comes to 52.98%, so the RTL has almost no room left to grow:
+At 53% this needs an L of 43,051 um2. The core sits 1.08 um (four rows, twenty sites) inside the die, so the core's L is (W - 2.16)(H - 2.16) less the notch's part of the core. The smallest box on the site and row grid near W = 1.6 H that holds it is 289.224 um by 180.63 um (5,356 sites by 669 rows), and we take it. The next smaller boxes miss the figure: 5,352 sites by 669 rows gives 53.03% and 5,348 sites by 668 rows 53.12%. The start comes to 52.98%:
 
 ==========================  ==============  ==============
 Figure                      L               box
@@ -29,6 +29,8 @@ Figure                      L               box
 core area                   43,064.5 um2    51,232.3 um2
 start utilization           53.0%           44.5%
 ==========================  ==============  ==============
+
+The L is only 13.7 um2 larger than 53% needs, which leaves room for 7.3 um2 of cells, about 20 scan flops. Any RTL change that adds more fails the floorplan check on this outline, so the check is repeated after every RTL change until the RTL is frozen. Whether the outline should carry a stated margin is still open.
 
 The notch starts at x = 173.556 um and y = 108.27 um, which is 0.6 W and 0.6 H rounded to the site and row grid, and reaches the die's corner. The row just below the notch also ends at the notch's x, because its top rail would lie half in the notch and the obstruction cuts it away there. Sign-off reports utilization over the box, so the floorplan check reports both figures and holds only the L figure.
 
@@ -52,9 +54,19 @@ store SRAM 3                ``fakeram_256x128``   271.404, 2.16       R0        
 ==========================  ====================  ==================  ===========  ================
 
 - The store SRAMs stand as two facing pairs flush with the south and east edges of the arm. Buffer b is SRAMs 2b and 2b + 1, and each buffer faces its own 15 um channel, where its write port and read selection are placed. SRAMs 1 and 2 stand back to back with a 2 um gap.
-- The three phi line buffers (those of ``u_rz``, buffer 0 at the top) stack from the north edge at x = 16 um, leaving a 15 um merge strip on the west edge for the link registers and alignment FIFOs. The three r/z line buffers (those of ``u_peak``) stack from the north edge against the inner edge of the notch. Stacked macros are 2 um apart.
+- The three phi line buffers (those of ``u_rz``, buffer 0 at the top) stack from the north edge at x = 16 um, leaving a 15 um merge strip on the west edge for the link registers and alignment FIFOs. The three r/z line buffers (those of ``u_peak``) stack from the north edge against the inner edge of the notch. Stacked macros are 2.88 um apart.
 - Every SRAM pin must lie on an M4 track. The pins sit 12 nm above a multiple of 48 nm from the macro's origin and the tracks run at 12 nm + 48 nm k, so each macro's origin is moved by whole rows, up for the store and down for the stacks, to a multiple of 48 nm. Eight rows repeat that phase, so the move is at most 1.89 um. With the pins off the tracks, detailed routing found no access at a store SRAM's edge (runs/route_first.rst). The positions in the table above are after this move.
-- Every macro has a 1 um keep-out in which rows are cut. No row beside a macro is shorter than 14 um, since such a row would get no tap: the stacks stand flush with the north edge and the store with the south and east edges, the merge strip and the store channels are 15 um wide, and the gaps between stacked macros hold no row.
+- Every macro has a 1 um keep-out in which rows are cut. The stacks stand flush with the north edge and the store with the south and east edges, so no sliver of rows is left there. The merge strip, the store channels and the strip between the ``u_peak`` stack and store SRAM 0 leave rows shorter than 14 um, listed below. The tap pass ends every row with an endcap, and the kit's endcap is its tap cell, so each short row holds a tap cell at both ends and none between. No row of the six-lane floorplan is without a tap cell.
+- Each 2.88 um gap between stacked line buffers keeps two rows clear of the keep-outs (y = 130.14 and 130.41 um, and y = 80.46 and 80.73 um). They run unbroken from the west edge of the core across the lane array and the ``u_peak`` stack, to the notch or to store SRAM 0, and get taps like any long row.
+
+==========================================  =============  ============  ======
+Strip                                       Start x        Row length    Rows
+==========================================  =============  ============  ======
+merge strip, west of the ``u_rz`` stack     1.080 um       13.932 um     545
+between ``u_peak`` and store SRAM 0         174.582 um     13.608 um     205
+store channel A                             206.982 um     12.960 um     319
+store channel B                             257.418 um     12.960 um     319
+==========================================  =============  ============  ======
 
 Lane array
 ----------
@@ -66,14 +78,14 @@ The lane array fills the space between the two stacks, from their foot (y = 32.4
 =====================  ============================================================  ==========
 Group                  Registers                                                     Per lane
 =====================  ============================================================  ==========
-window                 ``u_lanes.column[l].u_lane.window_q``                         16 or 32
-lane pipeline          ``mask_q``, ``stage1_q``, ``stage2_q`` and ``booth_*_q``,      217 to 220
+window                 ``u_lanes.column[l].u_lane.window_q``                         32
+lane pipeline          ``mask_q``, ``stage1_q``, ``stage2_q`` and ``booth_*_q``,      218 to 220
                        ``stage3_q``, ``stage4_q`` of ``u_lanes.column[l].u_lane``
 phi line-buffer read   ``u_rz.lines.column[l].line_read_q``, ``line_ahead_q``        64
 r/z line-buffer read   ``u_peak.lines.column[l].line_read_q``, ``line_ahead_q``      64
 =====================  ============================================================  ==========
 
-Synthesis keeps 2,996 of these registers. Lanes 0 and 1 read no bin of the word before, so their second window word is removed. Yosys names a register after the port that it drives, so in the netlist ``stage4_q`` is ``phi_bin``, ``stage1_q[3]`` is ``level4`` and ``line_read_q`` is the ``near_data`` and ``far_data`` outputs of ``hsu_line_buffers``, whose bit b belongs to lane b / 16. The script knows both names of each.
+The six-lane floorplan places 2,274 of these registers in six columns of 14.50 um. At six lanes tap 0 of lane 0 reads bin 6 c - 6, from the lane cycle before, so every lane keeps both window words. At eight lanes lanes 0 and 1 read no bin of the lane cycle before and lose their second window word, which gave 2,996 registers. Yosys names a register after the port that it drives, so in the netlist ``stage4_q`` is ``phi_bin``, ``stage1_q[3]`` is ``level4`` and ``line_read_q`` is the ``near_data`` and ``far_data`` outputs of ``hsu_line_buffers``, whose bit b belongs to lane b / 16. The script knows both names of each.
 
 Column l of a line-buffer read register holds bits 32 l to 32 l + 31 of the 256-bit word, which are lane l's two bins. Within a group the registers go in name and bit order. The registers of one lane are spread evenly over the rows of the column at its centre, one to a row at most, and a register whose site holds a tap moves sideways to the nearest free site. They are placed FIRM on legal sites and written to ``sliced_registers.csv`` beside the database, which the floorplan check compares with the placed design. Every register of a lane must fall in a group, so a new register in ``hsu_lane`` stops the script until it is given a place.
 
@@ -86,11 +98,11 @@ The flow draws every pin with odb on a track of its layer, fully inside the die.
 Ports                                                Side                   Layer    Order
 ===================================================  =====================  =======  ===============================================
 ``link{0..3}_valid``, ``_first``, ``_data[127:0]``   west                   M4       link 0 in the northern quarter, then 1, 2, 3
-``seed_valid``, ``seed_data``, ``seed_last``         inner edge, x = 0.6 W  M6       south to north, from y = 0.6 H + 4 um
+``seed_valid``, ``seed_data``, ``seed_last``         notch, x = 173.556 um  M6       south to north, from 4 um above the notch
 scan, resets, clocks, register port                  south                  M5       west to east from 0.12 W to 0.55 W
 ===================================================  =====================  =======  ===============================================
 
-The seed pins stand on the inner vertical edge, which lies inside the rectangular die. The r/z line buffers behind that edge fill M1 to M4, so the seed pins and their wires use M6 over the stack. The south pins, from west to east, are ``scan_in``, ``scan_en``, ``core_rst_n``, ``core_clk``, ``cfg_clk``, ``cfg_rst_n``, the register port and ``scan_out``, under the lane array and the register block. Signals use M1 to M7 only.
+The seed pins stand on the inner vertical edge, which lies inside the rectangular die, and end on the notch's x, so they stay inside the L. They are spread from 4 um above the notch's foot (y = 112.27 um) to 4 um below the core's north edge. The r/z line buffers behind that edge fill M1 to M4, so the seed pins and their wires use M6 over the stack. The south pins, from west to east, are ``scan_in``, ``scan_en``, ``core_rst_n``, ``core_clk``, ``cfg_clk``, ``cfg_rst_n``, the register port and ``scan_out``, under the lane array and the register block. Signals use M1 to M7 only.
 
 Power grid
 ----------

@@ -75,7 +75,7 @@ The store holds two buffers. The schedule below fixes when each word is read, wh
 - A buffer is free from the edge after the read of its word 431, R_0 + g(431) + 1 (R_0 + 432 at eight lanes, R_0 + 575 at six). Word 0 of an event takes a free buffer at W_0. With no free buffer, the event is an overrun: it is dropped and counted, and its later words are discarded.
 - The read start of a processed event is R_0 = max(W_431 + 1, R_0' + E) + d, where R_0' is the read start of the previous processed event and d is the number of dropped-event markers that are due before it (see the seed port). Events are read in the order in which they completed.
 
-Events at the full rate, with first words E edges apart on every link, are read back to back and none is lost. At eight lanes a dropped event's marker can hold the next read start by one edge (the term d), and events that then follow at the full rate never make that edge up, so the third of them is an overrun. At six lanes the links deliver an event in 432 edges while its read takes 576. At the full rate a buffer has then been free for 145 edges when the next word 0 takes it, and a held read start causes no overrun. Events closer than E back the reads up instead, and with first words 432 edges apart the third event is an overrun.
+Events at the full rate, with first words E edges apart on every link, are read back to back and none is lost. At eight lanes a dropped event's marker can hold the next read start by one edge (the term d), and events that then follow at the full rate never make that edge up, so the third of them is an overrun. At six lanes the links deliver an event in 432 edges while its read takes 576, so at the full rate a buffer has been free for 145 edges when the next word 0 takes it. Reads at the full rate never make up a held edge at six lanes either, so these 145 edges are shared by every held read start and are not renewed for each one. An event is an overrun once the read start of the event two before it has been held by more than 145 edges in total. With one dropped event between each pair of events of a full-rate train, each read start is held one edge more than the last, and the 149th event is the first overrun. Events closer than E back the reads up instead, and with first words 432 edges apart the third event is an overrun.
 
 Seed port
 ---------
@@ -87,7 +87,9 @@ For each processed event, every bin that is a maximum and at least the threshold
 
 The maxima of one event enter a twelve-record queue in the order of the step that decides them, then by row, then by phi. Step s of an event is its beat s. Peak row r is decided during the read of histogram row min(r + 2, 35), in step B min(r + 2, 35) + floor(phi / L). Rows 33 to 35 therefore interleave. In each step, up to two records leave the queue first, and then the step's maxima enter in order while there is room. A maximum that finds the queue full is dropped and counted.
 
-``seed_last`` is high in exactly one edge for each event, processed or dropped, and the events' markers leave in the order in which the events were opened. For a processed event it is high in the first edge, from the event's last step (E - 1) on, after which the queue holds none of the event's records. It comes with the records that leave in that edge, or alone (``seed_valid`` = ``2'b00``) when none leave then, as for an event without seeds. For a dropped event it is high alone. A dropped event's marker is sent after the markers and seeds of all earlier events and before any seed of a later one. The reader holds the next read start until the markers of dropped events that precede it in event order have been sent, one per edge (the term d above).
+``seed_last`` is high in exactly one edge for each event, processed or dropped, within the marker limit below, and the events' markers leave in the order in which the events were opened. For a processed event it is high in the first edge, from the event's last step (E - 1) on, after which the queue holds none of the event's records. It comes with the records that leave in that edge, or alone (``seed_valid`` = ``2'b00``) when none leave then, as for an event without seeds. For a dropped event it is high alone. A dropped event's marker is sent after the markers and seeds of all earlier events and before any seed of a later one. The reader holds the next read start until the markers of dropped events that precede it in event order have been sent, one per edge (the term d above).
+
+The store keeps at most 255 markers that are not yet due, which are those of events dropped since the last complete event while the reader is busy. Further drops in that time are counted in DROPPED but give no ``seed_last``, so the consumer's event count falls behind by their number and the difference shows only in DROPPED. It takes more than 255 drops during one read, for example first words on link 0 in 300 edges in a row, which drop 299 events, 44 of them without a marker. A wider count would only move the limit, because the reader sends no marker during a read and the links cannot be held off.
 
 Latency
 ~~~~~~~
@@ -104,7 +106,7 @@ Smoothing and search
 
 All arithmetic is exact and unsigned. For one row with width w = WIDTH[row] and N = NORM[w]:
 
-- The phi sum keeps six fractional bits: S(p) = sum over k from -w to w of x(p + k) * 2^(6 - |k|), with x outside 0 to 95 taken as 0. S fits in 24 bits.
+- The phi sum keeps six fractional bits: S(p) = sum over k from -w to w of x(p + k) * 2^(6 - \|k\|), with x outside 0 to 95 taken as 0. S fits in 24 bits.
 - The phi-smoothed bin is f(p) = min(65535, (S(p) * N + 2^16) >> 17).
 - The r/z-smoothed bin is g(r, p) = (f(r - 1, p) + 2 f(r, p) + f(r + 1, p) + 2) >> 2, with rows outside 0 to 35 taken as 0.
 - Bin (r, p) is a maximum when g(r, p) is strictly greater than its neighbours earlier in row-then-phi order, (r - 1, p - 1), (r - 1, p), (r - 1, p + 1) and (r, p - 1), at least equal to the four later ones, (r, p + 1), (r + 1, p - 1), (r + 1, p) and (r + 1, p + 1), and at least THRESHOLD[r]. Neighbours outside the histogram count as 0.

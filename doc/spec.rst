@@ -1,25 +1,26 @@
 Albion-HSU design specification
 ===============================
 
-Albion-HSU turns the four stage-1 partial histograms of one endcap sector into seeds. Each event is 36 r/z rows by 96 phi bins, 432 words of eight bins. The merge adds the four links into a double-buffered store, a reader streams the stored event through LANES phi lanes (eight, or six), and two line-buffer sets carry the r/z smoothing and the 3x3 maximum search. The block is one flat ASAP7 macro, top module ``albion_hsu``. Port behaviour is given in the interface note. This note gives the units, their internal interfaces and timing, the floorplan and the clocking.
+Albion-HSU turns the four stage-1 partial histograms of one endcap sector into seeds. Each event is 36 r/z rows by 96 phi bins, 432 words of eight bins. The merge adds the four links into a double-buffered store, a reader streams the stored event through LANES phi lanes (six, or eight), and two line-buffer sets carry the r/z smoothing and the 3x3 maximum search. The block is one flat ASAP7 macro, top module ``albion_hsu``. Port behaviour is given in the interface note. This note gives the units, their internal interfaces and timing, the floorplan and the clocking.
 
 Units
 -----
 
-================  ==================  ===============================================================
-Unit              Module              Job
-================  ==================  ===============================================================
-Merge             ``hsu_merge``       link registers, alignment FIFOs, framing, saturating add
-Store             ``hsu_store``       two buffers of two ``fakeram_256x128``, hand-over, drop markers
-Reader            ``hsu_reader``      reads a buffer in word order, marker beats, read start
-Lane              ``hsu_lane``        one per lane: window, 13-tap sum, normalization
-Lane array        ``hsu_lanes``       the lane columns, window wrap, per-row table decode
-R/z filter        ``hsu_rz``          three ``fakeram7_64x256`` line buffers, (a + 2b + c + 2) >> 2
-Peak finder       ``hsu_peak``        three ``fakeram7_64x256`` line buffers, 3x3 maximum
-Seed output       ``hsu_seed_out``    twelve-record queue, markers, seed port registers
-Registers         ``hsu_regs``        register port, crossing, staging and active tables, counters
-Wrappers          ``hsu_sram_256x128``, ``hsu_sram_64x256``, ``hsu_icg``, ``hsu_sync``, ``hsu_reset_sync``
-================  ==================  ===============================================================
+================  ==============================================  ==============================================================
+Unit              Module                                          Job
+================  ==============================================  ==============================================================
+Merge             ``hsu_merge``                                   link registers, alignment FIFOs, framing, saturating add
+Store             ``hsu_store``                                   two buffers of two ``fakeram_256x128``, hand-over, drop markers
+Reader            ``hsu_reader``                                  reads a buffer in word order, marker beats, read start
+Lane              ``hsu_lane``                                    one per lane: window, 13-tap sum, normalization
+Lane array        ``hsu_lanes``                                   the lane columns, window wrap, per-row table decode
+R/z filter        ``hsu_rz``                                      three ``fakeram7_64x256`` line buffers, (a + 2b + c + 2) >> 2
+Peak finder       ``hsu_peak``                                    three ``fakeram7_64x256`` line buffers, 3x3 maximum
+Seed output       ``hsu_seed_out``                                twelve-record queue, markers, seed port registers
+Registers         ``hsu_regs``                                    register port, crossing, staging and active tables, counters
+Wrappers          ``hsu_sram_256x128``, ``hsu_sram_64x256``       SRAM macros
+Wrappers          ``hsu_icg``, ``hsu_sync``, ``hsu_reset_sync``   clock gate, synchronizers
+================  ==============================================  ==============================================================
 
 Lane count
 ----------
@@ -98,27 +99,39 @@ Tables
 Pipeline and seed latency
 -------------------------
 
-"Read" is the edge at which a store SRAM samples the address. The budget is the same in edges at both lane counts:
+Beat s of an event is edge R_0 + s, whether or not it reads a store word. "Read" is the edge at which a store SRAM samples the address. The registers of step s load at these edges at both lane counts:
 
-======================================================  ======
-Step                                                    Edges
-======================================================  ======
-Store SRAM access and read register                     2
-Store bus register between the store and the array      1
-Window look-ahead (next word)                           1
-Phi kernel                                              4
-R/z sum                                                 1
-Peak look-ahead (next r/z word)                         1
-Compare and threshold                                   1
-Select and seed output register                         2
-Total without queueing                                  13
-Seed queue, twelve records at two an edge               up to 6
-Worst case                                              19
-======================================================  ======
+==================================================  ==============================  ==============
+Stage                                               Registers                       Edge
+==================================================  ==============================  ==============
+Store read register                                 ``read_data_q``                 s + 1
+Store bus, after the word rotation at six lanes     ``store_data_q``                s + 2
+Window, with the next word on the store bus         ``window_q``, ``mask_q``        s + 3
+Phi kernel                                          ``stage1_q`` to ``stage4_q``    s + 4 to s + 7
+R/z sum                                             ``u_rz`` output                 s + 8
+Compare and threshold                               ``flag_q``                      s + 9
+Select                                              ``u_peak`` output               s + 10
+Seed queue                                          ``queue_q``                     s + 11
+Seed port register                                  ``seed_data``                   s + 12
+==================================================  ==============================  ==============
 
-While row 35 streams, the r/z filter produces rows 34 and 35 side by side and the peak finder rows 33, 34 and 35, so no flush rows are needed and the next event's read can start in the cycle after the last beat. The bound is 22 edges.
+The last lane of a beat needs three neighbours from the next beat. Its check is taken from the next beat's compare inside the select stage, so there is no separate peak look-ahead edge. The queue holds twelve records and drains two an edge, so a record that enters at index 10 or 11 reaches the seed port five edges later, at s + 17.
 
-The latency is measured from the read of the last word that a seed depends on, and that read does not sit at a fixed place against the step that decides the seed. At eight lanes it comes in that step or one beat later. At six lanes it comes from one beat before to two beats after, because of the beat without a read (bin 17 of a row is decided in beat 2 and depends on word 3, read in beat 4). Queueing aside, six-lane records therefore see from one edge less to one edge more than at eight lanes.
+While row 35 streams, the r/z filter produces rows 34 and 35 side by side and the peak finder rows 33, 34 and 35, so no flush rows are needed and the next event's read can start in the cycle after the last beat.
+
+The latency is measured from the read of the last word that a seed depends on, and that read does not sit at a fixed place against the step that decides the seed. At eight lanes it comes in that step or one beat later. At six lanes it comes from one beat before to two beats after. Bins 90 to 95 of a row are decided in beat 15, which reads nothing, and depend on word 11, read in beat 14. Bin 17 is decided in beat 2 and depends on word 3, read in beat 4.
+
+======================================  ===============  ===============
+Figure                                  Eight lanes      Six lanes
+======================================  ===============  ===============
+Read of the last word, against step s   s to s + 1       s - 1 to s + 2
+Step s to seed port, queue empty        12               12
+Queue wait                              up to 5          up to 5
+Worst case from the read                17               18
+Bound                                   22               22
+======================================  ===============  ===============
+
+The six-lane worst case is a seed of rows 33 to 35 at phi 90 to 95, decided in step 575 with a full queue, whose word 431 is read at R_0 + 574.
 
 Kernel
 ~~~~~~
