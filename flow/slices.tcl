@@ -13,7 +13,8 @@ set register_groups [list \
     window   "${lane_prefix}window_q"                        column \
     pipeline "${lane_prefix}mask_q"                          column \
     pipeline "${lane_prefix}(?:stage1_q|level4)"             column \
-    pipeline "${lane_prefix}(?:stage2_q|booth_\\w+_q)"       column \
+    pipeline "${lane_prefix}stage2_q"                        column \
+    pipeline "${lane_prefix}(?:sum_q|booth_\\w+_q)"          column \
     pipeline "${lane_prefix}stage3_q"                        column \
     pipeline "${lane_prefix}(?:stage4_q|phi_bin)"            column \
     phi_read {^u_rz\.lines\.column\[(\d+)\]\.line_(?:read|ahead)_q} column \

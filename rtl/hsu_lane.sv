@@ -115,10 +115,10 @@ module hsu_lane
     stage1_q <= level3;
   end
 
-  // STAGE 2: COMPRESS TO TWO ROWS AND ADD
+  // STAGE 2: COMPRESS TO TWO ROWS
   logic [SUM_BITS-1:0] level4 [3];
   logic [SUM_BITS-1:0] level5 [2];
-  logic [SUM_BITS-1:0] stage2_q;
+  logic [SUM_BITS-1:0] stage2_q [2];
 
   always_comb begin
     {level4[1], level4[0]} = add3_sum(stage1_q[0], stage1_q[1], stage1_q[2]);
@@ -127,7 +127,16 @@ module hsu_lane
   end
 
   always_ff @(posedge clk) begin
-    stage2_q <= level5[0] + level5[1];
+    stage2_q <= level5;
+  end
+
+  // SUM REGISTER
+  // The two compressor levels and the 24-bit add came to 61.6 ps over the period at global
+  // routing, so the add has an edge of its own. The seed latency grows by one edge.
+  logic [SUM_BITS-1:0] sum_q;
+
+  always_ff @(posedge clk) begin
+    sum_q <= stage2_q[0] + stage2_q[1];
   end
 
   // BOOTH SELECTS
@@ -192,10 +201,10 @@ module hsu_lane
       logic [SUM_BITS:0] multiple;
       multiple = '0;
       if (booth_one_q[i]) begin
-        multiple = {1'b0, stage2_q};
+        multiple = {1'b0, sum_q};
       end
       if (booth_two_q[i]) begin
-        multiple = {stage2_q, 1'b0};
+        multiple = {sum_q, 1'b0};
       end
       product_row[i] = PRODUCT_BITS'({!booth_negative_q[i], multiple ^ {(SUM_BITS+1){booth_negative_q[i]}}}) << (2 * i);
       product_row[DIGITS][2*i] = booth_negative_q[i];

@@ -31,9 +31,10 @@ module hsu_lanes
   localparam logic [3:0] LAST_COLUMN = 4'(LANE_CYCLES - 1);
 
   // Beat tags run beside the data, one register per edge from the read (a) to
-  // the phi output (h). Stage c lines up with the store bus, d with the window
-  // registers and e to g with kernel stages 1 to 3.
-  localparam int STAGES = 7;
+  // the phi output (i). Stage c lines up with the store bus, d with the window
+  // registers, e and f with kernel stages 1 and 2, g with the sum register and
+  // h with kernel stage 3.
+  localparam int STAGES = 8;
 
   logic                valid_q [STAGES];
   logic                marker_q [STAGES];
@@ -71,7 +72,7 @@ module hsu_lanes
   // therefore looked up at the first beat of each row, in the edge after its
   // read, and held for the rest of the row.
   logic [2:0]           row_width_q [2];
-  logic [NORM_BITS-1:0] row_norm_q [3];
+  logic [NORM_BITS-1:0] row_norm_q [4];
 
   always_ff @(posedge clk) begin
     if (valid_q[0] && column_q[0] == '0) begin
@@ -83,6 +84,7 @@ module hsu_lanes
     row_width_q[1] <= row_width_q[0];
     row_norm_q[1] <= row_norm_q[0];
     row_norm_q[2] <= row_norm_q[1];
+    row_norm_q[3] <= row_norm_q[2];
   end
 
   // COLUMN CLOCK ENABLE
@@ -90,7 +92,7 @@ module hsu_lanes
   // opens every gate.
   logic column_enable;
 
-  assign column_enable = valid_q[2] || valid_q[3] || valid_q[4] || valid_q[5] || valid_q[6] || rst;
+  assign column_enable = valid_q[2] || valid_q[3] || valid_q[4] || valid_q[5] || valid_q[6] || valid_q[7] || rst;
 
   // LANE COLUMNS
   logic [BIN_BITS-1:0] current_bin [LANES];
@@ -132,7 +134,7 @@ module hsu_lanes
       .width        (row_width_q[1]),
       .first_column (column_q[2] == '0),
       .last_column  (column_q[2] == LAST_COLUMN),
-      .norm         (row_norm_q[2]),
+      .norm         (row_norm_q[3]),
       .phi_bin      (phi_data[l*BIN_BITS +: BIN_BITS])
     );
   end
