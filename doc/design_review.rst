@@ -58,8 +58,8 @@ First review
    * - R9
      - Three maxima in one edge of the side-by-side tail overflowed a small queue.
      - minor
-     - A twelve-record queue drained two an edge, 18 edges at worst at six lanes and 17 at eight.
-     - bench ``test=dense``: dense peaks in rows 33 to 35, worst latency 18 edges at six lanes and 17 at eight, passes
+     - A twelve-record queue drained two an edge, 19 edges at worst at six lanes and 18 at eight.
+     - bench ``test=dense``: dense peaks in rows 33 to 35, worst latency 19 edges at six lanes and 18 at eight, passes
    * - R10
      - Scan stitching by location could break a synchronizer.
      - minor
@@ -151,8 +151,8 @@ The review traced the six-lane read schedule, word rotation, window, line buffer
    * - L1
      - A seed of rows 33 to 35 at phi 90 to 95 is decided in step 575, which reads nothing, and depends on word 431, read at R_0 + 574. The latency table was the eight-lane one (13 edges, up to 6 of queueing, worst case 19 at both lane counts), which gives 20 edges here, while the RTL gives 18.
      - minor
-     - The specification lists the stage edges as the RTL has them (seed port register at s + 12, no separate peak look-ahead edge, queue wait up to 5) and gives the latency per lane count, worst case 18 edges at six lanes and 17 at eight.
-     - bench ``test=dense``: queue full in rows 33 to 35, worst latency 18 edges at six lanes and 17 at eight (``make bench-lanes8``), bound 22, passes
+     - The specification lists the stage edges as the RTL has them (seed port register at s + 13 since the sum register, no separate peak look-ahead edge, queue wait up to 5) and gives the latency per lane count, worst case 19 edges at six lanes and 18 at eight.
+     - bench ``test=dense``: queue full in rows 33 to 35, worst latency 19 edges at six lanes and 18 at eight (``make bench-lanes8``), bound 22, passes
    * - L2
      - At six lanes tap 0 of lane 0 reads bin 6 c - 6, so every column keeps both window words (32 bits). The floorplan note still gave 16 or 32 window bits a lane and the eight-lane total of 2,996 sliced registers.
      - minor

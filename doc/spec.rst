@@ -107,15 +107,15 @@ Stage                                               Registers                   
 Store read register                                 ``read_data_q``                 s + 1
 Store bus, after the word rotation at six lanes     ``store_data_q``                s + 2
 Window, with the next word on the store bus         ``window_q``, ``mask_q``        s + 3
-Phi kernel                                          ``stage1_q`` to ``stage4_q``    s + 4 to s + 7
-R/z sum                                             ``u_rz`` output                 s + 8
-Compare and threshold                               ``flag_q``                      s + 9
-Select                                              ``u_peak`` output               s + 10
-Seed queue                                          ``queue_q``                     s + 11
-Seed port register                                  ``seed_data``                   s + 12
+Phi kernel                                          ``stage1_q`` to ``stage4_q``    s + 4 to s + 8
+R/z sum                                             ``u_rz`` output                 s + 9
+Compare and threshold                               ``flag_q``                      s + 10
+Select                                              ``u_peak`` output               s + 11
+Seed queue                                          ``queue_q``                     s + 12
+Seed port register                                  ``seed_data``                   s + 13
 ==================================================  ==============================  ==============
 
-The last lane of a beat needs three neighbours from the next beat. Its check is taken from the next beat's compare inside the select stage, so there is no separate peak look-ahead edge. The queue holds twelve records and drains two an edge, so a record that enters at index 10 or 11 reaches the seed port five edges later, at s + 17.
+The last lane of a beat needs three neighbours from the next beat. Its check is taken from the next beat's compare inside the select stage, so there is no separate peak look-ahead edge. The queue holds twelve records and drains two an edge, so a record that enters at index 10 or 11 reaches the seed port five edges later, at s + 18.
 
 While row 35 streams, the r/z filter produces rows 34 and 35 side by side and the peak finder rows 33, 34 and 35, so no flush rows are needed and the next event's read can start in the cycle after the last beat.
 
@@ -125,9 +125,9 @@ The latency is measured from the read of the last word that a seed depends on, a
 Figure                                  Eight lanes      Six lanes
 ======================================  ===============  ===============
 Read of the last word, against step s   s to s + 1       s - 1 to s + 2
-Step s to seed port, queue empty        12               12
+Step s to seed port, queue empty        13               13
 Queue wait                              up to 5          up to 5
-Worst case from the read                17               18
+Worst case from the read                18               19
 Bound                                   22               22
 ======================================  ===============  ===============
 
@@ -139,9 +139,12 @@ Kernel
 The lane keeps a three-word window (the word before, its own and the next), masks the 13 taps by width and row edge, and forms S with a carry-save tree of 4:2 and 3:2 compressors (Heo, *Power Optimization of Sum-of-Products Design for Signal Processing Applications*, sections 2.4.1 and 2.4.2, on radix-4 recoding and [4:2] adders). N is zero-extended to 13 bits and gives seven radix-4 Booth digits. Stages:
 
 1. mask and compress the 13 taps to four rows
-2. compress to two and add (S)
-3. Booth partial products of S x N and compress
-4. final add, round half up, saturate
+2. compress to two rows
+3. add the two rows (S), in the sum register ``sum_q``
+4. Booth partial products of S x N and compress
+5. final add, round half up, saturate
+
+The add of S has a stage of its own, because the two compressor levels and the 24-bit add in one stage missed the period by 61.6 ps at global routing (runs/kernel_sum_stage.rst).
 
 Line buffers
 ~~~~~~~~~~~~

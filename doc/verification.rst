@@ -37,7 +37,7 @@ Figure, six lanes           Result
 ==========================  ===================================================
 Bench runs                  10 of 10 pass, 2.9 s of simulation
 ``event_cycles``            576 (goal max(432, 3456 / LANES) = 576, limit 675)
-Worst seed latency          18 edges (``dense``), 14 (``kernel``), 13 elsewhere
+Worst seed latency          19 edges (``dense``), 15 (``kernel``), 14 elsewhere
 Post-offsets covered        41 of 41 in ``tables``, 54 hold checks
 Line coverage               98.9% (713 of 721)
 Branch coverage             97.2% (239 of 246)
@@ -65,7 +65,7 @@ Figure, eight lanes    Result                                               Comm
 =====================  ===================================================  ==============================
 Bench runs             10 of 10 pass                                        ``make bench-lanes8``
 ``event_cycles``       432                                                  ``make bench-lanes8``
-Worst seed latency     17 edges (``dense``), 13 (``kernel``), 12 elsewhere  ``make bench-lanes8``
+Worst seed latency     18 edges (``dense``), 14 (``kernel``), 13 elsewhere  ``make bench-lanes8``
 Line, branch coverage  98.8% and 97.5%                                      ``signoff run`` at eight lanes
 Mutants                29 of 30 and 19 of 20, second draw 27 and 18         ``signoff run`` at eight lanes
 =====================  ===================================================  ==============================
