@@ -8,31 +8,32 @@ Outline
 
 The bounding box is W by H with W = 1.6 H. The notch is the north-east 0.4 W by 0.4 H, so the L has 0.84 W H. We size the L so that standard cells, taps and macros fill 53% of it. OpenROAD keeps the die rectangular, so the notch is closed by a hard placement blockage and by an obstruction on every routing and cut layer, and no row, pin or supply strap enters it.
 
-The figures below are the floorplan database's, from the synthesis of 50,100 cells at six lanes. Areas are the cells' LEF outlines.
+The figures below are the floorplan database's, from the synthesis of 50,728 cells at six lanes with the sum register in each lane. Areas are the cells' LEF outlines.
 
 ==========================================  ===========
 Item                                        Area (um2)
 ==========================================  ===========
-standard cells after synthesis and ties     4,405.3
-9,032 scan flops after the swap             3,292.2
-5,656 taps and endcaps                      164.9
+standard cells after synthesis and ties     4,447.1
+9,326 scan flops after the swap             3,399.3
+5,686 taps and endcaps                      165.8
 four ``fakeram_256x128``                    5,617.9
 six ``fakeram7_64x256``                     9,336.6
-total                                       22,816.9
+total                                       22,966.8
 ==========================================  ===========
 
-At 53% this needs an L of 43,051 um2. The core sits 1.08 um (four rows, twenty sites) inside the die, so the core's L is (W - 2.16)(H - 2.16) less the notch's part of the core. The smallest box on the site and row grid near W = 1.6 H that holds it is 289.224 um by 180.63 um (5,356 sites by 669 rows), and we take it. The next smaller boxes miss the figure: 5,352 sites by 669 rows gives 53.03% and 5,348 sites by 668 rows 53.12%. The start comes to 52.98%:
+At 53% this needs an L of 43,334 um2. The core sits 1.08 um (four rows, twenty sites) inside the die, so the core's L is (W - 2.16)(H - 2.16) less the notch's part of the core. The box is 290.412 um by 181.44 um (5,378 sites by 672 rows), which is the frozen outline:
 
 ==========================  ==============  ==============
 Figure                      L               box
 ==========================  ==============  ==============
-core area                   43,064.5 um2    51,232.3 um2
-start utilization           53.0%           44.5%
+die area                    44,256.1 um2    52,692.4 um2
+core area                   43,444.3 um2    51,677.8 um2
+start utilization           52.9%           44.4%
 ==========================  ==============  ==============
 
-The L is only 13.7 um2 larger than 53% needs, which leaves room for 7.3 um2 of cells, about 20 scan flops. Any RTL change that adds more fails the floorplan check on this outline, so the check is repeated after every RTL change until the RTL is frozen. Whether the outline should carry a stated margin is still open.
+The L holds about 58 um2 of cells more than the start, a little over 150 scan flops. The outline was first taken one row lower, 290.412 um by 181.17 um, where the tops of the line-buffer stacks left a strip 0.47 um high below the core's north edge. pdngen could not put an M5 strap into it to reach the rails there (PDN-0179), so the box grew by one row, which widens that strip to 0.8 um.
 
-The notch starts at x = 173.556 um and y = 108.27 um, which is 0.6 W and 0.6 H rounded to the site and row grid, and reaches the die's corner. The row just below the notch also ends at the notch's x, because its top rail would lie half in the notch and the obstruction cuts it away there. Sign-off reports utilization over the box, so the floorplan check reports both figures and holds only the L figure.
+The notch starts at x = 174.258 um and y = 108.81 um, which is 0.6 W and 0.6 H rounded to the site and row grid, and reaches the die's corner. The row just below the notch also ends at the notch's x, because its top rail would lie half in the notch and the obstruction cuts it away there. Sign-off reports utilization over the box, so the floorplan check reports both figures and holds only the L figure.
 
 At eight lanes the same rule gave a box of 296.352 um by 185.22 um for 23,916 um2 (runs/floorplan_sizing.rst). The lane count is chosen in runs/lane_count.rst.
 
@@ -44,13 +45,13 @@ Every macro is found by its master and its instance name, placed on the site and
 ==========================  ====================  ==================  ===========  ================
 Instances                   Master                Lower-left (um)     Orientation  Pins face
 ==========================  ====================  ==================  ===========  ================
-store SRAM 0                ``fakeram_256x128``   189.216, 2.16       MY           east, channel A
-store SRAM 1                ``fakeram_256x128``   220.968, 2.16       R0           west, channel A
-store SRAM 2                ``fakeram_256x128``   239.652, 2.16       MY           east, channel B
-store SRAM 3                ``fakeram_256x128``   271.404, 2.16       R0           west, channel B
+store SRAM 0                ``fakeram_256x128``   190.404, 2.16       MY           east, channel A
+store SRAM 1                ``fakeram_256x128``   222.156, 2.16       R0           west, channel A
+store SRAM 2                ``fakeram_256x128``   240.84, 2.16        MY           east, channel B
+store SRAM 3                ``fakeram_256x128``   272.592, 2.16       R0           west, channel B
 ``u_rz`` line buffers       ``fakeram7_64x256``   16.038, y = 131.76  MY           east, lane array
                                                   82.08 and 32.4
-``u_peak`` line buffers     ``fakeram7_64x256``   140.292, same y     R0           west, lane array
+``u_peak`` line buffers     ``fakeram7_64x256``   140.994, same y     R0           west, lane array
 ==========================  ====================  ==================  ===========  ================
 
 - The store SRAMs stand as two facing pairs flush with the south and east edges of the arm. Buffer b is SRAMs 2b and 2b + 1, and each buffer faces its own 15 um channel, where its write port and read selection are placed. SRAMs 1 and 2 stand back to back with a 2 um gap.
@@ -71,7 +72,7 @@ store channel B                             257.418 um     12.960 um     319
 Lane array
 ----------
 
-The lane array fills the space between the two stacks, from their foot (y = 32.4 um) to 2 um below the north edge of the core, with a 2 um margin to each stack. That leaves 87.0 um for six columns, a pitch of 14.50 um. Lane 0 is the west column. The 31 um strip under the stacks and the array holds the register block, the store bus and the write bus to the store.
+The lane array fills the space between the two stacks, from their foot (y = 32.4 um) to 2 um below the north edge of the core, with a 2 um margin to each stack. That leaves 87.7 um for six columns, a pitch of 14.62 um. Lane 0 is the west column. The 31 um strip under the stacks and the array holds the register block, the store bus and the write bus to the store.
 
 ``flow/slices.tcl`` places, before global placement, the registers of each lane in its column, in this order from south to north:
 
@@ -79,13 +80,14 @@ The lane array fills the space between the two stacks, from their foot (y = 32.4
 Group                  Registers                                                     Per lane
 =====================  ============================================================  ==========
 window                 ``u_lanes.column[l].u_lane.window_q``                         32
-lane pipeline          ``mask_q``, ``stage1_q``, ``stage2_q`` and ``booth_*_q``,      218 to 220
-                       ``stage3_q``, ``stage4_q`` of ``u_lanes.column[l].u_lane``
+lane pipeline          ``mask_q``, ``stage1_q``, ``stage2_q``, ``sum_q`` and          263 to 265
+                       ``booth_*_q``, ``stage3_q``, ``stage4_q`` of
+                       ``u_lanes.column[l].u_lane``
 phi line-buffer read   ``u_rz.lines.column[l].line_read_q``, ``line_ahead_q``        64
 r/z line-buffer read   ``u_peak.lines.column[l].line_read_q``, ``line_ahead_q``      64
 =====================  ============================================================  ==========
 
-The six-lane floorplan places 2,274 of these registers in six columns of 14.50 um. At six lanes tap 0 of lane 0 reads bin 6 c - 6, from the lane cycle before, so every lane keeps both window words. At eight lanes lanes 0 and 1 read no bin of the lane cycle before and lose their second window word, which gave 2,996 registers. Yosys names a register after the port that it drives, so in the netlist ``stage4_q`` is ``phi_bin``, ``stage1_q[3]`` is ``level4`` and ``line_read_q`` is the ``near_data`` and ``far_data`` outputs of ``hsu_line_buffers``, whose bit b belongs to lane b / 16. The script knows both names of each.
+The six-lane floorplan places 2,544 of these registers in six columns of 14.62 um. At six lanes tap 0 of lane 0 reads bin 6 c - 6, from the lane cycle before, so every lane keeps both window words. At eight lanes lanes 0 and 1 read no bin of the lane cycle before and lose their second window word, which gave 2,996 registers. Yosys names a register after the port that it drives, so in the netlist ``stage4_q`` is ``phi_bin``, ``stage1_q[3]`` is ``level4`` and ``line_read_q`` is the ``near_data`` and ``far_data`` outputs of ``hsu_line_buffers``, whose bit b belongs to lane b / 16. The script knows both names of each.
 
 Column l of a line-buffer read register holds bits 32 l to 32 l + 31 of the 256-bit word, which are lane l's two bins. Within a group the registers go in name and bit order. The registers of one lane are spread evenly over the rows of the column at its centre, one to a row at most, and a register whose site holds a tap moves sideways to the nearest free site. They are placed FIRM on legal sites and written to ``sliced_registers.csv`` beside the database, which the floorplan check compares with the placed design. Every register of a lane must fall in a group, so a new register in ``hsu_lane`` stops the script until it is given a place.
 
@@ -98,7 +100,7 @@ The flow draws every pin with odb on a track of its layer, fully inside the die.
 Ports                                                Side                   Layer    Order
 ===================================================  =====================  =======  ===============================================
 ``link{0..3}_valid``, ``_first``, ``_data[127:0]``   west                   M4       link 0 in the northern quarter, then 1, 2, 3
-``seed_valid``, ``seed_data``, ``seed_last``         notch, x = 173.556 um  M6       south to north, from 4 um above the notch
+``seed_valid``, ``seed_data``, ``seed_last``         notch, x = 174.258 um  M6       south to north, from 4 um above the notch
 scan, resets, clocks, register port                  south                  M5       west to east from 0.12 W to 0.55 W
 ===================================================  =====================  =======  ===============================================
 
