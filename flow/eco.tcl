@@ -1,5 +1,6 @@
 # Run by make eco through ORFS's run target, on the filled database of the route stage.
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] outline.tcl]
 load_design 5_3_fillcell.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
@@ -43,6 +44,91 @@ foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set ::signature([$net getName]) [net_signature $net]
 }
+
+# CLOCK PINS OF PORT REGISTERS
+# Sign-off holds every register on a port path within 5% of the period (44.45 ps here) of the
+# mean clock arrival at each corner. A register more than 35 ps off is moved to the ungated
+# tree net, a leaf or one nearer the root, that passes within 30 um of it and whose driver
+# brings its arrival nearest the mean. Its own wire is assumed to stay as it is.
+set ::clock_tree_built 1
+source $::env(CLOCK_TREE_SDC)
+set ps 1e-12
+lassign [::clock_arrival::measure core_clk] clock_name register_pins clock_means
+set port_inputs {}
+foreach port [all_inputs] {
+    if {[get_full_name $port] ni {core_clk cfg_clk scan_en core_rst_n cfg_rst_n}} { lappend port_inputs $port }
+}
+set on_port {}
+foreach pin [get_fanout -from $port_inputs -flat -endpoints_only] {
+    dict set on_port [get_full_name [$pin instance]] 1
+}
+foreach pin [get_fanin -to [all_outputs] -flat -startpoints_only] {
+    if {[$pin instance] ne "NULL"} { dict set on_port [get_full_name [$pin instance]] 1 }
+}
+
+proc driver_arrival {net} {
+    set driver [$net getFirstOutput]
+    set pin [sta::find_pin "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+    return [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+}
+
+set leaves {}
+foreach net [$block getNets] {
+    if {![regexp {^clknet_.*_core_clk(_regs)?$} [$net getName]] || [$net getFirstOutput] eq "NULL"} continue
+    set arrival [dict get [driver_arrival $net] core_clk]
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    lappend leaves [list $net $arrival [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
+        [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+}
+
+set moved 0
+dict for {pin corners} $register_pins {
+    set inst_name [get_full_name [$pin instance]]
+    if {![dict exists $on_port $inst_name]} continue
+    set off 0.0
+    dict for {corner latency} $corners {
+        set off [expr {max($off, abs($latency - [dict get $clock_means $corner]))}]
+    }
+    if {$off <= 35 * $ps} continue
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set clock_pin [$inst findITerm CLK]
+    set old_net [$clock_pin getNet]
+    if {![regexp {^clknet_.*_core_clk(_regs)?$} [$old_net getName]]} {
+        puts [format "eco: %s is %.1f ps off the mean behind a clock gate, left as it is" $inst_name [expr {$off / $ps}]]
+        continue
+    }
+    set old_arrival [dict get [driver_arrival $old_net] core_clk]
+    lassign [$inst getLocation] x y
+    set best [list $off $old_net]
+    foreach leaf $leaves {
+        lassign $leaf net arrival x0 y0 x1 y1
+        set distance [expr {max(0, $x0 - $x, $x - $x1) + max(0, $y0 - $y, $y - $y1)}]
+        if {$distance > [dbu 30.0]} continue
+        set new_off 0.0
+        dict for {corner latency} $corners {
+            set estimate [expr {$latency - [dict get $old_arrival $corner] + [dict get $arrival $corner]}]
+            set new_off [expr {max($new_off, abs($estimate - [dict get $clock_means $corner]))}]
+        }
+        if {$new_off < [lindex $best 0]} { set best [list $new_off $net] }
+    }
+    lassign $best new_off new_net
+    if {$new_net eq $old_net} {
+        puts [format "eco: %s is %.1f ps off the mean and no leaf nearby is better" $inst_name [expr {$off / $ps}]]
+        continue
+    }
+    $clock_pin disconnect
+    $clock_pin connect $new_net
+    incr moved
+    puts [format "eco: %s moved from %s to %s, %.1f ps off the mean, about %.1f ps after" $inst_name \
+        [$old_net getName] [$new_net getName] [expr {$off / $ps}] [expr {$new_off / $ps}]]
+}
+puts "eco: $moved port registers moved to another clock net"
 
 # REPAIR
 # Fillers go first so that new and resized cells find room. Only the setup and hold misses that
