@@ -15,6 +15,8 @@ ci_notch_rail           detailed place     -8.8        -68.8       -15.8 (1)    
 macro_pin_tracks        clock tree         -20.7       -28.8       +14.2                                pins on tracks, chains stitched
 route_first             global route       -40.1       -153.2      +11.0       0         n/a    65,363         detailed route stopped, DRT-0255 (2)
 sram_clock_leads        clock tree         -20.7       -28.5       +14.4                                every SRAM leads by 53.8 ps or more
+lane_count              detailed place     -20.3       -64.2                                        51,864         six lanes: 51,864 against 59,141 cells
+kernel_sum_stage        global route       +1.1        0           +14.9       0                59,676         sum register; six-lane RTL before it: -61.6
 ======================  =================  ==========  ==========  ==========  ========  =====  ==============  =====================================
 
 (1) before the clock tree, at the fast corner.
