@@ -46,7 +46,7 @@ Mutants, control logic      20 of 20 caught (default draw)
 Second draw (``--seed 2``)  28 of 30 and 18 of 20
 ==========================  ===================================================
 
-``make bench-fails`` builds the six-lane bench and sees it fail on a copy of ``drops`` with one seed energy, one dropped-event marker or one counter value changed (``tests/bench_fails.sh``).
+``make bench-fails`` builds the six-lane bench and sees it fail on a copy of ``drops`` with one seed energy, one dropped-event marker or one counter value changed, and on the unchanged case with the latency bound cut from 22 to 12 edges (``+latency_bound=12``), where the first record of row 0 reads 13 edges (``tests/bench_fails.sh``).
 
 Eight lanes
 -----------

@@ -13,7 +13,7 @@ module albion_hsu_tb;
   localparam int LANES = hsu_pkg::LANES;
   localparam int ROW_BEATS = 96 / LANES;
   localparam int EVENT_BEATS = 36 * ROW_BEATS;
-  localparam int LATENCY_BOUND = 22;
+  int latency_bound = 22;  // +latency_bound=N tightens it, to see the check fail
   localparam int HOLD_EDGES = 41;
   localparam real CFG_PERIOD = 10.0;
   localparam real CFG_FIRST_EDGE = 3.3;
@@ -489,7 +489,7 @@ module albion_hsu_tb;
         word = 12 * (row + 2 > 35 ? 35 : row + 2) + (phi + 7 > 95 ? 95 : phi + 7) / 8;
         latency = loaded - (event_read_start(index) + read_beat(word));
         if (latency > max_latency) max_latency = latency;
-        if (latency > LATENCY_BOUND || latency < 1)
+        if (latency > latency_bound || latency < 1)
           error($sformatf("event %0d: record (%0d,%0d) left %0d edges after the read of word %0d",
                           index, row, phi, latency, word));
         records_seen++;
@@ -505,9 +505,9 @@ module albion_hsu_tb;
       error($sformatf("event %0d used a table write whose request came after its read start", index));
     if (need[index] == 2 && !done_new && done_old)
       error($sformatf("event %0d missed a table write acknowledged before its read start", index));
-    if (loaded > event_read_start(index) + EVENT_BEATS - 1 + LATENCY_BOUND)
+    if (loaded > event_read_start(index) + EVENT_BEATS - 1 + latency_bound)
       error($sformatf("event %0d: seed_last at edge %0d, later than %0d edges after its last beat",
-                      index, loaded, LATENCY_BOUND));
+                      index, loaded, latency_bound));
     last_edge[index] = loaded;
     finish_step[index] = done_new && !done_old ? int'(header[11:0]) : int'(header[23:12]);
     events_seen++;
@@ -929,6 +929,7 @@ module albion_hsu_tb;
     core_resets = 1;
     verbose = $test$plusargs("verbose");
     void'($value$plusargs("cases=%s", case_folder));
+    void'($value$plusargs("latency_bound=%d", latency_bound));
     if (LANES != 6 && LANES != 8) error($sformatf("no read schedule for %0d lanes", LANES));
     if (!$value$plusargs("test=%s", test_name)) begin
       $display("ERROR no +test=NAME given");

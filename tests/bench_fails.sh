@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # The bench must fail on a copy of the drops case with one seed energy, one dropped-event marker or
-# one counter value changed. tests/cases is only read.
+# one counter value changed, and on the unchanged case with the latency bound cut to 12 edges.
+# tests/cases is only read.
 set -uo pipefail
 
 bench=$(realpath "${1:?usage: tests/bench_fails.sh PATH/Valbion_hsu_tb}")
@@ -17,7 +18,7 @@ fresh_copy() {
 }
 
 run_bench() {
-    (cd "$work" && "$bench" +test=$run +period_ns=0.889) > "$work/$1.log" 2>&1
+    (cd "$work" && "$bench" +test=$run +period_ns=0.889 ${2:-}) > "$work/$1.log" 2>&1
     # Verilator prints its own report after the verdict
     if grep -q "^BENCH PASS$" "$work/$1.log" && ! grep -q "BENCH FAIL" "$work/$1.log"; then
         echo pass
@@ -77,4 +78,14 @@ for kind in energy marker counter; do
     grep -m 2 ERROR "$work/$kind.log"
     grep "^BENCH FAIL$" "$work/$kind.log"
 done
+
+fresh_copy
+if [ "$(run_bench latency +latency_bound=12)" = pass ] || ! grep -q "^BENCH FAIL$" "$work/latency.log"; then
+    echo "$run with the latency bound at 12 edges: the bench did not fail"
+    status=1
+else
+    echo "$run with the latency bound at 12 edges:"
+    grep -m 2 ERROR "$work/latency.log"
+    grep "^BENCH FAIL$" "$work/latency.log"
+fi
 exit $status
