@@ -84,7 +84,7 @@ CTS_INPUTS = flow/cts.mk flow/cts_prepare.tcl flow/cts.tcl
 ROUTE_INPUTS = flow/route.mk flow/route_layers.tcl flow/route_timing.tcl
 FINAL_INPUTS = flow/route.mk flow/final_layers.tcl flow/final_timing.tcl
 
-.PHONY: cts route eco final gds
+.PHONY: cts route eco final gds final-picture
 
 cts: place
 	$(STAGE) cts $(FLOW_STAMPS) $(FLOW_RESULTS)/4_cts.odb "$(CTS_INPUTS)" "place" -- \
@@ -106,6 +106,12 @@ final: eco
 		$(ORFS) do-final do-gds
 
 gds: final
+
+# Layout picture of the final database, into the flow's reports.
+final-picture: final
+	openroad -python -exit flow/picture_shapes.py $(FLOW_RESULTS)/6_final.odb \
+		$(FLOW_RESULTS)/sliced_registers.csv $(FLOW_REPORTS)/6_final_shapes.json
+	python3 flow/picture.py $(FLOW_REPORTS)/6_final_shapes.json $(FLOW_REPORTS)/6_final.png
 
 # FUNCTION AND SIGN-OFF
 # signoff empties its --out folder, so every target has its own.
@@ -173,11 +179,11 @@ early: place
 .PHONY: signoff own-checks
 
 signoff: final
-	signoff run $(SIGNOFF_CONFIG) -j 12 --out $(SIGNOFF_OUT)/full
+	signoff run $(SIGNOFF_CONFIG) -D work=$(FLOW_WORK) -j 12 --out $(SIGNOFF_OUT)/full
 	$(MAKE) --no-print-directory own-checks
 
 own-checks: final
-	scripts/scan_shift_sim
-	scripts/reset_sim
+	scripts/scan_shift_sim --netlist $(FLOW_RESULTS)/6_final.v --chains $(FLOW_RESULTS)/scan_chains.txt
+	scripts/reset_sim --netlist $(FLOW_RESULTS)/6_final.v
 	openroad -python -exit scripts/slvt_share.py $(FLOW_RESULTS)/6_final.odb
 	openroad -python -exit scripts/check_floorplan.py $(FLOW_RESULTS)/6_final.odb
