@@ -1,0 +1,45 @@
+Whole sign-off run on the global-routed database
+================================================
+
+Detailed routing of the six-lane database with the sum register (``kernel_sum_stage.rst``) started at global routing with no overflow and a setup WNS of +1.1 ps at the slow corner. It did not finish. Its first iteration took about 60 minutes at eight threads and ended with 11,763 violations, and the second was at 60% with 9,658 violations after 42 more minutes, at a peak of 27.8 GB:
+
+.. code-block:: text
+
+   [INFO DRT-0195] Start 0th optimization iteration.
+       Completing 100% with 11763 violations.
+   [INFO DRT-0195] Start 1st optimization iteration.
+       Completing 60% with 9658 violations.
+       elapsed time = 00:41:51, memory = 27767.46 (MB).
+
+An earlier trial of the eight-lane placement behaved alike (13,967 violations after the first iteration). Pin access found no fault at the SRAM edges in either run, so the pins-on-tracks fix of ``macro_pin_tracks.rst`` holds. Why routing is this slow has not been found. The violation map of an early iteration (``-drc_report_iter_step``) is the next thing to read, together with the density of supply vias between the M2 rails and the M5 straps.
+
+So that every check that does not need wires is judged, the whole sign-off ran with the global-routed database in place of the final one (``signoff run signoff/albion_hsu.toml -D work=...``, 6 threads, about 10 minutes). The final netlist is then the one written from that database.
+
+===========================  ===========  =================================================================
+Check                        Result       What it showed
+===========================  ===========  =================================================================
+lock, design, size, goals    pass
+bench, coverage, mutants     pass         576 edges an event, 98.9% lines, 97.2% branches
+gatesim                      pass         the bench on the synthesized and the written netlist
+equiv                        pass         written netlist against the synthesized one
+placement, macros, antenna   pass         (the kit has no antenna rules)
+structure                    fail         reg_rdata[31:16] constant and reg_wdata[31:16] unread
+crossings                    fail         an entry for the shift mode matched no crossing
+rtl                          fail         840 of 9,187 registers' next states differ from the RTL
+grid                         fail         502 supply pins of cells added at global routing on no net
+routing                      fail         no detailed wires
+timing, power, ir            error        no routed net to extract
+drc, lvs                     error        no GDS
+record                       error        runs/signoff.csv has no row
+===========================  ===========  =================================================================
+
+The fixes that followed:
+
+- ``reg_rdata[31:16]`` and ``reg_wdata[31:16]`` are listed under ``[[allow]]``, because no register of the map is wider than 16 bits and unused bits read 0.
+- The ``[[crossing]]`` entry for the reset inputs in the shift mode is gone. In that mode every flop takes its scan input, so no crossing exists for it to describe.
+- Rerun with ``--only structure,crossings`` on the same database, both checks pass.
+- The grid fault comes from buffers that repair added at global routing without a ``global_connect`` afterwards. The ECO stage ends with one, but it runs on the detailed-routed database, which does not exist yet.
+
+The ``rtl`` fault is open. The bench passes on both netlists and ``equiv`` proves the written netlist equal to the synthesized one, so the difference lies between the RTL and the synthesized netlist in states that the bench does not reach. The registers named first are ``u_lanes.row_width_q[0]`` and ``u_merge.merge_carry_q[0]``. The check's own list (``rtl/points.txt``) starts with registers that it could not match by name in the netlist, such as bits of ``mask_q``, ``level4`` and ``stage1_q`` in several lanes, which synthesis appears to have merged where lanes compute the same value. Whether the differing next states follow only from that, or show a real difference, has not been looked at.
+
+Passes that now have no miss left their rows in ``signoff/pending``: gatesim, equiv, placement, macros, antenna, structure and crossings.
