@@ -11,7 +11,11 @@ Detailed routing of the six-lane database with the sum register (``kernel_sum_st
        Completing 60% with 9658 violations.
        elapsed time = 00:41:51, memory = 27767.46 (MB).
 
-An earlier trial of the eight-lane placement behaved alike (13,967 violations after the first iteration). Pin access found no fault at the SRAM edges in either run, so the pins-on-tracks fix of ``macro_pin_tracks.rst`` holds. Why routing is this slow has not been found. The violation map of an early iteration (``-drc_report_iter_step``) is the next thing to read, together with the density of supply vias between the M2 rails and the M5 straps.
+An earlier trial of the eight-lane placement behaved alike (13,967 violations after the first iteration). Pin access found no fault at the SRAM edges in either run, so the pins-on-tracks fix of ``macro_pin_tracks.rst`` holds. Why routing is this slow has not been found. The placed layout below suggests a cause that has not been checked yet: almost all standard cells sit in the merge strip and between the two line-buffer stacks, around the six fixed lane columns, while the strip south of the stacks and the store arm stay nearly empty. The local density in the lane array is therefore far above the 52.9% of the L. The violation map of an early iteration (``-drc_report_iter_step``) is the next thing to read, then a placement that spreads the array's logic (a lower target density there, or cell padding in the columns), judged at global routing.
+
+.. image:: six_lane_place.png
+
+The picture shows the placed six-lane database: macros in blue, the sliced registers of the six lane columns in red, standard cells in grey, the notch's blockage hatched and the M7 straps in outline.
 
 So that every check that does not need wires is judged, the whole sign-off ran with the global-routed database in place of the final one (``signoff run signoff/albion_hsu.toml -D work=...``, 6 threads, about 10 minutes). The final netlist is then the one written from that database.
 
@@ -43,3 +47,19 @@ The fixes that followed:
 The ``rtl`` fault is open. The bench passes on both netlists and ``equiv`` proves the written netlist equal to the synthesized one, so the difference lies between the RTL and the synthesized netlist in states that the bench does not reach. The registers named first are ``u_lanes.row_width_q[0]`` and ``u_merge.merge_carry_q[0]``. The check's own list (``rtl/points.txt``) starts with registers that it could not match by name in the netlist, such as bits of ``mask_q``, ``level4`` and ``stage1_q`` in several lanes, which synthesis appears to have merged where lanes compute the same value. Whether the differing next states follow only from that, or show a real difference, has not been looked at.
 
 Passes that now have no miss left their rows in ``signoff/pending``: gatesim, equiv, placement, macros, antenna, structure and crossings.
+
+Own checks
+----------
+
+The project's own checks ran on the same run's databases, with the netlist written by OpenROAD from the tree's database (``4_cts.odb``) where a final netlist is called for:
+
+==========================  =========================================================  ======
+Check                       Figure                                                     Result
+==========================  =========================================================  ======
+``scripts/scan_shift_sim``  seven chains of 1,323 or 1,324 flops and one of 63, 64 bits  pass
+                            through each, none wrong (about 5 minutes in Icarus)
+``scripts/reset_sim``       no control output unknown after either reset                 pass
+``scripts/slvt_share.py``   7.2% of 60,096 cells on the global-routed database           pass
+``check_floorplan.py``      52.9% of the L at the start, 53.1% placed, 2,544 sliced      pass
+                            registers on their sites, on the placed database
+==========================  =========================================================  ======
