@@ -53,13 +53,11 @@ Own checks
 
 The project's own checks ran on the same run's databases, with the netlist written by OpenROAD from the tree's database (``4_cts.odb``) where a final netlist is called for:
 
-==========================  =========================================================  ======
-Check                       Figure                                                     Result
-==========================  =========================================================  ======
-``scripts/scan_shift_sim``  seven chains of 1,323 or 1,324 flops and one of 63, 64 bits  pass
-                            through each, none wrong (about 5 minutes in Icarus)
-``scripts/reset_sim``       no control output unknown after either reset                 pass
-``scripts/slvt_share.py``   7.2% of 60,096 cells on the global-routed database           pass
-``check_floorplan.py``      52.9% of the L at the start, 53.1% placed, 2,544 sliced      pass
-                            registers on their sites, on the placed database
-==========================  =========================================================  ======
+==========================  ====================================================================================  ======
+Check                       Figure                                                                                Result
+==========================  ====================================================================================  ======
+``scripts/scan_shift_sim``  seven chains of 1,323 or 1,324 flops and one of 63, 64 bits through each, none wrong  pass
+``scripts/reset_sim``       no control output unknown after either reset                                          pass
+``scripts/slvt_share.py``   7.2% of 60,096 cells on the global-routed database                                    pass
+``check_floorplan.py``      52.9% of the L at the start, 53.1% placed, 2,544 sliced registers on their sites      pass
+==========================  ====================================================================================  ======
