@@ -11,7 +11,7 @@ Detailed routing of the six-lane database with the sum register (``kernel_sum_st
        Completing 60% with 9658 violations.
        elapsed time = 00:41:51, memory = 27767.46 (MB).
 
-An earlier trial of the eight-lane placement behaved alike (13,967 violations after the first iteration). Pin access found no fault at the SRAM edges in either run, so the pins-on-tracks fix of ``macro_pin_tracks.rst`` holds. Why routing is this slow has not been found. The placed layout below suggests a cause that has not been checked yet: almost all standard cells sit in the merge strip and between the two line-buffer stacks, around the six fixed lane columns, while the strip south of the stacks and the store arm stay nearly empty. The local density in the lane array is therefore far above the 52.9% of the L. The violation map of an early iteration (``-drc_report_iter_step``) is the next thing to read, then a placement that spreads the array's logic (a lower target density there, or cell padding in the columns), judged at global routing.
+An earlier trial of the eight-lane placement behaved alike (13,967 violations after the first iteration). Pin access found no fault at the SRAM edges in either run, so the pins-on-tracks fix of ``macro_pin_tracks.rst`` holds. Why routing is this slow has not been found. The placed layout below suggests a cause that has not been checked yet: almost all standard cells sit in the merge strip and between the two line-buffer stacks, around the six fixed lane columns, while the strip south of the stacks and the store arm stay nearly empty. Standard cells cover 50.9% of the free area of the lane array (x = 51 to 139 um, above y = 32 um) and 48.8% of the merge strip, against 10.8% of the strip south of the stacks and 5.1% of the store arm, on the global-routed database. The violation map of an early iteration (``-drc_report_iter_step``) is the next thing to read, then a placement that spreads the array's logic (a lower target density there, or cell padding in the columns), judged at global routing.
 
 .. image:: six_lane_place.png
 
