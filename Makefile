@@ -80,7 +80,7 @@ place-timing: place
 		RUN_LOG_NAME_STEM=3_3_place_gp_timing run
 
 # CLOCK TREE, ROUTING AND GDS
-CTS_INPUTS = flow/cts.mk flow/cts_prepare.tcl flow/cts.tcl
+CTS_INPUTS = flow/cts.mk flow/cts_prepare.tcl flow/cts.tcl flow/port_registers.tcl
 ROUTE_INPUTS = flow/route.mk flow/route_layers.tcl flow/route_timing.tcl
 FINAL_INPUTS = flow/route.mk flow/final_layers.tcl flow/final_timing.tcl
 
@@ -97,7 +97,7 @@ route: cts
 # Timing ECO on the routed database (flow/eco.tcl). ORFS's run target ends with tee, so the
 # stage passes only on the script's last line.
 eco: route
-	$(STAGE) eco $(FLOW_STAMPS) $(FLOW_RESULTS)/5_route.odb "flow/eco.tcl" "route" -- \
+	$(STAGE) eco $(FLOW_STAMPS) $(FLOW_RESULTS)/5_route.odb "flow/eco.tcl flow/port_registers.tcl" "route" -- \
 		sh -c '$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run && \
 		grep -q "^eco: done" $(FLOW_LOGS)/5_4_eco.log'
 

@@ -290,19 +290,9 @@ proc report_leads {stage} {
 
 # Registers on port paths, against sign-off's bound of 5% of the period or 30 ps, whichever
 # is larger, around the mean.
+source [file join $::env(FLOW_SCRIPTS) port_registers.tcl]
 proc report_port_registers {} {
-    # Clocks, the scan enable and the asynchronous resets carry no port budget.
-    set inputs {}
-    foreach port [all_inputs] {
-        if {[get_full_name $port] ni {core_clk cfg_clk scan_en core_rst_n cfg_rst_n}} { lappend inputs $port }
-    }
-    set on_ports {}
-    foreach pin [get_fanout -from $inputs -flat -endpoints_only] {
-        dict set on_ports [get_full_name [$pin instance]] 1
-    }
-    foreach pin [get_fanin -to [all_outputs] -flat -startpoints_only] {
-        if {[$pin instance] ne "NULL"} { dict set on_ports [get_full_name [$pin instance]] 1 }
-    }
+    set on_ports [port_registers]
     note "PORT REGISTERS"
     note [format "%-9s %-5s %6s %9s %10s %10s %6s" clock corner count mean_ps worst_ps limit_ps over]
     set over_total 0

@@ -54,17 +54,8 @@ set ::clock_tree_built 1
 source $::env(CLOCK_TREE_SDC)
 set ps 1e-12
 lassign [::clock_arrival::measure core_clk] clock_name register_pins clock_means
-set port_inputs {}
-foreach port [all_inputs] {
-    if {[get_full_name $port] ni {core_clk cfg_clk scan_en core_rst_n cfg_rst_n}} { lappend port_inputs $port }
-}
-set on_port {}
-foreach pin [get_fanout -from $port_inputs -flat -endpoints_only] {
-    dict set on_port [get_full_name [$pin instance]] 1
-}
-foreach pin [get_fanin -to [all_outputs] -flat -startpoints_only] {
-    if {[$pin instance] ne "NULL"} { dict set on_port [get_full_name [$pin instance]] 1 }
-}
+source [file join $::env(FLOW_SCRIPTS) port_registers.tcl]
+set on_port [port_registers]
 
 proc driver_arrival {net} {
     set driver [$net getFirstOutput]
