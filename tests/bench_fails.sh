@@ -66,26 +66,26 @@ if [ "$(run_bench clean)" != pass ]; then
 fi
 echo "$run, unchanged: BENCH PASS"
 
+# NAME and WHAT: the run's log name and what was changed; further arguments go to the bench
+expect_fail() {
+    local name=$1 what=$2
+    shift 2
+    if [ "$(run_bench "$name" "$@")" = pass ] || ! grep -q "^BENCH FAIL$" "$work/$name.log"; then
+        echo "$run with $what: the bench did not fail"
+        status=1
+        return
+    fi
+    echo "$run with $what:"
+    grep -m 2 ERROR "$work/$name.log"
+    grep "^BENCH FAIL$" "$work/$name.log"
+}
+
 for kind in energy marker counter; do
     fresh_copy
     corrupt $kind || { status=1; continue; }
-    if [ "$(run_bench $kind)" = pass ] || ! grep -q "^BENCH FAIL$" "$work/$kind.log"; then
-        echo "$run with a changed $kind: the bench did not fail"
-        status=1
-        continue
-    fi
-    echo "$run with a changed $kind:"
-    grep -m 2 ERROR "$work/$kind.log"
-    grep "^BENCH FAIL$" "$work/$kind.log"
+    expect_fail $kind "a changed $kind"
 done
 
 fresh_copy
-if [ "$(run_bench latency +latency_bound=12)" = pass ] || ! grep -q "^BENCH FAIL$" "$work/latency.log"; then
-    echo "$run with the latency bound at 12 edges: the bench did not fail"
-    status=1
-else
-    echo "$run with the latency bound at 12 edges:"
-    grep -m 2 ERROR "$work/latency.log"
-    grep "^BENCH FAIL$" "$work/latency.log"
-fi
+expect_fail latency "the latency bound at 12 edges" +latency_bound=12
 exit $status
