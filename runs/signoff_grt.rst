@@ -1,7 +1,7 @@
 Whole sign-off run on the global-routed database
 ================================================
 
-Detailed routing of the six-lane database with the sum register (``kernel_sum_stage.rst``) started at global routing with no overflow and a setup WNS of +1.1 ps at the slow corner. It did not finish. Its first iteration took about 60 minutes at eight threads and ended with 11,763 violations, and the second was at 60% with 9,658 violations after 42 more minutes, at a peak of 27.8 GB:
+Detailed routing of the six-lane database with the sum register (``kernel_sum_stage.rst``) started at global routing with no overflow and a setup WNS of +1.1 ps at the slow corner. It did not finish. Its first iteration took about 60 minutes at eight threads and ended with 11,763 violations, and the second was at 60% with 9,658 violations after 42 more minutes, at a peak of 27.8 GB, when it was stopped to free the machine:
 
 .. code-block:: text
 
