@@ -64,7 +64,9 @@
       "+test=drops",
       "+test=tables",
       "+test=dense",
-      "+test=kernel"
+      "+test=kernel",
+      "+test=train",
+      "+test=pending"
     ]
   },
   "spec": "doc/spec.rst",

@@ -172,12 +172,12 @@ The review traced the six-lane read schedule, word rotation, window, line buffer
      - With one stray first word on link 0 in each 144-edge gap of a full-rate train, every event after the first carries one drop (d = 1). Each read start is then held one edge more than the last, and the 149th event is an overrun, where the interface note said that a held read start causes no overrun at six lanes.
      - minor
      - The interface note states that the 145 edges of slack at the full rate are shared by every held read start, and that an event is an overrun once the read start two events before it has been held by more than 145 edges in total.
-     - not covered: neither a model test nor a bench run of about 150 full-rate events with a stray first word in each gap exists yet
+     - bench ``test=train``: 152 full-rate events with a stray first word on link 0 in each gap, read start n held n edges and event 148 the first overrun, passes. The model test of the rule passes too. At eight lanes the events come 433 edges apart and none is held (``make bench-lanes8``), passes
    * - L6
      - While the reader reads an event and no other event completes, first words on link 0 in 300 edges in a row drop 299 events. The pending count stops at 255, so 44 dropped events give no ``seed_last`` while DROPPED reads 299, against one ``seed_last`` for every event. The same holds at eight lanes.
      - minor
      - The interface note states the limit of 255 pending markers and that drops beyond it are counted in DROPPED without a ``seed_last``. The count is not widened, because the reader sends no marker during a read and the links cannot be held off, so a wider count would only move the limit.
-     - not covered: no bench case sends more than 255 drops within one read yet
+     - bench ``test=pending``: 255 and then 299 drops during one read, exactly 255 markers after each burst and DROPPED 554, passes at six and eight lanes (``make bench-lanes8``). The model test passes for 255, 256 and 299 drops
    * - L7
      - The floorplan note placed the seed pins at x = 0.6 W = 173.534 um from y = 0.6 H + 4 um = 112.378 um. The notch's edge lies at 173.556 um and its foot at 108.27 um, so pins at those figures would stop 22 nm short of the edge.
      - minor
@@ -187,7 +187,7 @@ The review traced the six-lane read schedule, word rotation, window, line buffer
 In short:
 
 - Fixed in the notes: L1 in the specification, L2, L3, L4 and L7 in the floorplan note, and L5 and L6 in the interface note.
-- Covered by a passing run: L1 (bench ``dense`` at both lane counts), L2, L3 and L7 (the six-lane floorplan and ``make check-floorplan``).
-- Not covered by any test yet: L4 has only the one measurement of the floorplan database, the 150-event run and model test for L5 do not exist, and the bench case for L6 does not exist.
+- Covered by a passing run: L1 (bench ``dense`` at both lane counts), L2, L3 and L7 (the six-lane floorplan and ``make check-floorplan``), L5 (bench ``train`` and a model test) and L6 (bench ``pending`` and a model test).
+- Not covered by any test yet: L4 has only the one measurement of the floorplan database.
 - Left as it is: the store channels and the merge strip keep their widths (L4), the pending count keeps 8 bits (L6) and ``flow/pins.tcl`` is unchanged (L7), each for the reason in its row.
 - Open: whether the outline carries a stated margin before the RTL is frozen (L3).

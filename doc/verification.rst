@@ -11,7 +11,8 @@ Run             Content                                                         
 ==============  ============================================================================  ==============
 ``workload``    eight events back to back with zero gap and dense random content              R1
 ``core_reset``  core resets in mid-traffic, link word and register access at edge a + 2,      R7, R8, S1, S3
-                47 resets timed around register reads and writes
+                47 resets timed around register reads and writes, 21 resets of one to
+                three edges near the acknowledge of a write
 ``cfg_reset``   configuration resets in mid-traffic and during a held-back write,             S2
                 access at edge a + 2
 ``skew``        link skew 0 to 3 with independent gaps, and 4, also reached by a leading      R4
@@ -25,7 +26,18 @@ Run             Content                                                         
 ``dense``       dense maxima in rows 33 to 35, a full queue, odd losses in one edge, ties,    R9, S5
                 every queue slot taken by each of rows 33 to 35
 ``kernel``      w = 0 with N = 2048, w = 6, N = 4095, full-scale bins, odd and even widths    R11
+``train``       152 events at the full rate with a stray first word on link 0 in each gap,    L5
+                so that every read start after the first carries one marker
+``pending``     255 and then 299 events dropped during one read each                         L6
 ==============  ============================================================================  ==============
+
+In ``train`` each stray first word opens a one-word event that the next event's first words drop, so read start n is held n edges. At six lanes the model makes event 148, the 149th, the first overrun, because the read start two events before it has then been held 146 edges against 145 edges of slack. Events 149 to 151 are read again. The bench derives every read start from the link timing and the marker count, as in the other runs, so it checks each hold as well as the overrun's marker in its place.
+
+In ``pending`` first words on link 0 in 256 and then in 300 edges in a row drop 255 and then 299 one-word events while an event is read. The last first word of each burst opens the next event on every link. Both bursts must leave exactly 255 markers ahead of that event's seeds, and DROPPED must read 554, so 44 drops of the second burst show only in the counter.
+
+The 21 short resets in ``core_reset`` begin from about 29 ns before the write's ``reg_ack`` to 7 ns after it. Where a reset begins less than 23 ns before ``reg_ack`` rises, the access counts as done before the reset, and the written value must be lost to the defaults even though the request is still up when the reset ends.
+
+``train`` and ``pending`` give their link words as run lines (a first word and a count of consecutive words), which keeps the link program of ``train`` at 25 kB. The bench now has the twelve runs that sign-off allows, so a further case must join an existing run.
 
 Results
 -------
@@ -35,15 +47,15 @@ The figures at six lanes come from ``signoff run signoff/albion_hsu.toml --only 
 ==========================  ===================================================
 Figure, six lanes           Result
 ==========================  ===================================================
-Bench runs                  10 of 10 pass, 2.9 s of simulation
+Bench runs                  12 of 12 pass, 4.1 s of simulation
 ``event_cycles``            576 (goal max(432, 3456 / LANES) = 576, limit 675)
-Worst seed latency          19 edges (``dense``), 15 (``kernel``), 14 elsewhere
+Worst seed latency          19 edges (``dense``), 15 (``kernel``), 14 or less elsewhere
 Post-offsets covered        41 of 41 in ``tables``, 54 hold checks
-Line coverage               98.9% (713 of 721)
-Branch coverage             97.2% (239 of 246)
+Line coverage               99.2% (718 of 724)
+Branch coverage             98.4% (242 of 246)
 Mutants, all modules        29 of 30 caught (default draw)
 Mutants, control logic      20 of 20 caught (default draw)
-Second draw (``--seed 2``)  28 of 30 and 18 of 20
+Second draw (``--seed 2``)  28 of 30 and 19 of 20
 ==========================  ===================================================
 
 ``make bench-fails`` builds the six-lane bench and sees it fail on a copy of ``drops`` with one seed energy, one dropped-event marker or one counter value changed, and on the unchanged case with the latency bound cut from 22 to 12 edges (``+latency_bound=12``), where the first record of row 0 reads 13 edges (``tests/bench_fails.sh``).
@@ -58,12 +70,13 @@ The two sets differ where the lane count changes what can happen:
 - ``overrun`` at six lanes adds three events 432 edges apart (the third is an overrun), and an event whose word 0 comes exactly at the free edge R_0 + 575 of the first buffer and one edge before it. The marker that holds a read start leads to an overrun at six lanes only with the events after it 575 and then 576 edges apart.
 - ``dense`` spaces the near ties five bins apart over six events at six lanes, because three shares a factor with six, and checks six maxima in each step of the last row.
 - ``cfg_reset`` at six lanes delays events 3 to 5 by a few edges so that the held write finds a configuration edge 1.5 to 6.5 ns after the read start.
-- To keep the six-lane set at 5.3 MB, the runs that test framing and resets send at most three different contents (four in ``workload``), and ``framing`` leaves the stray-counter saturation to the eight-lane set, because it does not depend on the lane count.
+- ``train`` at six lanes sends its events 576 edges apart, so the 144-edge gaps hold the stray words and the read starts drift until event 148 is an overrun. At eight lanes the full rate leaves no gap, so the events come 433 edges apart. Every marker then goes out in the spare edge, no read start is held and none of the 152 events is lost.
+- To keep the six-lane set at 5.9 MB, the runs that test framing and resets send at most three different contents (four in ``workload``), and ``framing`` leaves the stray-counter saturation to the eight-lane set, because it does not depend on the lane count.
 
 =====================  ===================================================  ==============================
 Figure, eight lanes    Result                                               Command
 =====================  ===================================================  ==============================
-Bench runs             10 of 10 pass                                        ``make bench-lanes8``
+Bench runs             12 of 12 pass                                        ``make bench-lanes8``
 ``event_cycles``       432                                                  ``make bench-lanes8``
 Worst seed latency     18 edges (``dense``), 14 (``kernel``), 13 elsewhere  ``make bench-lanes8``
 Line, branch coverage  98.8% and 97.5%                                      ``signoff run`` at eight lanes
@@ -80,8 +93,8 @@ Surviving mutants
 - Booth digit 111 in a lane taken as negative (``booth_negative`` reduced to ``high``, drawn as ``middle && low`` stuck at 0 and as ``!(middle && low)`` stuck at 1). The digit is zero. For digit i the original row adds 2^(25 + 2i) through its inverted sign bit, and the mutant adds (2^25 - 1) 2^(2i) plus the one at bit 2i from the shared row, which is the same 2^(25 + 2i). Nothing is truncated, because the product has 37 bits, so the mutant is equivalent.
 - Store SRAM 0 ``we_in`` stuck at 1. The extra writes go to the address that is being read in that edge, and the macro returns the old word. That word is read once per event and is written again before the next read of the buffer, so the mutant is equivalent.
 - ``phi_first`` held for every beat of row 0 (``column_q == 0`` stuck at 1). ``peak_start`` then repeats for B beats and reloads the threshold copy from R_0 + 10 to R_0 + 9 + B. Requests are held from R_0 to R_0 + 40, so the staging table cannot change in that time and the copy is the same. The mutant is equivalent at both lane counts.
-- The reset flag in the register block's take condition stuck open. The core then carries out a request that is pending across a core reset up to 40 edges earlier, while the flag still shows. The repeat and ``reg_ack`` follow the interface note either way, and only a counter read taken while link words arrive in those 40 edges could show the difference. The note fixes no time for that access, so no test is written.
 - Answered by new stimulus and seen failing on the second draw's mutant netlist: the skew comparison that finds a fifth word against a lagging link at one word (``skew``, the stray count read back), and a row 34 record in queue slot 5 (``dense``, a seed energy).
+- The reset flag in the register block's take condition stuck open (second draw, number 107) was first taken as equivalent, because a request pending across a long core reset is repeated and acknowledged as the interface note requires either way. A reset of one to three edges that begins less than 23 ns before ``reg_ack`` rises shows the difference. The access then counts as done before the reset, so the write must be lost to the defaults, but the mutant repeats it as soon as the reset ends because the request is still up. The short resets in ``core_reset`` catch it, where the read-back shows the written value instead of 256.
 
 Own checks
 ----------

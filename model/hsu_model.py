@@ -18,6 +18,7 @@ SEED_SLOTS = 2
 LATENCY_BOUND = 22
 WRITE_DELAY = 4    # merged word k is written at t_k + 4
 HOLD_EDGES = 41    # requests are held from R_0 to R_0 + 40
+MARKER_LIMIT = 255    # markers of dropped events that the store keeps
 COUNTER_MAX = 0xFFFF
 
 # LANE SCHEDULE
@@ -344,7 +345,7 @@ class Event:
         self.count = [0] * 4
         self.times = [[] for _ in range(4)]     # edge of each delivered word, per link
         self.words = [[] for _ in range(4)]
-        self.status = "open"        # open, complete, dropped, marked, read or lost
+        self.status = "open"        # open, complete, dropped, marked, unmarked, read or lost
         self.reason = None
         self.drop_edge = None
         self.known_edge = None
@@ -516,6 +517,27 @@ class Timeline:
                 event.status = "complete"
                 event.w431 = edge
 
+    def count_markers(self, edge):
+        """Drops known at this edge join the store's count, which clears when an event completes.
+
+        A drop that finds MARKER_LIMIT markers already waiting gets none and leaves the queue.
+        """
+        waiting = 0
+        unmarked = []
+        for event in self.order:
+            if event.status == "complete":
+                waiting = 0
+            elif event.status == "dropped" and event.known_edge < edge:
+                waiting += 1
+            elif event.status == "dropped" and event.known_edge == edge:
+                if waiting < MARKER_LIMIT:
+                    waiting += 1
+                else:
+                    unmarked.append(event)
+        for event in unmarked:
+            event.status = "unmarked"
+            self.order.remove(event)
+
     def reader(self, edge):
         if edge <= self.read_end:
             return
@@ -554,6 +576,8 @@ class Timeline:
                 event.fate = "required" if event.r0 + self.beats - 1 + 40 <= edge else "optional"
             elif event.status == "marked":
                 event.fate = "required" if event.marker_edge + 40 <= edge else "optional"
+            elif event.status == "unmarked":
+                event.fate = "required"
             else:
                 event.fate = "lost"
                 event.status = "lost"
@@ -580,10 +604,11 @@ class Timeline:
                 continue
             self.framing(edge, self.stimulus.links[edge - 1])
             self.store(edge)
+            self.count_markers(edge)
             self.reader(edge)
         for event in self.events:
             if event.fate is None:
-                event.fate = "required" if event.status in ("read", "marked") else "pending"
+                event.fate = "required" if event.status in ("read", "marked", "unmarked") else "pending"
 
     # results
     def merged_words(self, event):

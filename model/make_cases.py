@@ -247,6 +247,7 @@ class Case:
     near: dict = dataclasses.field(default_factory=dict)    # event number -> near op
     results: dict = dataclasses.field(default_factory=dict)
     notes: list = dataclasses.field(default_factory=list)
+    compact: bool = False       # link words in runs, for the long cases
 
     @property
     def lanes(self):
@@ -327,16 +328,37 @@ def write_case(case):
             lines.append(f"{(2 << 120) | idle:032x}")
             idle = 0
 
+    # A run line (type 5) stands for its own words and then count - 1 edges in which every
+    # one of those links sends the next word of the same content, with first and tag low.
+    run = None      # (line index, count, words of the last edge)
+
+    def continues(before, words, edge):
+        for link, (old, new) in enumerate(zip(before, words)):
+            if (old is None) != (new is None):
+                return False
+            if new is not None and (new.first or (edge, link) in tags or new.content != old.content
+                                    or new.index != old.index + 1):
+                return False
+        return True
+
     for edge in range(1, stimulus.edges + 1):
         if stimulus.reset_level[edge - 1] != level:
             flush()
+            run = None
             level = stimulus.reset_level[edge - 1]
             lines.append(f"{(4 if level else 3) << 120:032x}")
         words = stimulus.links[edge - 1]
         if all(w is None for w in words):
             idle += 1
+            run = None
             continue
         flush()
+        if case.compact and run is not None and continues(run[2], words, edge):
+            index, count, _ = run
+            value = int(lines[index], 16) & ((1 << 96) - 1)
+            lines[index] = f"{(5 << 120) | ((count + 1) << 96) | value:032x}"
+            run = (index, count + 1, words)
+            continue
         value = 1 << 120
         for link, word in enumerate(words):
             if word is None:
@@ -345,6 +367,7 @@ def write_case(case):
             field |= (word.content << 9) | word.index
             value |= field << (24 * link)
         lines.append(f"{value:032x}")
+        run = (len(lines) - 1, 1, words)
     flush()
     if level == 0:
         raise ValueError(f"{case.name}: stimulus ends in reset")
@@ -532,6 +555,16 @@ def build_core_reset(lanes, rng):
         program.add(RegOp(OP_WRITE, addr, value, value, value, flags=FLAG_CHECK))
         program.add(RegOp(OP_CORE_TRIAL, addr, 0, value, hm.THRESHOLD_RESET, param=delay, flags=FLAG_CHECK),
                     span=900)
+        trials += 1
+
+    # Short resets near the acknowledge of a write. A reset that begins less than about 23 ns
+    # before reg_ack rises follows the access, so the write must be lost even though the reset
+    # has already ended while the request is still up.
+    for index, delay in enumerate(range(40, 82, 2)):
+        addr = hm.ADDR_THRESHOLD + (index * 7) % hm.ROWS
+        value = 0x3000 + 41 * index
+        program.add(RegOp(OP_CORE_TRIAL, addr, value, hm.THRESHOLD_RESET, value, event=1 + index % 3,
+                          param=delay, flags=FLAG_TRIAL_WRITE | FLAG_CHECK), span=900)
         trials += 1
     for addr in (hm.ADDR_EVENTS, hm.ADDR_DROPPED, hm.ADDR_STRAY, hm.ADDR_SEEDS_LOST):
         program.read(addr, 0)
@@ -856,6 +889,100 @@ def build_drops(lanes, rng):
         raise ValueError(f"drops: order {''.join(order)}")
     quiet = quiet_edge(case)
     counter_reads(program, segment_counters(case, quiet), quiet)
+    return case
+
+
+def build_train(lanes, rng):
+    """Full-rate events with a stray first word on link 0 in every gap.
+
+    Each stray opens a one-word event that the next first word drops, so every read start after
+    the first carries one marker. At six lanes the holds add up against the 145 edges of slack,
+    and the first event whose read start two events back was held more than 145 edges is an
+    overrun. At eight lanes the full rate leaves no gap, so the events come one edge further
+    apart, and each marker goes out in that edge without holding a read start.
+    """
+    stimulus, program = new_stimulus(), RegProgram(lanes)
+    start = setup_done(program)
+    spacing = max(hm.event_beats(lanes), hm.EVENT_WORDS + 1)
+    count = 152
+    contents = realistic_contents(stimulus, rng, lanes, 3, limit=3, clusters=(10, 20))
+    for index in range(count):
+        at = start + spacing * index
+        send(stimulus, contents[index % 3], aligned(at))
+        if index + 1 < count:
+            gap = int(rng.integers(hm.EVENT_WORDS, spacing))
+            stimulus.place(at + gap, 0, hm.LinkWord(True, contents[0], 0))
+    stimulus.idle(40 + 2 * (spacing - hm.EVENT_WORDS))
+    case = Case("train", stimulus, program, compact=True)
+    timeline = finish(case)
+    train = [e for e in timeline.events if e.count[1]]
+    if len(train) != count:
+        raise ValueError(f"train: {len(train)} events on every link")
+    kinds = "".join("O" if e.reason == "overrun" else "D" if e.reason else "R" for e in train)
+    held = [e.r0 - e.w431 - 1 if e.r0 is not None else None for e in train]
+
+    # overrun rule of the interface note, up to the first overrun
+    first = kinds.find("O")
+    if lanes == 6:
+        slack = hm.event_beats(lanes) - hm.EVENT_WORDS + 1
+        for index in range(2, first + 1):
+            if (kinds[index] == "O") != (held[index - 2] > slack):
+                raise ValueError(f"train: event {index} is {kinds[index]}, {held[index - 2]} edges held two before")
+        if first != 148 or held[1:first] != list(range(1, first)):
+            raise ValueError(f"train: first overrun at {first}, holds {held[:first]}")
+    elif first >= 0 or set(held) != {0}:
+        raise ValueError(f"train: {kinds}, holds {sorted(set(held[1:]))}")
+    if "D" in kinds:
+        raise ValueError(f"train: {kinds}")
+    quiet = quiet_edge(case)
+    counters = segment_counters(case, quiet)
+    counter_reads(program, counters, quiet)
+    case.notes.append(f"events {kinds.count('R')} read, {kinds.count('O')} overrun (first {first}), "
+                      f"most held {max(h for h in held if h is not None)}, dropped {counters.dropped}")
+    return case
+
+
+def build_pending(lanes, rng):
+    """More than 255 drops while one event is read.
+
+    First words on link 0 in n edges in a row drop n - 1 one-word events, and the last of them
+    opens the next event on every link. With 256 edges all 255 markers are kept. With 300 the store
+    keeps 255, and the other 44 drops show only in DROPPED.
+    """
+    stimulus, program = new_stimulus(), RegProgram(lanes)
+    start = setup_done(program)
+    contents = realistic_contents(stimulus, rng, lanes, 3, limit=3, clusters=(10, 20))
+    case = Case("pending", stimulus, program, compact=True)
+
+    def burst(at, length, content):
+        for k in range(length - 1):
+            stimulus.place(at + k, 0, hm.LinkWord(True, contents[2], 0))
+        send(stimulus, content, aligned(at + length - 1))
+
+    send(stimulus, contents[0], aligned(start))
+    first_read = start + hm.EVENT_WORDS + hm.WRITE_DELAY
+    burst(first_read + 4, 256, contents[1])
+    stimulus.idle(hm.MARKER_LIMIT + 2 * hm.event_beats(lanes))
+    timeline = finish(case)
+    second = timeline.processed()[-1]
+    case.timeline = None
+    burst(max(second.r0, max(second.times[0]) + 1) + 4, 300, contents[2])
+    stimulus.idle(hm.MARKER_LIMIT + 2 * hm.event_beats(lanes))
+    timeline = finish(case)
+
+    # every drop lands while a read is in progress
+    reads = [(e.r0, e.r0 + hm.event_beats(lanes) - 1) for e in timeline.processed()]
+    for event in timeline.events:
+        if event.reason and not any(r0 < event.known_edge < end for r0, end in reads):
+            raise ValueError(f"pending: event {event.number} dropped while the reader is idle")
+    marked = sum(1 for e in timeline.events if e.status == "marked")
+    unmarked = sum(1 for e in timeline.events if e.status == "unmarked")
+    if (len(timeline.processed()), marked, unmarked) != (3, 2 * hm.MARKER_LIMIT, 299 - hm.MARKER_LIMIT):
+        raise ValueError(f"pending: {len(timeline.processed())} read, {marked} marked, {unmarked} unmarked")
+    quiet = quiet_edge(case)
+    counters = segment_counters(case, quiet)
+    counter_reads(program, counters, quiet)
+    case.notes.append(f"dropped {counters.dropped}, markers {marked}, without a marker {unmarked}")
     return case
 
 
@@ -1232,6 +1359,8 @@ BUILDERS = {
     "tables": build_tables,
     "dense": build_dense,
     "kernel": build_kernel,
+    "train": build_train,
+    "pending": build_pending,
 }
 
 

@@ -277,6 +277,27 @@ class Links(unittest.TestCase):
         self.assertEqual((a.drop_edge, b.open_edge, b.reason, b.drop_edge), (30, 30, "skew", 33))
         self.assertEqual(timeline.strays[:3], [(31, 1), (31, 2), (31, 3)])
 
+    def test_pending_markers_saturate(self):
+        # A reads from 456 to 887. First words on link 0 in n edges from 460 drop n - 1 one-word
+        # events, and the last of them opens B on every link. The store keeps at most 255 markers,
+        # which go out from 888, ahead of B. Further drops are counted and give no marker.
+        for edges, unmarked in ((256, 0), (257, 1), (300, 44)):
+            stimulus, content = self.stimulus()
+            self.send(stimulus, content, 20)
+            for edge in range(460, 459 + edges):
+                stimulus.place(edge, 0, hm.LinkWord(True, content, 0))
+            self.send(stimulus, content, 459 + edges)
+            stimulus.idle(50)
+            timeline = hm.check_variants(stimulus)
+            statuses = [e.status for e in timeline.events]
+            self.assertEqual((statuses.count("marked"), statuses.count("unmarked")), (255, unmarked))
+            kinds = [k for k, _ in timeline.stream_items()]
+            self.assertEqual(kinds, ["restart", "read"] + ["marker"] * 255 + ["read"])
+            markers = [e.marker_edge for e in timeline.events if e.status == "marked"]
+            self.assertEqual((markers[0], markers[-1]), (888, 1142))
+            counters = timeline.segments[-1]["counters"]
+            self.assertEqual((counters.events, counters.dropped), (2, edges - 1))
+
     def leading_one_word_event(self, lead, following):
         # Link 0 leads A by lead words and slips a one-word event X in at 452. Its first word of B
         # at 453 drops X, and events then follow at the full rate, link 0 leading by lead - 1.
@@ -429,6 +450,34 @@ class SixLanes(unittest.TestCase):
         self.assertEqual((b.r0, b.d), (1034, 1))
         self.assertEqual((c.w0, c.margin, c.r0), (1032, 0, 1610))
         self.assertEqual((d.reason, d.drop_edge), ("overrun", 1608))
+
+    def test_held_train_overrun(self):
+        # A stray first word on link 0 in each gap of a full-rate train opens a one-word event that
+        # the next first words drop, so read start n is held n edges. The buffer that event n + 2
+        # takes has then been free 145 - n edges, and event 148, the 149th, is the first overrun.
+        stimulus = hm.Stimulus()
+        stimulus.idle(16, level=0)
+        content = stimulus.add_content(np.full((4, hm.EVENT_WORDS, hm.WORD_BINS), 100, dtype=np.int64))
+        for index in range(150):
+            start = 20 + 576 * index
+            for link in range(4):
+                for k in range(hm.EVENT_WORDS):
+                    stimulus.place(start + k, link, hm.LinkWord(k == 0, content, k))
+            if index < 149:
+                stimulus.place(start + 500, 0, hm.LinkWord(True, content, 0))
+        stimulus.idle(1500)
+        timeline = hm.check_variants(stimulus, 6)
+        train = [e for e in timeline.events if e.count[1]]
+        held = [e.r0 - e.w431 - 1 for e in train[:148]]
+        self.assertEqual(held, list(range(148)))
+        self.assertEqual([e.d for e in train[1:148]], [1] * 147)
+        self.assertEqual([e.margin for e in train[2:148]], [145 - n for n in range(146)])
+        for n in range(2, 149):
+            self.assertEqual(train[n].reason == "overrun", held[n - 2] > 145)
+        self.assertEqual((train[148].reason, train[148].drop_edge), ("overrun", train[148].t0 + hm.WRITE_DELAY))
+        self.assertEqual(train[149].status, "read")
+        counters = timeline.segments[-1]["counters"]
+        self.assertEqual((counters.events, counters.dropped), (149, 150))
 
 
 if __name__ == "__main__":

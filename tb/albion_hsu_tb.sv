@@ -46,6 +46,7 @@ module albion_hsu_tb;
   logic [3:0] link_first = '0;
   logic [3:0] link_tag = '0;           // word 431 of a processed event, bench side only
   logic [127:0] link_data [4];
+  int run_index [4];                   // content line of each link's word in a run
   logic [1:0] seed_valid;
   logic [57:0] seed_data;
   logic seed_last;
@@ -525,6 +526,18 @@ module albion_hsu_tb;
     end
   endtask
 
+  // Next edge of a run line: each link that sent a word sends the next word of its content.
+  task automatic drive_next();
+    for (int link = 0; link < 4; link++) begin
+      if (link_valid[link]) begin
+        run_index[link]++;
+        link_first[link] = 1'b0;
+        link_tag[link] = 1'b0;
+        link_data[link] = content[run_index[link]];
+      end
+    end
+  endtask
+
   task automatic drive_words(input logic [127:0] line);
     for (int link = 0; link < 4; link++) begin
       logic [23:0] field;
@@ -532,6 +545,7 @@ module albion_hsu_tb;
       field = line[24 * link +: 24];
       if (field[23]) begin
         index = (int'(field[20:9]) * 4 + link) * EVENT_WORDS + int'(field[8:0]);
+        run_index[link] = index;
         link_valid[link] = 1'b1;
         link_first[link] = field[22];
         link_tag[link] = field[21];
@@ -548,14 +562,19 @@ module albion_hsu_tb;
   task automatic run_links();
     int pc;
     int idle;
+    int run;
     logic [127:0] line;
     pc = 0;
     idle = 0;
+    run = 0;
     forever begin
       // set the inputs that edge core_edge + 1 samples
       if (idle > 0) begin
         drive_idle();
         idle--;
+      end else if (run > 0) begin
+        drive_next();
+        run--;
       end else begin
         line = link_program[pc];
         pc++;
@@ -566,6 +585,10 @@ module albion_hsu_tb;
             return;
           end
           1: drive_words(line);
+          5: begin
+            drive_words(line);
+            run = int'(line[119:96]) - 1;
+          end
           2: begin
             drive_idle();
             idle = int'(line[31:0]) - 1;
@@ -781,7 +804,7 @@ module albion_hsu_tb;
     @(negedge core_clk);
     raise(write, addr, op[223:192], raised);
     fork
-      pulse_core_reset(int'(op[15:0]), 40);
+      pulse_core_reset(int'(op[15:0]), op[31:16] == '0 ? 40 : int'(op[31:16]));
     join_none
     wait_ack(raised, acked, rdata, ok);
     if (!ok) return;
@@ -790,8 +813,8 @@ module albion_hsu_tb;
     while (core_edge < core_release_edge + 4) @(negedge core_clk);
     overlap = reset_overlap(raised, acked);
     if (verbose)
-      $display("core reset trial, %s delay %0d: raised %0t, acknowledged %0t, class %0d", write ? "write" : "read",
-               op[15:0], raised, acked, overlap);
+      $display("core reset trial, %s delay %0d length %0d: raised %0t, acknowledged %0t, class %0d",
+               write ? "write" : "read", op[15:0], op[31:16], raised, acked, overlap);
     if (overlap == 3) begin
       error($sformatf("trial delay %0d: access to %h acknowledged during the core reset", op[15:0], addr));
       return;
