@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was read against the requirements in independent passes that worked concrete cases through it and kept only the faults that a failing case showed. A second reading of the plan added cases S1 to S5, and a review of the six-lane change added L1 to L7. Every fix below is in the specification, the interface note or the floorplan note unless the row says otherwise. The last column names the bench run or flow run that covers the case and its result on the current design, which has six lanes.
+The plan was read against the requirements in independent passes that worked concrete cases through it and kept only the faults that a failing case showed. A second reading of the plan added cases S1 to S5, a review of the six-lane change added L1 to L7, and a review of the kernel's sum register added K1 to K7. Every fix below is in the specification, the interface note or the floorplan note unless the row says otherwise. The last column names the bench run or flow run that covers the case and its result on the current design, which has six lanes.
 
 First review
 ------------
@@ -39,7 +39,7 @@ First review
      - At 6 and 12 lanes the line-buffer layout, the window and the floorplan did not fit.
      - serious
      - A line-buffer word holds whole lane cycles, the reader rotates words at 6 and 12, the window spans four words at 12, and the lane count is chosen from placed counts at two legal values.
-     - six and eight lanes both placed, 51,864 and 59,141 placed cells, six chosen (runs/lane_count.rst). Bench and model pass at six lanes and at eight (``make bench-lanes8``)
+     - six and eight lanes both placed, 51,864 and 59,141 placed cells, six chosen (runs/lane_count.rst). With the sum register the six-lane placement has 51,718 cells (runs/kernel_sum_stage.rst). Bench and model pass at six lanes and at eight (``make bench-lanes8``)
    * - R6
      - Gated registers missed the synchronous reset and could surface a false seed.
      - minor
@@ -74,7 +74,7 @@ First review
      - A 60 ps early SRAM clock left 3 to 15 ps of hold slack at FF.
      - minor
      - At least 45 ps of lead at FF, reported for every macro at both corners.
-     - clock tree of the eight-lane placement: every SRAM leads by 53.8 ps or more at FF (runs/sram_clock_leads.rst). The six-lane clock tree has no run record yet, and sign-off hold is not run yet
+     - clock tree of the eight-lane placement: every SRAM leads by 53.8 ps or more at FF (runs/sram_clock_leads.rst). Six-lane clock tree: every SRAM leads by 53.6 ps or more at FF (runs/sram_clock_leads.rst). Sign-off hold is not run yet
    * - R13
      - Nothing joined M8 to M6, both horizontal.
      - minor
@@ -84,12 +84,12 @@ First review
      - Kernel stage 1 held about 550 ps of logic.
      - minor
      - The last compressor level moves into stage 2.
-     - placement at eight lanes: WNS -6.9 ps at SS (runs/place_timing.rst). Six-lane placement: WNS -20.3 ps at SS with ideal clocks (runs/lane_count.rst)
+     - placement at eight lanes: WNS -6.9 ps at SS (runs/place_timing.rst). Six-lane placement: WNS -20.3 ps at SS with ideal clocks before the sum register (runs/lane_count.rst), +66.5 ps with it (runs/kernel_sum_stage.rst)
    * - R15
      - Utilization over the box reads 44.5% where the L reads 53%.
      - minor
      - The floorplan check reports both and holds only the L figure to 53%.
-     - floorplan check on the six-lane placement: 53.0% of the L and 44.5% of the box at the start, 53.4% and 44.9% placed, passes. Seen failing on a moved sliced register at eight lanes
+     - floorplan check on the six-lane placement before the sum register: 53.0% of the L and 44.5% of the box at the start, 53.4% and 44.9% placed, passes. On the outline sized for the sum register: 52.9% of the L and 44.4% of the box at the start, 53.1% of the L placed, passes. Seen failing on a moved sliced register at eight lanes
    * - R16
      - At 12 lanes the rate stays 432 edges, since the links carry one word an edge.
      - minor
@@ -149,7 +149,7 @@ The review traced the six-lane read schedule, word rotation, window, line buffer
      - Fix
      - Test or run, result
    * - L1
-     - A seed of rows 33 to 35 at phi 90 to 95 is decided in step 575, which reads nothing, and depends on word 431, read at R_0 + 574. The latency table was the eight-lane one (13 edges, up to 6 of queueing, worst case 19 at both lane counts), which gives 20 edges here, while the RTL gives 18.
+     - A seed of rows 33 to 35 at phi 90 to 95 is decided in step 575, which reads nothing, and depends on word 431, read at R_0 + 574. The latency table was the eight-lane one (13 edges, up to 6 of queueing, worst case 19 at both lane counts), which gives 20 edges here, while the RTL gave 18 (19 since the sum register).
      - minor
      - The specification lists the stage edges as the RTL has them (seed port register at s + 13 since the sum register, no separate peak look-ahead edge, queue wait up to 5) and gives the latency per lane count, worst case 19 edges at six lanes and 18 at eight.
      - bench ``test=dense``: queue full in rows 33 to 35, worst latency 19 edges at six lanes and 18 at eight (``make bench-lanes8``), bound 22, passes
@@ -157,12 +157,12 @@ The review traced the six-lane read schedule, word rotation, window, line buffer
      - At six lanes tap 0 of lane 0 reads bin 6 c - 6, so every column keeps both window words (32 bits). The floorplan note still gave 16 or 32 window bits a lane and the eight-lane total of 2,996 sliced registers.
      - minor
      - The floorplan note gives the six-lane groups: 32 window bits in every column and 2,274 registers in all.
-     - six-lane floorplan: 2,274 sliced registers placed in six columns of 14.50 um. ``make check-floorplan`` on the six-lane placement: 2,274 sliced registers on their sites, passes
+     - six-lane floorplan: 2,274 sliced registers placed in six columns of 14.50 um. ``make check-floorplan`` on the six-lane placement: 2,274 sliced registers on their sites, passes. With the sum register: 2,544 registers in six columns of 14.62 um, on their sites, passes (runs/kernel_sum_stage.rst)
    * - L3
      - The outline sizing called 288.792 um by 180.36 um the smallest box that holds the L and took one row and eight sites more. That box gives an L of 42,952.4 um2, 53.12%, and the chosen 289.224 um by 180.63 um is the smallest near W = 1.6 H that reaches 53% (52.98%).
      - minor
      - The floorplan note names the chosen box as the smallest and states the margin: the L is 13.7 um2 larger than 53% needs, room for 7.3 um2 of cells (about 20 scan flops). Whether to size the outline with a stated margin before the RTL is frozen is not decided.
-     - ``make check-floorplan`` on the six-lane placement: 53.0% of the L at the start, passes. It must be repeated after each RTL change
+     - ``make check-floorplan`` on the six-lane placement: 53.0% of the L at the start, passes. The outline was sized again for the sum register, 290.412 um by 181.44 um and 52.9% of the L at the start, and the check passes on it (doc/floorplan.rst)
    * - L4
      - The floorplan note said no row beside a macro is shorter than 14 um, because such a row would get no tap, and that the 2 um gaps between stacked macros hold no row. The six-lane floorplan has 1,388 rows under 14 um (12.96 um in the store channels, 13.608 um beside the ``u_peak`` stack, 13.932 um in the merge strip), and the stacked line buffers stand 2.88 um apart with two rows in each gap.
      - minor
@@ -182,7 +182,7 @@ The review traced the six-lane read schedule, word rotation, window, line buffer
      - The floorplan note placed the seed pins at x = 0.6 W = 173.534 um from y = 0.6 H + 4 um = 112.378 um. The notch's edge lies at 173.556 um and its foot at 108.27 um, so pins at those figures would stop 22 nm short of the edge.
      - minor
      - The floorplan note gives the notch's x and a start 4 um above the notch's foot. ``flow/pins.tcl`` is left as it is, because it already draws the pins from the notch's corner.
-     - six-lane floorplan: all 61 seed pins on M6 from x = 173.316 to 173.556 um and from y = 112.768 um. ``make check-floorplan``, which requires every seed pin to end on the notch's x at or above its foot, passes on the six-lane placement
+     - six-lane floorplan: all 61 seed pins on M6 from x = 173.316 to 173.556 um and from y = 112.768 um. ``make check-floorplan``, which requires every seed pin to end on the notch's x at or above its foot, passes on the six-lane placement. The outline for the sum register moved the notch to x = 174.258 um and y = 108.81 um, and the check passes there too
 
 In short:
 
@@ -191,3 +191,53 @@ In short:
 - Not covered by any test yet: L4 has only the one measurement of the floorplan database.
 - Left as it is: the store channels and the merge strip keep their widths (L4), the pending count keeps 8 bits (L6) and ``flow/pins.tcl`` is unchanged (L7), each for the reason in its row.
 - Open: whether the outline carries a stated margin before the RTL is frozen (L3).
+
+Sum register review
+-------------------
+
+The kernel's sum register (``sum_q``, with the Booth digits aligned to it) came after the six-lane review and was reviewed on its own. The review traced every side-band signal of the lane array through the stages s + 3 to s + 8 at both lane counts, including the first and last columns, the row 35 to row 0 change between events and the table switch at R_0, and found them aligned. The new registers have no reset, are clocked by the column gate whose enable covers s + 3 to s + 8, and nothing reads them before the first beat writes them. Two mutants in copies of the RTL (the row norm one stage early, the last valid stage dropped from the gate's enable) failed four and six bench runs. The seven findings below are stale figures and names in the notes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run, result
+   * - K1
+     - The threshold copy now loads at R_0 + 11. The verification note's argument for an equivalent mutant still gave R_0 + 10 to R_0 + 9 + B, and so does a comment in ``hsu_regs``.
+     - minor
+     - The verification note gives R_0 + 11 to R_0 + 10 + B, still inside the 41-edge hold-back. The RTL comment is left until the next RTL change, because the RTL is frozen.
+     - bench ``test=tables`` covers the hold-back, passes
+   * - K2
+     - The specification's stage table named only ``stage1_q`` to ``stage4_q`` for s + 4 to s + 8, and its kernel list called the add stage 3 while the RTL's comments count ``stage3_q`` as kernel stage 3.
+     - minor
+     - The kernel list gives each register with its edge, ``stage1_q`` at s + 4 to ``stage4_q`` at s + 8.
+     - document only
+   * - K3
+     - The specification said the kernel uses 4:2 compressors. The RTL has only 3:2 compressors in both stages.
+     - minor
+     - The specification names 3:2 compressors and cites radix-4 recoding alone.
+     - document only
+   * - K4
+     - The six-lane worst case was given for rows 33 to 35 only. Any row's phi 90 to 95 with a full queue reaches 19 edges, and ``dense`` shows it at row 10.
+     - minor
+     - The specification gives the case for any row.
+     - bench ``test=dense``, 19 edges, passes
+   * - K5
+     - The eight-lane sliced-register count (2,996) and box (296.352 um by 185.22 um) date from before the sum register, which adds 45 synthesized flops a lane.
+     - minor
+     - The floorplan note says so and gives about 3,356 registers at eight lanes. No eight-lane floorplan has been placed since.
+     - not run
+   * - K6
+     - Rows R5, R12, R14, R15, L2, L3 and L7 of this note gave the figures of the pipeline before the sum register as results on the current design.
+     - minor
+     - Each row now gives both, with the run that made each figure.
+     - document only
+   * - K7
+     - The record of the sum stage said 48 flops a lane and 294 in all. The RTL has 312, and synthesis keeps 294 because three bits of ``stage2_q`` are constant in every lane.
+     - minor
+     - The record gives both counts.
+     - document only

@@ -107,7 +107,7 @@ Stage                                               Registers                   
 Store read register                                 ``read_data_q``                 s + 1
 Store bus, after the word rotation at six lanes     ``store_data_q``                s + 2
 Window, with the next word on the store bus         ``window_q``, ``mask_q``        s + 3
-Phi kernel                                          ``stage1_q`` to ``stage4_q``    s + 4 to s + 8
+Phi kernel, see the kernel stages below             ``stage1_q`` to ``stage4_q``    s + 4 to s + 8
 R/z sum                                             ``u_rz`` output                 s + 9
 Compare and threshold                               ``flag_q``                      s + 10
 Select                                              ``u_peak`` output               s + 11
@@ -131,18 +131,18 @@ Worst case from the read                18               19
 Bound                                   22               22
 ======================================  ===============  ===============
 
-The six-lane worst case is a seed of rows 33 to 35 at phi 90 to 95, decided in step 575 with a full queue, whose word 431 is read at R_0 + 574.
+The six-lane worst case is a seed at phi 90 to 95 of any row, decided in the row's beat 15, which reads nothing, with a full queue. For rows 33 to 35 that is step 575, whose word 431 is read at R_0 + 574, and the bench's dense run reaches it at row 10.
 
 Kernel
 ~~~~~~
 
-The lane keeps a three-word window (the word before, its own and the next), masks the 13 taps by width and row edge, and forms S with a carry-save tree of 4:2 and 3:2 compressors (Heo, *Power Optimization of Sum-of-Products Design for Signal Processing Applications*, sections 2.4.1 and 2.4.2, on radix-4 recoding and [4:2] adders). N is zero-extended to 13 bits and gives seven radix-4 Booth digits. Stages:
+The lane keeps a three-word window (the word before, its own and the next), masks the 13 taps by width and row edge, and forms S with a carry-save tree of 3:2 compressors. The product S x N uses radix-4 Booth recoding (Heo, *Power Optimization of Sum-of-Products Design for Signal Processing Applications*, section 2.4.1). N is zero-extended to 13 bits and gives seven radix-4 Booth digits. Stages:
 
-1. mask and compress the 13 taps to four rows
-2. compress to two rows
-3. add the two rows (S), in the sum register ``sum_q``
-4. Booth partial products of S x N and compress
-5. final add, round half up, saturate
+1. mask and compress the 13 taps to four rows (``stage1_q``, s + 4)
+2. compress to two rows (``stage2_q``, s + 5)
+3. add the two rows into S (``sum_q``, s + 6), with N's Booth digits (``booth_one_q``, ``booth_two_q``, ``booth_negative_q``)
+4. Booth partial products of S x N and compress to two rows (``stage3_q``, s + 7)
+5. final add, round half up, saturate (``stage4_q``, s + 8)
 
 The add of S has a stage of its own, because the two compressor levels and the 24-bit add in one stage missed the period by 61.6 ps at global routing (runs/kernel_sum_stage.rst).
 

@@ -92,7 +92,7 @@ Surviving mutants
 
 - Booth digit 111 in a lane taken as negative (``booth_negative`` reduced to ``high``, drawn as ``middle && low`` stuck at 0 and as ``!(middle && low)`` stuck at 1). The digit is zero. For digit i the original row adds 2^(25 + 2i) through its inverted sign bit, and the mutant adds (2^25 - 1) 2^(2i) plus the one at bit 2i from the shared row, which is the same 2^(25 + 2i). Nothing is truncated, because the product has 37 bits, so the mutant is equivalent.
 - Store SRAM 0 ``we_in`` stuck at 1. The extra writes go to the address that is being read in that edge, and the macro returns the old word. That word is read once per event and is written again before the next read of the buffer, so the mutant is equivalent.
-- ``phi_first`` held for every beat of row 0 (``column_q == 0`` stuck at 1). ``peak_start`` then repeats for B beats and reloads the threshold copy from R_0 + 10 to R_0 + 9 + B. Requests are held from R_0 to R_0 + 40, so the staging table cannot change in that time and the copy is the same. The mutant is equivalent at both lane counts.
+- ``phi_first`` held for every beat of row 0 (``column_q == 0`` stuck at 1). ``peak_start`` then repeats for B beats and reloads the threshold copy from R_0 + 11 to R_0 + 10 + B. Requests are held from R_0 to R_0 + 40, so the staging table cannot change in that time and the copy is the same. The mutant is equivalent at both lane counts.
 - Answered by new stimulus and seen failing on the second draw's mutant netlist: the skew comparison that finds a fifth word against a lagging link at one word (``skew``, the stray count read back), and a row 34 record in queue slot 5 (``dense``, a seed energy).
 - The reset flag in the register block's take condition stuck open (second draw, number 107) was first taken as equivalent, because a request pending across a long core reset is repeated and acknowledged as the interface note requires either way. A reset of one to three edges that begins less than 23 ns before ``reg_ack`` rises shows the difference. The access then counts as done before the reset, so the write must be lost to the defaults, but the mutant repeats it as soon as the reset ends because the request is still up. The short resets in ``core_reset`` catch it, where the read-back shows the written value instead of 256.
 

@@ -11,7 +11,7 @@ The first six-lane run reached global routing with the clock tree built and repa
 
 The worst path runs from ``stage1_q[24]`` through 27 SLVT gates of about 35 ps each, 794 ps of logic in all: the two 3:2 compressor levels of kernel stage 2 and the 24-bit carry-propagate add behind them. Every gate on it was already SLVT, and the path had been the worst at every stage since placement (-20.3 ps placed, -34.8 ps after the tree), so sizing could not close it.
 
-Kernel stage 2 now ends at the two compressor rows (``stage2_q``, two rows of 24 bits), and the add has an edge of its own (``sum_q``). The Booth selects and the normalization that go with a row move one edge later with it. This adds 48 flops to each lane, 294 in all with the tags, and one edge to the seed latency. The bench passes at six lanes (worst latency 19 edges in ``dense``, bound 22) and at eight (``make bench-lanes8``, 18 edges).
+Kernel stage 2 now ends at the two compressor rows (``stage2_q``, two rows of 24 bits), and the add has an edge of its own (``sum_q``). The Booth selects and the normalization that go with a row move one edge later with it. This adds 48 flops to each lane in the RTL, 312 in all with the tags. Synthesis keeps 45 a lane, 294 in all, because three bits of ``stage2_q`` are constant in every lane. It adds one edge to the seed latency. The bench passes at six lanes (worst latency 19 edges in ``dense``, bound 22) and at eight (``make bench-lanes8``, 18 edges).
 
 The extra flops needed a larger outline. The L at 53% grew to 290.412 um by 181.44 um (doc/floorplan.rst), and the flow ran again from synthesis.
 
