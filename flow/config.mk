@@ -28,6 +28,9 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export ABC_CLOCK_PERIOD_IN_PS = 889
+# Register arrays are mapped to flip-flops ahead of the memory passes, so that every flip-flop
+# is named after its own array element and bit, as the RTL check expects.
+export SYNTH_SCRIPT = $(FLOW_SCRIPTS)/synth.tcl
 
 # STAGES
 # Settings of the later stages live in their own files, so that a change there redoes no synthesis.
