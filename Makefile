@@ -17,7 +17,7 @@ ORFS = $(MAKE) -C $(FLOW_HOME) --no-print-directory \
 	DONT_USE_CELLS="$(FLOW_DONT_USE)" $(FLOW_ARGS)
 STAGE = flow/run_stage.sh
 
-NETLIST_INPUTS = $(sort $(wildcard rtl/*.sv)) flow/config.mk
+NETLIST_INPUTS = $(sort $(wildcard rtl/*.sv)) flow/config.mk flow/synth.tcl
 SYNTH_INPUTS = constraints/albion_hsu.sdc
 FLOORPLAN_INPUTS = flow/floorplan.mk flow/outline.tcl flow/floorplan.tcl flow/pins.tcl flow/scan_swap.tcl \
 	flow/macros.tcl flow/pdn.tcl flow/slices.tcl
@@ -90,15 +90,19 @@ cts: place
 	$(STAGE) cts $(FLOW_STAMPS) $(FLOW_RESULTS)/4_cts.odb "$(CTS_INPUTS)" "place" -- \
 		$(ORFS) do-cts
 
+# Detailed routing takes most of the flow's time and runs alone, so routing and the ECO stage get
+# more threads. A thread count gives the same result on every run, so it is fixed here.
+ROUTE_CORES = 12
+
 route: cts
 	$(STAGE) route $(FLOW_STAMPS) $(FLOW_RESULTS)/5_3_fillcell.odb "$(ROUTE_INPUTS)" "cts" -- \
-		$(ORFS) do-5_1_grt do-5_2_route do-5_3_fillcell
+		$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_1_grt do-5_2_route do-5_3_fillcell
 
 # Timing ECO on the routed database (flow/eco.tcl). ORFS's run target ends with tee, so the
 # stage passes only on the script's last line.
 eco: route
 	$(STAGE) eco $(FLOW_STAMPS) $(FLOW_RESULTS)/5_route.odb "flow/eco.tcl flow/port_registers.tcl" "route" -- \
-		sh -c '$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run && \
+		sh -c '$(ORFS) NUM_CORES=$(ROUTE_CORES) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run && \
 		grep -q "^eco: done" $(FLOW_LOGS)/5_4_eco.log'
 
 final: eco
@@ -179,7 +183,7 @@ early: place
 .PHONY: signoff own-checks
 
 signoff: final
-	signoff run $(SIGNOFF_CONFIG) -D work=$(FLOW_WORK) -j 12 --out $(SIGNOFF_OUT)/full
+	signoff run $(SIGNOFF_CONFIG) -D work=$(FLOW_WORK) -j 12 --record --out $(SIGNOFF_OUT)/full
 	$(MAKE) --no-print-directory own-checks
 
 own-checks: final

@@ -209,7 +209,7 @@ The kernel's sum register (``sum_q``, with the Booth digits aligned to it) came 
    * - K1
      - The threshold copy now loads at R_0 + 11. The verification note's argument for an equivalent mutant still gave R_0 + 10 to R_0 + 9 + B, and so does a comment in ``hsu_regs``.
      - minor
-     - The verification note gives R_0 + 11 to R_0 + 10 + B, still inside the 41-edge hold-back. The RTL comment is left until the next RTL change, because the RTL is frozen.
+     - The verification note and the RTL comment give R_0 + 11 (to R_0 + 10 + B), still inside the 41-edge hold-back.
      - bench ``test=tables`` covers the hold-back, passes
    * - K2
      - The specification's stage table named only ``stage1_q`` to ``stage4_q`` for s + 4 to s + 8, and its kernel list called the add stage 3 while the RTL's comments count ``stage3_q`` as kernel stage 3.

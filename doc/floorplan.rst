@@ -35,7 +35,7 @@ The L holds about 58 um2 of cells more than the start, a little over 150 scan fl
 
 The notch starts at x = 174.258 um and y = 108.81 um, which is 0.6 W and 0.6 H rounded to the site and row grid, and reaches the die's corner. The row just below the notch also ends at the notch's x, because its top rail would lie half in the notch and the obstruction cuts it away there. Sign-off reports utilization over the box, so the floorplan check reports both figures and holds only the L figure.
 
-At eight lanes the same rule gave a box of 296.352 um by 185.22 um for 23,916 um2 (runs/floorplan_sizing.rst). The lane count is chosen in runs/lane_count.rst.
+At eight lanes the same rule gave a box of 296.352 um by 185.22 um for 23,916 um2 (runs/floorplan_sizing.rst), sized before the sum register. The lane count is chosen in runs/lane_count.rst.
 
 Macros
 ------
@@ -87,7 +87,7 @@ phi line-buffer read   ``u_rz.lines.column[l].line_read_q``, ``line_ahead_q``   
 r/z line-buffer read   ``u_peak.lines.column[l].line_read_q``, ``line_ahead_q``      64
 =====================  ============================================================  ==========
 
-The six-lane floorplan places 2,544 of these registers in six columns of 14.62 um. At six lanes tap 0 of lane 0 reads bin 6 c - 6, from the lane cycle before, so every lane keeps both window words. At eight lanes lanes 0 and 1 read no bin of the lane cycle before and lose their second window word, which gave 2,996 registers. Yosys names a register after the port that it drives, so in the netlist ``stage4_q`` is ``phi_bin``, ``stage1_q[3]`` is ``level4`` and ``line_read_q`` is the ``near_data`` and ``far_data`` outputs of ``hsu_line_buffers``, whose bit b belongs to lane b / 16. The script knows both names of each.
+The six-lane floorplan places 2,544 of these registers in six columns of 14.62 um. At six lanes tap 0 of lane 0 reads bin 6 c - 6, from the lane cycle before, so every lane keeps both window words. At eight lanes lanes 0 and 1 read no bin of the lane cycle before and lose their second window word, which gave 2,996 registers before the sum register. The sum register adds 45 synthesized flops to each lane, so about 3,356 at eight lanes, a figure from the netlist's counts that no eight-lane floorplan has placed. Yosys names a register after the port that it drives, so in the netlist ``stage4_q`` is ``phi_bin``, ``stage1_q[3]`` is ``level4`` and ``line_read_q`` is the ``near_data`` and ``far_data`` outputs of ``hsu_line_buffers``, whose bit b belongs to lane b / 16. The script knows both names of each.
 
 Column l of a line-buffer read register holds bits 32 l to 32 l + 31 of the 256-bit word, which are lane l's two bins. Within a group the registers go in name and bit order. The registers of one lane are spread evenly over the rows of the column at its centre, one to a row at most, and a register whose site holds a tap moves sideways to the nearest free site. They are placed FIRM on legal sites and written to ``sliced_registers.csv`` beside the database, which the floorplan check compares with the placed design. Every register of a lane must fall in a group, so a new register in ``hsu_lane`` stops the script until it is given a place.
 
@@ -104,7 +104,7 @@ Ports                                                Side                   Laye
 scan, resets, clocks, register port                  south                  M5       west to east from 0.12 W to 0.55 W
 ===================================================  =====================  =======  ===============================================
 
-The seed pins stand on the inner vertical edge, which lies inside the rectangular die, and end on the notch's x, so they stay inside the L. They are spread from 4 um above the notch's foot (y = 112.27 um) to 4 um below the core's north edge. The r/z line buffers behind that edge fill M1 to M4, so the seed pins and their wires use M6 over the stack. The south pins, from west to east, are ``scan_in``, ``scan_en``, ``core_rst_n``, ``core_clk``, ``cfg_clk``, ``cfg_rst_n``, the register port and ``scan_out``, under the lane array and the register block. Signals use M1 to M7 only.
+The seed pins stand on the inner vertical edge, which lies inside the rectangular die, and end on the notch's x, so they stay inside the L. They are spread from 4 um above the notch's foot (y = 112.81 um) to 4 um below the core's north edge. The r/z line buffers behind that edge fill M1 to M4, so the seed pins and their wires use M6 over the stack. The south pins, from west to east, are ``scan_in``, ``scan_en``, ``core_rst_n``, ``core_clk``, ``cfg_clk``, ``cfg_rst_n``, the register port and ``scan_out``, under the lane array and the register block. Signals use M1 to M7 only.
 
 Power grid
 ----------
@@ -113,14 +113,14 @@ Power grid
 Layer       Direction  Width (um)  Pitch (um)  Use
 ==========  =========  ==========  ==========  ==============================================
 M1, M2      H          0.018       0.54        rails on every row
-M5          V          0.12        5.4         straps, as the kit's stock grid
-M6          H          0.288       5.4         straps
+M5          V          0.12        10.8        straps, twice the kit's pitch
+M6          H          0.288       10.8        straps
 M7          V          0.544       10.8        sparse straps joining M6 and M8
 M8          H          1.6         21.6        mesh
 M9          V          1.6         21.6        mesh, the block's supply pins
 ==========  =========  ==========  ==========  ==============================================
 
-M6 and M8 both run horizontally, so the M7 straps are what joins them. The V6 arrays between M6 and M7 use a cut pitch of 0.078 um and the V8 arrays between M8 and M9 one of 0.114 um, because pdngen's default arrays break the spacing rules there. Every SRAM has its own grid: M5 straps at 2.7 um over the macro take its M4 rails up to M6 and M7. pdngen keeps every strap out of the notch's obstructions. The flow's own drop analysis needs a resistance on M8 and M9, which the platform leaves at zero, so the reporting stages set them to the extraction rules' values.
+M5 and M6 first had the kit's pitch of 5.4 um. Each M5 strap drops a via stack through M3 and M4 to every rail of its net, and at twice the pitch the first detailed-routing pass left 7% fewer violations (runs/detailed_route.rst), while the mesh above still carries the current. M6 and M8 both run horizontally, so the M7 straps are what joins them. The V6 arrays between M6 and M7 use a cut pitch of 0.078 um and the V8 arrays between M8 and M9 one of 0.114 um, because pdngen's default arrays break the spacing rules there. Every SRAM has its own grid: M5 straps at 2.7 um over the macro take its M4 rails up to M6 and M7. pdngen keeps every strap out of the notch's obstructions. The flow's own drop analysis needs a resistance on M8 and M9, which the platform leaves at zero, so the reporting stages set them to the extraction rules' values.
 
 Scan
 ----

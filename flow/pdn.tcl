@@ -6,14 +6,15 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-# Rails on M1 and M2, straps on M5 and M6 as the kit's stock grid, then sparse M7 straps and an
-# M8/M9 mesh. M6 and M8 both run horizontally, so the M7 straps are what joins them.
-# The M9 straps are the block's supply pins.
+# Rails on M1 and M2, straps on M5 and M6, then sparse M7 straps and an M8/M9 mesh. M6 and M8
+# both run horizontally, so the M7 straps are what joins them. The M9 straps are the block's
+# supply pins. M5 and M6 have twice the kit's 5.4 um pitch: each M5 strap drops a via stack
+# through M3 and M4 to every rail of its net, and the mesh above carries the current.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0

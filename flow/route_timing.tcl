@@ -1,3 +1,7 @@
+# SUPPLIES
+# Buffers and diodes that repair added at this stage are not on the supply nets yet.
+global_connect
+
 # TIMING BY CORNER
 set lines {}
 foreach corner {slow fast} {

@@ -187,7 +187,7 @@ module hsu_regs
   end
 
   // HOLD-BACK WINDOW
-  // The threshold copy loads at peak_start, 10 edges after read_start at six and at eight
+  // The threshold copy loads at peak_start, 11 edges after read_start at six and at eight
   // lanes, so the window covers it with room to spare at both.
   logic [5:0] hold_count_q;
   logic hold_free;
