@@ -146,7 +146,9 @@ foreach net [$block getNets] {
 }
 puts "eco: $touched nets to route again"
 global_route -end_incremental
-detailed_route -output_drc [file join $::env(REPORTS_DIR) 5_4_eco_drc.rpt] -verbose 1
+# One pass of the router: it routes the reopened nets, and a further pass over the violations
+# that the route stage left would take as long as that stage.
+detailed_route -output_drc [file join $::env(REPORTS_DIR) 5_4_eco_drc.rpt] -verbose 1 -droute_end_iter 1
 if {![design_is_routed]} {
     error "eco: unrouted nets remain"
 }

@@ -9,9 +9,15 @@ export ROUTING_ADJUSTMENTS = M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_layers.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_timing.tcl
 
+# DETAILED ROUTE
+# A pass of the router over the whole block takes 30 to 45 minutes here, so the router stops after
+# three passes and the sign-off DRC check counts what is left. Antennas are repaired at global
+# routing only, because each repair after detailed routing is another pass of the router.
+export DETAILED_ROUTE_END_ITERATION = 3
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
 # ANTENNAS
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
 # FINAL REPORT
 # The platform leaves M8 and M9 without resistance, which stops the drop analysis (PSM-0021).
