@@ -3,23 +3,24 @@ Runs
 
 One row per run that decided something. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% derates and the uncertainties of the specification, from the flow's own reports unless the record says otherwise. Figures that involve the SRAM macros rest on their typical-only abstract views and are estimates.
 
-====================  ==================  =======  =======  =========  ========  =====  ============  ======================================
-Record                Stage reached       WNS, ps  TNS, ps  Hold, ps   Overflow  DRC    Cells         Note
-====================  ==================  =======  =======  =========  ========  =====  ============  ======================================
-floorplan_sizing      floorplan                                                         57,102 synth  L sized from the synthesized area
-place_constraints     detailed place      -136.6   -9,270   -15.6 (1)                   65,116 inst.  constraint and supply faults fixed
-place_convergence     global place                                     0.19                           routability loop turned off
-place_timing          detailed place      -6.9     -55.0    -15.7 (1)                   59,117        RTL fixes in merge and peak
-clock_tree_sram_taps  clock tree          -23.9    -154.5   +12.8                                     placement of place_constraints (2)
-ci_notch_rail         detailed place      -8.8     -68.8    -15.8 (1)                   59,141        rail below the notch kept
-macro_pin_tracks      clock tree          -20.7    -28.8    +14.2                                     pins on tracks, chains stitched
-route_first           global route        -40.1    -153.2   +11.0      0         n/a    65,363        detailed route stopped, DRT-0255 (2)
-sram_clock_leads      clock tree          -20.7    -28.5    +14.4                                     every SRAM leads by 53.8 ps or more
-lane_count            detailed place      -20.3    -64.2                                51,864        six lanes: 51,864 against 59,141 cells
-kernel_sum_stage      global route        +1.1     0        +14.9      0                59,676        sum register; before it -61.6 ps
-signoff_grt           detailed route (3)                                         9,658  60,096        whole sign-off on the global route
-====================  ==================  =======  =======  =========  ========  =====  ============  ======================================
+====================  ==================  =======  =======  =========  ========  ======  ============  ======================================
+Record                Stage reached       WNS, ps  TNS, ps  Hold, ps   Overflow  DRC     Cells         Note
+====================  ==================  =======  =======  =========  ========  ======  ============  ======================================
+floorplan_sizing      floorplan                                                          57,102 synth  L sized from the synthesized area
+place_constraints     detailed place      -136.6   -9,270   -15.6 (1)                    65,116 inst.  constraint and supply faults fixed
+place_convergence     global place                                     0.19                            routability loop turned off
+place_timing          detailed place      -6.9     -55.0    -15.7 (1)                    59,117        RTL fixes in merge and peak
+clock_tree_sram_taps  clock tree          -23.9    -154.5   +12.8                                      placement of place_constraints (2)
+ci_notch_rail         detailed place      -8.8     -68.8    -15.8 (1)                    59,141        rail below the notch kept
+macro_pin_tracks      clock tree          -20.7    -28.8    +14.2                                      pins on tracks, chains stitched
+route_first           global route        -40.1    -153.2   +11.0      0         n/a     65,363        detailed route stopped, DRT-0255 (2)
+sram_clock_leads      clock tree          -20.7    -28.5    +14.4                                      every SRAM leads by 53.8 ps or more
+lane_count            detailed place      -20.3    -64.2                                 51,864        six lanes: 51,864 against 59,141 cells
+kernel_sum_stage      global route        +1.1     0        +14.9      0                 59,676        sum register; before it -61.6 ps
+signoff_grt           detailed route (3)                                         9,658   60,096        whole sign-off on the global route
+detailed_route        detailed route (3)                                         15,940  59,676        wider M5/M6 pitch, 7% fewer violations
+====================  ==================  =======  =======  =========  ========  ======  ============  ======================================
 
 (1) before the clock tree, at the fast corner.
 (2) the RTL of that placement predates the merge and peak timing changes, which keep the function.
-(3) not finished: the router's own count in its second iteration.
+(3) not finished: the router's own count when it was stopped.
