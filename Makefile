@@ -182,9 +182,12 @@ early: place
 # Every stage to GDS, the signoff command and the project's own checks of what it does not measure.
 .PHONY: signoff own-checks
 
+# The own checks run whatever the verdict, and the target fails if either fails.
 signoff: final
-	signoff run $(SIGNOFF_CONFIG) -D work=$(FLOW_WORK) -j 12 --record --out $(SIGNOFF_OUT)/full
-	$(MAKE) --no-print-directory own-checks
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -D work=$(FLOW_WORK) -j 12 --record --out $(SIGNOFF_OUT)/full || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
 
 own-checks: final
 	scripts/scan_shift_sim --netlist $(FLOW_RESULTS)/6_final.v --chains $(FLOW_RESULTS)/scan_chains.txt
