@@ -44,7 +44,7 @@ The fixes that followed:
 - Rerun with ``--only structure,crossings`` on the same database, both checks pass.
 - The grid fault comes from buffers that repair added at global routing without a ``global_connect`` afterwards. The ECO stage ends with one, but it runs on the detailed-routed database, which does not exist yet.
 
-The ``rtl`` fault is open. The bench passes on both netlists and ``equiv`` proves the written netlist equal to the synthesized one, so the difference lies between the RTL and the synthesized netlist in states that the bench does not reach. The registers named first are ``u_lanes.row_width_q[0]`` and ``u_merge.merge_carry_q[0]``. The check's own list (``rtl/points.txt``) starts with registers that it could not match by name in the netlist, such as bits of ``mask_q``, ``level4`` and ``stage1_q`` in several lanes, which synthesis appears to have merged where lanes compute the same value. The synthesized netlist keeps 10 to 12 of the 13 ``mask_q`` bits of each lane. The bit of the centre tap is always 1, and some edge bits are fixed for a given lane, so synthesis removes those registers as constants, while the RTL's copies start from any value in a random-cycle comparison. Whether this explains every differing next state, and whether the RTL should drop registers that only ever hold a constant, is the next step; no real difference has been shown.
+The ``rtl`` fault is open. The bench passes on both netlists and ``equiv`` proves the written netlist equal to the synthesized one, so the difference lies between the RTL and the synthesized netlist in states that the bench does not reach. The registers named first are ``u_lanes.row_width_q[0]`` and ``u_merge.merge_carry_q[0]``. The check's own list (``rtl/points.txt``) starts with registers that it could not match by name in the netlist, such as bits of ``mask_q``, ``level4`` and ``stage1_q`` in several lanes, which synthesis appears to have merged where lanes compute the same value. The synthesized netlist keeps 10 to 12 of the 13 ``mask_q`` bits of each lane. The bit of the centre tap is always 1, and some edge bits are fixed for a given lane, so synthesis removes those registers as constants, while the RTL's copies start from any value in a random-cycle comparison. Whether this explains every differing next state, and whether the RTL should drop registers that only ever hold a constant, is the next step; no real difference has been shown. The cause was found later in the register names that synthesis gives packed register arrays, not in the constant bits (runs/register_names.rst).
 
 Passes that now have no miss left their rows in ``signoff/pending``: gatesim, equiv, placement, macros, antenna, structure and crossings.
 
