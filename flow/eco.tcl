@@ -46,6 +46,9 @@ foreach net [$block getNets] {
 }
 
 # CLOCK PINS OF PORT REGISTERS
+# The walk over the clock paths below stopped with ORD-2018 on 12 threads and ran through on 2,
+# so it runs on one thread.
+set_thread_count 1
 # Sign-off holds every register on a port path within 5% of the period (44.45 ps here) of the
 # mean clock arrival at each corner. A register more than 35 ps off is moved to the ungated
 # tree net, a leaf or one nearer the root, that passes within 30 um of it and whose driver
@@ -120,6 +123,8 @@ dict for {pin corners} $register_pins {
         [$old_net getName] [$new_net getName] [expr {$off / $ps}] [expr {$new_off / $ps}]]
 }
 puts "eco: $moved port registers moved to another clock net"
+
+set_thread_count $::env(NUM_CORES)
 
 # REPAIR
 # Fillers go first so that new and resized cells find room. Only the setup and hold misses that

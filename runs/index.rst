@@ -19,8 +19,11 @@ lane_count            detailed place      -20.3    -64.2                        
 kernel_sum_stage      global route        +1.1     0        +14.9      0                 59,676        sum register; before it -61.6 ps
 signoff_grt           detailed route (3)                                         9,658   60,096        whole sign-off on the global route
 detailed_route        detailed route (3)                                         15,940  59,676        wider M5/M6 pitch, 7% fewer violations
+register_names        synthesis                                                          50,485 synth  rtl check proves 9,513 of 9,513
+signoff_final         GDS, sign-off       +14.0    0        -1.1       0 (4)     83      60,284        make signoff, clean checkout
 ====================  ==================  =======  =======  =========  ========  ======  ============  ======================================
 
 (1) before the clock tree, at the fast corner.
 (2) the RTL of that placement predates the merge and peak timing changes, which keep the function.
 (3) not finished: the router's own count when it was stopped.
+(4) global route of the same run. Timing of this row is sign-off's, setup at SS and hold at FF.

@@ -2,13 +2,13 @@
 
 Albion-HSU is the seed-finding histogram unit of the endcap calorimeter trigger ASIC, one for each 120-degree sector. It adds the four stage-1 partial histograms of its sector (36 r/z rows by 96 phi bins of 16-bit energy) with saturation, smooths the sum in phi over a per-row width and in r/z, and sends the 3x3 local maxima that pass a per-row threshold as seed records, up to two a cycle. It is one flat ASAP7 macro with an L-shaped outline, six phi lanes, ten SRAM macros and full scan, clocked at 1.125 GHz.
 
-<img src="runs/six_lane_place.png" width="480" alt="Placed layout: line buffers and store SRAMs in blue, the six lane columns of sliced registers in red, standard cells in grey, the notch hatched">
+<img src="runs/final_layout.png" width="480" alt="Routed layout, M3 to M7: line buffers left and centre, the lane array between them, store SRAMs in the south-east arm, the notch empty">
 
-**The design is not signed off.** It is placed at 889 ps with six lanes, its scan chains stitched and its clock tree built, and global routing ends with no overflow and a setup WNS of +1.1 ps at SS. Detailed routing had not finished after more than 100 minutes (runs/signoff_grt.rst), so there is no GDS yet. The whole sign-off ran on the global-routed database instead: the function, equivalence, placement, macro, antenna, structure and crossing checks pass there, and the RTL comparison, the supply pins of late repair buffers and every check that needs wires stay open. The open items stand in `signoff/pending`. Each figure below names the run that gave it; the flow figures come from the stages of commit dd97df6 run in order with `make`.
+**The design is not signed off.** `make signoff` built it from a clean checkout to GDS at 889 ps with six lanes, full scan, clock trees and four passes of detailed routing, and the whole sign-off run in both modes ends SIGNOFF FAIL (runs/signoff_final.rst), partly on pending rows of checks that now pass, which are removed since. Setup is met at every corner in both modes. The open items are a hold miss of 1.1 ps at FF on three scan-input paths, one port register 2.6 ps outside the skew window at SS, three pins 0.6 ps over the slew limit at FF, static IR drop of 4.6% beside the notch against 2.5%, 83 router violations with 7 shorts in the lane array, and the rtl check on the final netlist. The ECO stage that should repair the timing misses stops with ORD-2018 and is not in the chain yet. Each figure below names the run that gave it.
 
 ## RTL freeze
 
-The RTL is frozen at six lanes with the sum register in each lane (runs/kernel_sum_stage.rst). Later RTL changes need a reason from a report, a review or a failing test. The outline that 53% of the L gives is fixed with it:
+The RTL is frozen at six lanes with the sum register in each lane (runs/kernel_sum_stage.rst). Later RTL changes need a reason from a report, a review or a failing test. Since the freeze only a comment in `hsu_regs` has changed (review finding K1 in doc/design_review.rst), and synthesis now maps register arrays to flip-flops before its memory passes, because the rtl check could not match their names (runs/register_names.rst). The outline that 53% of the L gives is fixed with it:
 
 | Outline figure | Value |
 |---|---|
@@ -20,30 +20,51 @@ The RTL is frozen at six lanes with the sum register in each lane (runs/kernel_s
 
 ## Targets and results
 
+Figures come from the run of runs/signoff_final.rst (sign-off at SS, TT and FF with extracted parasitics) unless the source says otherwise.
+
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS | 889 ps (1.125 GHz) | WNS +66.5 ps, TNS 0 after placement, ideal clocks | runs/kernel_sum_stage.rst |
-| Core clock, setup after the tree | 889 ps | WNS +12.8 ps, TNS 0 | runs/kernel_sum_stage.rst |
-| Core clock, setup after global route | 889 ps | WNS +1.1 ps, TNS 0, no overflow | runs/kernel_sum_stage.rst |
-| Hold at FF | met | +14.7 ps after the tree, +14.9 ps after global route | runs/kernel_sum_stage.rst |
-| SRAM clock lead at FF | at least 45 ps | 53.6 ps or more for all ten macros after the tree | runs/sram_clock_leads.rst, `4_clock_tree.rpt` |
-| Port registers against the mean arrival | within 44.45 ps | 47.8 ps at SS after the tree (three registers over) | runs/kernel_sum_stage.rst |
+| Core clock, setup | 889 ps (1.125 GHz) | WNS +14.0 ps at SS, TNS 0, in func; +633.4 ps in shift | sign-off `slack` |
+| Hold | met at every corner | -1.1 ps at FF (3 of 20,494 endpoints, from `scan_in[5]`), +3.6 ps TT, +9.0 ps SS, both modes | sign-off `slack` |
+| Port registers against the mean arrival | within 44.45 ps | 47.0 ps at SS (`u_merge.merge_last_q`), 42.6 ps TT, 40.6 ps FF | sign-off `clocks` |
+| SRAM clock lead at FF | at least 45 ps | 52.0 ps or more for all ten macros after the tree | `4_clock_tree.rpt`, runs/sram_clock_leads.rst |
+| Slew | at most 0.32 ns | 0.3206 ns at FF on 3 pins | sign-off `electrical` |
 | Event rate | at most 675 cycles, max(432, 3456 / LANES) | 576 cycles at six lanes | bench `workload` |
 | Seed latency | at most 22 cycles | 19 cycles worst | bench `dense` |
 | Starting utilization | 53% of the L | 52.9% of the L, 44.4% of the box | doc/floorplan.rst |
-| SLVT share | at most 28% of cells | 7.9% placed, 7.2% after global route | `make place-timing`, `scripts/slvt_share.py` |
-| Placed cells | about 48,000 | 51,718 before the tree, 59,676 after global route | runs/lane_count.rst, runs/kernel_sum_stage.rst |
-| Coverage | 90% of lines and branches | 98.9% and 97.2% | `make function` |
-| Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 | `make function` |
-| Signal layers | M1 to M7 | M2 to M7, no overflow at global route (21.1% of the resources) | runs/kernel_sum_stage.rst |
-| Static IR drop | at most 2.5% per rail | not measured, no routed database | runs/signoff_grt.rst |
-| Power | estimate | not measured, no routed database | runs/signoff_grt.rst |
-| Scan | full scan, 7 + 1 chains | 7 chains of 1,323 or 1,324 flops on `core_clk`, 63 on `cfg_clk`; shift simulation passes on the netlist after the tree | runs/signoff_grt.rst |
-| Reset | no control output unknown after reset | four-state simulation passes on the netlist after the tree | runs/signoff_grt.rst |
-| Gate-level bench and equivalence | pass | pass on the netlist written from the global-routed database | runs/signoff_grt.rst |
-| DRC and LVS | clean | not run, no GDS | runs/signoff_grt.rst |
+| SLVT share | at most 28% of cells | 7.3% of 60,284 cells | `scripts/slvt_share.py` on the final database |
+| Placed cells | about 48,000 | 47,033 logic cells, 60,284 placed with buffers, tree and hold cells | sign-off `size`, `placement` |
+| Coverage | 90% of lines and branches | 99.2% and 98.4% | sign-off `coverage` |
+| Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 | sign-off `mutants` |
+| Signal layers | M1 to M7 | M2 to M7, 574,292 um of wire | sign-off `routing` |
+| Routing | clean | 83 router violations, 7 shorts | sign-off `routing`, `lvs` |
+| Static IR drop | at most 2.5% per rail | 4.61% VDD, 2.68% VSS beside the notch (estimate) | sign-off `ir` |
+| Power | estimate | 84.3 mW at TT on the workload run, 58.6 mW of it in the SRAMs (estimate) | sign-off `power` |
+| Scan | full scan, 7 + 1 chains | SCAN_PLACEHOLDER | `scripts/scan_shift_sim` |
+| Reset | no control output unknown after reset | RESET_PLACEHOLDER | `scripts/reset_sim` |
+| Gate-level bench and equivalence | pass | pass on the final netlist | sign-off `gatesim`, `equiv` |
+| RTL against the final netlist | pass | 787 of 9,515 registers differ; 9,513 of 9,513 proved on the synthesized netlist | sign-off `rtl`, runs/register_names.rst |
+| DRC | no error beyond a stock block's | 0 on 114 of 570 windows | sign-off `drc` |
+| LVS | clean | 6 shorts | sign-off `lvs` |
 
 Figures that rest on the SRAM macros' abstract, typical-only views (timing into and out of the SRAMs, the SRAM clock leads, power and IR drop) are estimates.
+
+## Open items
+
+Each row of `signoff/pending`, from the run of runs/signoff_final.rst:
+
+| Key | Figure |
+|---|---|
+| `albion_hsu:slack` | hold -1.1 ps at FF in both modes, 3 of 20,494 endpoints from `scan_in[5]` |
+| `albion_hsu:clocks` | `u_merge.merge_last_q` 47.0 ps after the mean arrival at SS against 44.45 ps |
+| `albion_hsu:electrical` | slew 0.3206 ns against 0.32 ns at FF on 3 pins |
+| `albion_hsu:ir` | static drop 4.61% on VDD and 2.68% on VSS against 2.5%, at the core's corner beside the notch |
+| `albion_hsu:lvs` | 6 shorts in the GDS, left by detailed routing |
+| `albion_hsu:routing` | 72 rule violations and 7 shorts in the lane array after four router passes |
+| `albion_hsu:rtl` | 787 of 9,515 registers differ on the final netlist, from the recoded state register `u_regs.target_q`; all proved on the synthesized netlist |
+| `lock-cells` | the locked planned size of 96,000 cells is twice the specification's about 48,000 placed cells |
+
+The ECO stage (`make eco`, `flow/eco.tcl`) is meant to repair the first three. It stopped with ORD-2018 on the routed database, so `make final` takes the route stage's database until the stage runs through.
 
 ## Repository
 
@@ -69,9 +90,10 @@ The project's sign-off is the installed `signoff` command (1.6d); only its SIGNO
 | Command | What it does |
 |---|---|
 | `make test` | the CI run: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the bench's failure cases, the eight-lane bench, the flow through placement, `signoff run --early` on the placed database, and the floorplan check with its failing case |
-| `make bench` | the ten testbench runs under `signoff` |
+| `make bench` | the twelve testbench runs under `signoff` |
 | `make place` | synthesis, floorplan and placement under `build/flow/` |
-| `make route`, `make eco`, `make final` | routing, the timing ECO on the routed database, and the final database with its GDS |
+| `make route`, `make final` | routing, and the final database with its GDS |
+| `make eco` | the timing ECO on the routed database, not yet in the chain to `make final` |
 | `make signoff` | every stage to GDS, then the whole sign-off run and the own checks |
 | `make cases` | regenerates `tests/cases/` from the model |
 
