@@ -101,7 +101,20 @@ The ECO stage
 Own checks
 ----------
 
-The own checks ran after sign-off in the same command. Their results are in the table of the README.
+The own checks ran after sign-off in the same command, on the final netlist and database, and all pass:
+
+.. code-block:: text
+
+   chain 0: 1324 flops, 64 bits checked, 0 wrong
+   chain 7: 63 flops, 64 bits checked, 0 wrong
+   SCAN SHIFT PASS
+   RESET SIM PASS
+   SLVT share 7.3% against at most 28%
+   utilization at start: 52.8% of the L, 44.4% of the box
+   utilization placed:   55.1% of the L, 46.3% of the box
+   CHECK_FLOORPLAN PASS
+
+``make signoff`` then ended with an error, because the sign-off verdict was FAIL.
 
 Next
 ----

@@ -31,7 +31,7 @@ Figures come from the run of runs/signoff_final.rst (sign-off at SS, TT and FF w
 | Slew | at most 0.32 ns | 0.3206 ns at FF on 3 pins | sign-off `electrical` |
 | Event rate | at most 675 cycles, max(432, 3456 / LANES) | 576 cycles at six lanes | bench `workload` |
 | Seed latency | at most 22 cycles | 19 cycles worst | bench `dense` |
-| Starting utilization | 53% of the L | 52.9% of the L, 44.4% of the box | doc/floorplan.rst |
+| Starting utilization | 53% of the L | 52.8% of the L, 44.4% of the box; 55.1% of the L placed | `scripts/check_floorplan.py` on the final database |
 | SLVT share | at most 28% of cells | 7.3% of 60,284 cells | `scripts/slvt_share.py` on the final database |
 | Placed cells | about 48,000 | 47,033 logic cells, 60,284 placed with buffers, tree and hold cells | sign-off `size`, `placement` |
 | Coverage | 90% of lines and branches | 99.2% and 98.4% | sign-off `coverage` |
@@ -40,8 +40,8 @@ Figures come from the run of runs/signoff_final.rst (sign-off at SS, TT and FF w
 | Routing | clean | 83 router violations, 7 shorts | sign-off `routing`, `lvs` |
 | Static IR drop | at most 2.5% per rail | 4.61% VDD, 2.68% VSS beside the notch (estimate) | sign-off `ir` |
 | Power | estimate | 84.3 mW at TT on the workload run, 58.6 mW of it in the SRAMs (estimate) | sign-off `power` |
-| Scan | full scan, 7 + 1 chains | SCAN_PLACEHOLDER | `scripts/scan_shift_sim` |
-| Reset | no control output unknown after reset | RESET_PLACEHOLDER | `scripts/reset_sim` |
+| Scan | full scan, 7 + 1 chains | 7 chains of 1,323 or 1,324 flops on `core_clk` and 63 on `cfg_clk`; the shift simulation of the final netlist passes every chain | `scripts/scan_shift_sim` |
+| Reset | no control output unknown after reset | four-state simulation of the final netlist passes | `scripts/reset_sim` |
 | Gate-level bench and equivalence | pass | pass on the final netlist | sign-off `gatesim`, `equiv` |
 | RTL against the final netlist | pass | 787 of 9,515 registers differ; 9,513 of 9,513 proved on the synthesized netlist | sign-off `rtl`, runs/register_names.rst |
 | DRC | no error beyond a stock block's | 0 on 114 of 570 windows | sign-off `drc` |
