@@ -44,7 +44,7 @@ First review
      - Gated registers missed the synchronous reset and could surface a false seed.
      - minor
      - The synchronized reset is ORed into every clock-gate enable.
-     - four-state reset simulation of the synthesized netlist passes; sign-off gate simulation not run yet
+     - four-state reset simulation passes on the final netlist, and so does sign-off's gate simulation (runs/signoff_final.rst)
    * - R7
      - A core reset in mid-event left the seed stream without an end marker.
      - minor
@@ -64,7 +64,7 @@ First review
      - Scan stitching by location could break a synchronizer.
      - minor
      - Stitching keeps synchronizer stages adjacent and ends no chain on a first stage.
-     - scan shift simulation of a stitched placement passes; sign-off crossings after layout not run yet
+     - scan shift simulation passes on every chain of the final netlist, and sign-off's crossings check passes on it (runs/signoff_final.rst)
    * - R11
      - Radix-4 Booth read N = 2048 as negative.
      - minor
@@ -74,12 +74,12 @@ First review
      - A 60 ps early SRAM clock left 3 to 15 ps of hold slack at FF.
      - minor
      - At least 45 ps of lead at FF, reported for every macro at both corners.
-     - clock tree of the eight-lane placement: every SRAM leads by 53.8 ps or more at FF (runs/sram_clock_leads.rst). Six-lane clock tree: every SRAM leads by 53.6 ps or more at FF (runs/sram_clock_leads.rst). Sign-off hold is not run yet
+     - clock tree of the eight-lane placement: every SRAM leads by 53.8 ps or more at FF (runs/sram_clock_leads.rst). Six-lane clock tree: every SRAM leads by 53.6 ps or more at FF (runs/sram_clock_leads.rst). Sign-off hold at FF misses by 1.1 ps on three paths from ``scan_in[5]``, none at an SRAM (runs/signoff_final.rst)
    * - R13
      - Nothing joined M8 to M6, both horizontal.
      - minor
      - Sparse M7 straps with the kit's V6 and V8 cut pitches.
-     - not run yet
+     - sign-off grid check passes on the routed database, every supply pin connected. Static drop is 4.61% on VDD at the core's corner beside the notch against 2.5%, open (runs/signoff_final.rst)
    * - R14
      - Kernel stage 1 held about 550 ps of logic.
      - minor
