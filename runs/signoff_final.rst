@@ -96,7 +96,16 @@ The worst drop is at ``u_seed_out.seed_data[54]`` at (173.475, 180.09), in the c
 The ECO stage
 -------------
 
-``flow/eco.tcl`` stopped with ``[ERROR ORD-2018] Pin is not ITerm or BTerm or modITerm`` and an abort, after its first extraction (setup +14.0 ps, hold -0.1 ps at FF). The same script on a copy of the database ran through the measuring, the moves (two port registers, ``u_merge.merge_last_q`` from 47.0 to about 21.4 ps off the mean), and the repair (two hold buffers, 1,331 nets to route again) on 2 threads, and stopped with ORD-2018 before the moves on 12 threads. The measuring part now runs on one thread. The stage has still not run through on a routed database, so it is not in the chain to ``make signoff``.
+``flow/eco.tcl`` stopped with ``[ERROR ORD-2018] Pin is not ITerm or BTerm or modITerm`` and an abort, after its first extraction (setup +14.0 ps, hold -0.1 ps at FF). The same script on a copy of the database ran through the measuring, the moves (two port registers, ``u_merge.merge_last_q`` from 47.0 to about 21.4 ps off the mean), and the repair (two hold buffers, 1,331 nets to route again) on 2 threads, and stopped with ORD-2018 before the moves on 12 threads. The measuring part now runs on one thread, and a second trial of the whole stage on 12 threads then passed the moves and the repair. Its router pass, however, counted 831,999 violations at half way, where the route stage had left 83:
+
+.. code-block:: text
+
+   eco: 2 port registers moved to another clock net
+   [INFO RSZ-0032] Inserted 2 hold buffers.
+   eco: 1331 nets to route again
+       Completing 30% with 831999 violations.
+
+So the router does not take the kept wires as they are, and the stage needs rework before it joins the chain to ``make signoff``. The detailed placement after the repair moved cells by 252.9 um in all, which is why 1,331 nets were reopened for two buffers and two moved clock pins.
 
 Own checks
 ----------

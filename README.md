@@ -4,7 +4,7 @@ Albion-HSU is the seed-finding histogram unit of the endcap calorimeter trigger 
 
 <img src="runs/final_layout.png" width="480" alt="Routed layout, M3 to M7: line buffers left and centre, the lane array between them, store SRAMs in the south-east arm, the notch empty">
 
-**The design is not signed off.** `make signoff` built it from a clean checkout to GDS at 889 ps with six lanes, full scan, clock trees and four passes of detailed routing, and the whole sign-off run in both modes ends SIGNOFF FAIL (runs/signoff_final.rst), partly on pending rows of checks that now pass, which are removed since. Setup is met at every corner in both modes. The open items are a hold miss of 1.1 ps at FF on three scan-input paths, one port register 2.6 ps outside the skew window at SS, three pins 0.6 ps over the slew limit at FF, static IR drop of 4.6% beside the notch against 2.5%, 83 router violations with 7 shorts in the lane array, and the rtl check on the final netlist. The ECO stage that should repair the timing misses stops with ORD-2018 and is not in the chain yet. Each figure below names the run that gave it.
+**The design is not signed off.** `make signoff` built it from a clean checkout to GDS at 889 ps with six lanes, full scan, clock trees and four passes of detailed routing, and the whole sign-off run in both modes ends SIGNOFF FAIL (runs/signoff_final.rst), partly on pending rows of checks that now pass, which are removed since. Setup is met at every corner in both modes. The open items are a hold miss of 1.1 ps at FF on three scan-input paths, one port register 2.6 ps outside the skew window at SS, three pins 0.6 ps over the slew limit at FF, static IR drop of 4.6% beside the notch against 2.5%, 83 router violations with 7 shorts in the lane array, and the rtl check on the final netlist. The ECO stage that should repair the timing misses does not run through yet and is not in the chain. Each figure below names the run that gave it.
 
 ## RTL freeze
 
@@ -64,7 +64,7 @@ Each row of `signoff/pending`, from the run of runs/signoff_final.rst:
 | `albion_hsu:rtl` | 787 of 9,515 registers differ on the final netlist, from the recoded state register `u_regs.target_q`; all proved on the synthesized netlist |
 | `lock-cells` | the locked planned size of 96,000 cells is twice the specification's about 48,000 placed cells |
 
-The ECO stage (`make eco`, `flow/eco.tcl`) is meant to repair the first three. It stopped with ORD-2018 on the routed database, so `make final` takes the route stage's database until the stage runs through.
+The ECO stage (`make eco`, `flow/eco.tcl`) is meant to repair the first three. It stopped with ORD-2018 on the routed database. With its clock measuring on one thread it got through the moves and the repair in a trial, but its router pass then counted 831,999 violations, so `make final` takes the route stage's database until the stage is reworked (runs/signoff_final.rst).
 
 ## Repository
 
