@@ -43,6 +43,11 @@ At eight lanes one store word is one lane cycle. At six lanes the reader reads a
 
 The event rate goal is max(432, 3456 / LANES) edges an event, which is 432 at eight lanes and 576 at six.
 
+Planned size
+------------
+
+The block is planned at about 48,000 placed cells. That figure is an estimate of the logic at six lanes, and six is the smallest lane count that meets the event rate goal (five lanes would need 692 edges an event, and 96 bins must divide into whole lanes). The planned size that sign-off's size check reads is 96,000 synthesized cells, twice the estimate, as a ceiling. It is not a target. The run of the sign-off record (runs/signoff_final.rst) counts 50,475 synthesized cells and 47,033 logic cells after layout, with 60,284 placed cells once the clock tree, hold and repair buffers are added.
+
 Internal interfaces
 -------------------
 

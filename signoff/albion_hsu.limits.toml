@@ -75,3 +75,9 @@ max = 675
 figure = "event_cycles_over_rate"
 value = "bench_event_cycles - max(432, 3456 / bench_lanes)"
 max = 0
+
+# Outline frozen with the RTL: 290.412 um x 181.44 um bounding box, notch kept empty.
+[[goal]]
+figure = "die_area_um2"
+min = 52692.3
+max = 52692.4

@@ -41,7 +41,7 @@ Figures come from the run of runs/signoff_final.rst (sign-off at SS, TT and FF w
 | Static IR drop | at most 2.5% per rail | 4.61% VDD, 2.68% VSS beside the notch (estimate) | sign-off `ir` |
 | Power | estimate | 84.3 mW at TT on the workload run, 58.6 mW of it in the SRAMs (estimate) | sign-off `power` |
 | Scan | full scan, 7 + 1 chains | 7 chains of 1,323 or 1,324 flops on `core_clk` and 63 on `cfg_clk`; the shift simulation of the final netlist passes every chain | `scripts/scan_shift_sim` |
-| Reset | no control output unknown after reset | four-state simulation of the final netlist passes | `scripts/reset_sim` |
+| Reset | no control output unknown after reset | four-state simulation of the final netlist passes; `reg_rdata[31:16]` read 0, and `reg_rdata[15:0]` (no reset, no read made) and `seed_data[36]` (four-state pessimism) are data bits left unknown (runs/reset_unknowns.rst) | `scripts/reset_sim` |
 | Gate-level bench and equivalence | pass | pass on the final netlist | sign-off `gatesim`, `equiv` |
 | RTL against the final netlist | pass | 787 of 9,515 registers differ; 9,513 of 9,513 proved on the synthesized netlist | sign-off `rtl`, runs/register_names.rst |
 | DRC | no error beyond a stock block's | 0 on 114 of 570 windows | sign-off `drc` |
@@ -62,7 +62,6 @@ Each row of `signoff/pending`, from the run of runs/signoff_final.rst:
 | `albion_hsu:lvs` | 6 shorts in the GDS, left by detailed routing |
 | `albion_hsu:routing` | 72 rule violations and 7 shorts in the lane array after four router passes |
 | `albion_hsu:rtl` | 787 of 9,515 registers differ on the final netlist, from the recoded state register `u_regs.target_q`; all proved on the synthesized netlist |
-| `lock-cells` | the locked planned size of 96,000 cells is twice the specification's about 48,000 placed cells |
 
 The ECO stage (`make eco`, `flow/eco.tcl`) is meant to repair the first three. It stopped with ORD-2018 on the routed database. With its clock measuring on one thread it got through the moves and the repair in a trial, but its router pass then counted 831,999 violations, so `make final` takes the route stage's database until the stage is reworked (runs/signoff_final.rst).
 
