@@ -28,7 +28,7 @@ Run             Content                                                         
 ``kernel``      w = 0 with N = 2048, w = 6, N = 4095, full-scale bins, odd and even widths    R11
 ``train``       152 events at the full rate with a stray first word on link 0 in each gap,    L5
                 so that every read start after the first carries one marker
-``pending``     255 and then 299 events dropped during one read each                         L6
+``pending``     255 and then 299 events dropped during one read each                          L6
 ==============  ============================================================================  ==============
 
 In ``train`` each stray first word opens a one-word event that the next event's first words drop, so read start n is held n edges. At six lanes the model makes event 148, the 149th, the first overrun, because the read start two events before it has then been held 146 edges against 145 edges of slack. Events 149 to 151 are read again. The bench derives every read start from the link timing and the marker count, as in the other runs, so it checks each hold as well as the overrun's marker in its place.
@@ -105,7 +105,7 @@ These cover what ``signoff`` does not measure. Each was seen to fail once on a b
 Check                         Command                                         Bad input shown
 ============================  ==============================================  ===========================================
 Scan shift through chains     ``scripts/scan_shift_sim``                      ``--break`` cuts chain 3
-Four-state reset              ``scripts/reset_sim``                           ``--break core`` and ``--break cfg``
+Four-state reset              ``scripts/reset_sim``                           ``--break core``, ``--break cfg``, ``--break tie``
 SLVT share, at most 28%       ``scripts/slvt_share.py``                       a limit of 5%, a file that is no database
 Floorplan and scan targets    ``scripts/check_floorplan.py``                  ``tests/check_floorplan_fails.sh``
 Seed latency                  the bench, on every record                      ``tests/bench_fails.sh``
@@ -113,4 +113,6 @@ Seed latency                  the bench, on every record                      ``
 
 The CI run (``make test``) passed in a fresh clone in about 31 minutes, with the function checks beside the flow.
 
-Not run yet: gate-level simulation of the final netlist, the scan shift simulation and the reset simulation on a routed netlist, and coverage or mutants at eight lanes since six became the design's value.
+The reset simulation lists every output bit that is unknown at its end, classed as control, tied or data. Control bits must be known, the tied bits ``reg_rdata[31:16]`` must read 0, and data bits may stay unknown. On the final netlist of runs/signoff_final.rst, ``reg_rdata[15:0]`` stay unknown because the read-data register has no reset and no read is made, and ``seed_data[36]`` stays unknown from four-state pessimism on the unreset column tag, although its real value is 0 (runs/reset_unknowns.rst). That bit is also unknown at the restart marker, where the interface note requires ``seed_data`` to be 0, so the check does not prove that requirement at gate level.
+
+Not run yet: coverage or mutants at eight lanes since six became the design's value.

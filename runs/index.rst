@@ -21,6 +21,7 @@ signoff_grt           detailed route (3)                                        
 detailed_route        detailed route (3)                                         15,940  59,676        wider M5/M6 pitch, 7% fewer violations
 register_names        synthesis                                                          50,485 synth  rtl check proves 9,513 of 9,513
 signoff_final         GDS, sign-off       +14.0    0        -1.1       0 (4)     83      60,284        make signoff, clean checkout
+reset_unknowns        reset simulation                                                                 unknown outputs traced, classed
 ====================  ==================  =======  =======  =========  ========  ======  ============  ======================================
 
 (1) before the clock tree, at the fast corner.

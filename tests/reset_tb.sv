@@ -71,24 +71,71 @@ module reset_tb;
   always #(CFG_HALF) cfg_clk = !cfg_clk;
 
   // X WATCH
+  // Every output bit is watched on its own. Control bits must stay known and the tied bits
+  // must read 0 from the release of both resets on. Data bits may stay unknown, because a
+  // record is qualified by seed_valid and read data by reg_ack, and they are listed instead.
+  localparam int BITS = 102;
+  localparam int PORTS = 7;
+
+  wire [BITS-1:0] watched = {reg_rdata, seed_data, scan_out, reg_ack, seed_last, seed_valid};
+
+  // name, lowest bit in watched, lowest bit of the port slice, width, class
+  string port_name [PORTS] = '{"seed_valid", "seed_last", "reg_ack", "scan_out",
+                               "seed_data", "reg_rdata", "reg_rdata"};
+  int port_offset [PORTS] = '{0, 2, 3, 4, 12, 70, 86};
+  int port_low [PORTS] = '{0, 0, 0, 0, 0, 0, 16};
+  int port_width [PORTS] = '{2, 1, 1, 8, 58, 16, 16};
+  string port_class [PORTS] = '{"control", "control", "control", "control",
+                                "data", "data", "tied"};
+
+  int unknown_samples [BITS];
+  real first_unknown [BITS];
+  int tied_wrong = 0;
   int control_x = 0;
-  int data_x [2];
   real first_control_x = -1.0;
-  real first_data_x [2];
+  int markers = 0;
   logic watching = 1'b0;
 
   initial begin
-    first_data_x[0] = -1.0;
-    first_data_x[1] = -1.0;
-    data_x[0] = 0;
-    data_x[1] = 0;
+    for (int b = 0; b < BITS; b++) begin
+      unknown_samples[b] = 0;
+      first_unknown[b] = -1.0;
+    end
   end
 
-  // Outputs are sampled just before each rising edge of either clock. The XOR reduction
-  // finds X or Z, because $isunknown of a concatenation is wrong in Icarus.
+  function automatic string class_of(input int b);
+    for (int p = 0; p < PORTS; p++) begin
+      if (b >= port_offset[p] && b < port_offset[p] + port_width[p]) begin
+        return port_class[p];
+      end
+    end
+    return "none";
+  endfunction
+
+  function automatic bit unknown(input logic value);
+    return value === 1'bx || value === 1'bz;
+  endfunction
+
+  // Outputs are sampled just before each rising edge of either clock. Single bits are
+  // compared with === because $isunknown of a concatenation is wrong in Icarus.
   task automatic sample(input string clock);
+    logic [BITS-1:0] now;
+    bit control_now;
     if (watching) begin
-      if ((^{seed_valid, seed_last, reg_ack, scan_out}) === 1'bx) begin
+      now = watched;
+      control_now = 1'b0;
+      for (int b = 0; b < BITS; b++) begin
+        if (unknown(now[b])) begin
+          unknown_samples[b]++;
+          if (first_unknown[b] < 0) begin
+            first_unknown[b] = $realtime;
+          end
+          if (class_of(b) == "control") begin
+            control_now = 1'b1;
+          end
+        end
+      end
+      if (control_now) begin
         control_x++;
         if (first_control_x < 0) begin
           first_control_x = $realtime;
@@ -96,17 +143,18 @@ module reset_tb;
                    $realtime, clock, seed_valid, seed_last, reg_ack, scan_out);
         end
       end
-      if ((^seed_data) === 1'bx) begin
-        data_x[0]++;
-        if (first_data_x[0] < 0) begin
-          first_data_x[0] = $realtime;
+      if (reg_rdata[31:16] !== 16'h0000) begin
+        tied_wrong++;
+        if (tied_wrong == 1) begin
+          $display("reg_rdata[31:16] reads %b at %0.3f ns", reg_rdata[31:16], $realtime);
         end
       end
-      if ((^reg_rdata) === 1'bx) begin
-        data_x[1]++;
-        if (first_data_x[1] < 0) begin
-          first_data_x[1] = $realtime;
-        end
+      // The marker's seed_data is printed, not checked. On the gate netlists one record bit
+      // fed by the unreset column tags stays unknown there through reconvergent logic, although
+      // it reads 0 for either value of the tags.
+      if (clock == "core_clk" && seed_valid === 2'b10) begin
+        markers++;
+        $display("restart marker at %0.3f ns: seed_last=%b seed_data=%b", $realtime, seed_last, seed_data);
       end
     end
   endtask
@@ -121,9 +169,59 @@ module reset_tb;
     sample("cfg_clk");
   end
 
+  // UNKNOWN LIST
+  // One line per run of neighbouring bits of a port with the same count and first time.
+  task automatic list_unknowns(output int control_bits, output int data_bits, output int tied_bits);
+    logic [BITS-1:0] last;
+    last = watched;
+    control_bits = 0;
+    data_bits = 0;
+    tied_bits = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      int b = port_offset[p];
+      while (b < port_offset[p] + port_width[p]) begin
+        int top = b;
+        string end_value;
+        if (unknown_samples[b] == 0) begin
+          b++;
+          continue;
+        end
+        while (top + 1 < port_offset[p] + port_width[p]
+               && unknown_samples[top + 1] == unknown_samples[b]
+               && first_unknown[top + 1] == first_unknown[b]
+               && unknown(last[top + 1]) == unknown(last[b])) begin
+          top++;
+        end
+        end_value = unknown(last[b]) ? "unknown at the end" : "known at the end";
+        if (port_width[p] == 1) begin
+          $display("UNKNOWN %s %s: %0d samples from %0.3f ns, %s", port_name[p], port_class[p],
+                   unknown_samples[b], first_unknown[b], end_value);
+        end else if (top == b) begin
+          $display("UNKNOWN %s[%0d] %s: %0d samples from %0.3f ns, %s", port_name[p],
+                   b - port_offset[p] + port_low[p], port_class[p], unknown_samples[b], first_unknown[b], end_value);
+        end else begin
+          $display("UNKNOWN %s[%0d:%0d] %s: %0d samples each from %0.3f ns, %s", port_name[p],
+                   top - port_offset[p] + port_low[p], b - port_offset[p] + port_low[p], port_class[p],
+                   unknown_samples[b], first_unknown[b], end_value);
+        end
+        if (port_class[p] == "control") begin
+          control_bits += top - b + 1;
+        end else if (port_class[p] == "tied") begin
+          tied_bits += top - b + 1;
+        end else begin
+          data_bits += top - b + 1;
+        end
+        b = top + 1;
+      end
+    end
+  endtask
+
   // SEQUENCE
   // Both resets are held from time zero with the clocks running.
   initial begin
+    int control_bits;
+    int data_bits;
+    int tied_bits;
     #(CORE_HALF * 3);
     $display("control outputs at %0.3f ns: seed_valid=%b seed_last=%b reg_ack=%b scan_out=%b",
              $realtime, seed_valid, seed_last, reg_ack, scan_out);
@@ -132,12 +230,16 @@ module reset_tb;
     cfg_rst_n = 1'b1;
     watching = 1'b1;
     #(WATCH_NS);
+    list_unknowns(control_bits, data_bits, tied_bits);
     $display("FIGURE control_x_samples %0d", control_x);
-    $display("FIGURE seed_data_x_samples %0d", data_x[0]);
-    $display("FIGURE reg_rdata_x_samples %0d", data_x[1]);
+    $display("FIGURE tied_wrong_samples %0d", tied_wrong);
+    $display("FIGURE restart_markers %0d", markers);
+    $display("FIGURE unknown_control_bits %0d", control_bits);
+    $display("FIGURE unknown_tied_bits %0d", tied_bits);
+    $display("FIGURE unknown_data_bits %0d", data_bits);
     $display("seed_data at end: %b", seed_data);
     $display("reg_rdata at end: %b", reg_rdata);
-    if (control_x == 0) begin
+    if (control_x == 0 && tied_wrong == 0 && markers == 1) begin
       $display("RESET SIM PASS");
     end else begin
       $display("RESET SIM FAIL");
