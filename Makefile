@@ -119,6 +119,8 @@ final-picture: final
 		$(FLOW_RESULTS)/sliced_registers.csv $(FLOW_REPORTS)/6_final_shapes.json
 	python3 flow/picture.py $(FLOW_REPORTS)/6_final_shapes.json $(FLOW_REPORTS)/6_final.png
 
+include flow/views.mk
+
 # FUNCTION AND SIGN-OFF
 # signoff empties its --out folder, so every target has its own.
 SIGNOFF_CONFIG = signoff/albion_hsu.toml

@@ -1,0 +1,242 @@
+Albion-HSU integration
+======================
+
+Albion-HSU is one flat ASAP7 hard macro with an L-shaped outline. The chip places three instances, one for each endcap sector, and puts a cluster builder in the notch of each, where it takes the seed port over the inner edge of the L. Every instance is the same layout and uses the same views. This note gives what the chip needs from the block and what the block assumes of the chip.
+
+Two runs give the figures below. The views, the pin coordinates and the clock insertion delays come from ``make views`` on the final database of the sign-off run (the views run). Timing, drop and power figures at sign-off come from the whole sign-off run of runs/signoff_final.rst (the sign-off run). Both read the same database. Figures that involve the SRAM macros rest on their abstract, typical-only views and are estimates.
+
+Outline
+-------
+
+The bounding box is the frozen outline of the floorplan note. The notch is the north-east corner of the box, and the L is the box without it.
+
+==================================  ================================================
+Figure                              Value
+==================================  ================================================
+bounding box (SIZE)                 290.412 um by 181.44 um, origin at its lower left
+notch                               from (174.258, 108.81) um to the box's corner (290.412, 181.44) um
+notch size                          116.154 um by 72.63 um
+area of the L                       44,256.1 um2
+core                                1.08 um inside the die on the outer edges
+==================================  ================================================
+
+The abstract describes the L in two ways. An ``OVERLAP`` polygon gives the outline with its six corners, and the obstructions on M1 to M7 cover exactly the L and stop at the notch's edges. The kit's technology LEF defines no ``OVERLAP`` layer, so OpenROAD skips the polygon with the warning ODB-0176 and keeps the rest. The obstructions alone then keep the notch free. Placement checks in OpenROAD see only the bounding box and report a cell in the notch as an overlap, so the notch must be cleared by the chip's own rule.
+
+The block's shapes come close to the notch's edges. Standard cells reach both edges, the M1 and M2 rails end 18 nm short of the notch's west edge (x = 174.240 um), and the rails below the notch end 0.261 um under its south edge. The M9 supply straps east of x = 174.258 um stop at y = 107.81 um. No pin, wire, strap or cell of the block lies in the notch.
+
+Pins
+----
+
+Every signal pin is a rectangle 0.24 um deep on the die's edge or on the notch's west edge, as wide as its layer's minimum, and centred on a track of its layer. The table gives the interfaces with the centre lines of their first and last pins. The abstract holds every coordinate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 6 40 14 8
+
+   * - Interface
+     - Edge
+     - Layer
+     - Order
+     - Span (um)
+     - Pitch (um)
+   * - link 0
+     - west, x = 0
+     - M4
+     - north to south: ``valid``, ``first``, ``data[0]`` to ``data[127]``
+     - y = 178.188 to 134.700
+     - 0.336
+   * - link 1
+     - west, x = 0
+     - M4
+     - as link 0
+     - y = 134.364 to 90.876
+     - 0.336
+   * - link 2
+     - west, x = 0
+     - M4
+     - as link 0
+     - y = 90.540 to 47.052
+     - 0.336
+   * - link 3
+     - west, x = 0
+     - M4
+     - as link 0
+     - y = 46.716 to 3.228
+     - 0.336
+   * - scan, resets, clocks, register port
+     - south, y = 0
+     - M5
+     - west to east: ``scan_in[0]`` to ``[7]``, ``scan_en``, ``core_rst_n``, ``core_clk``, ``cfg_clk``, ``cfg_rst_n``, ``reg_req``, ``reg_write``, ``reg_addr[0]`` to ``[15]``, ``reg_wdata[0]`` to ``[31]``, ``reg_ack``, ``reg_rdata[0]`` to ``[31]``, ``scan_out[0]`` to ``[7]``
+     - x = 35.436 to 159.132
+     - 1.2
+   * - seeds
+     - notch's west edge, x = 174.258
+     - M6
+     - south to north: ``seed_valid[0]``, ``[1]``, ``seed_data[0]`` to ``[57]``, ``seed_last``
+     - y = 113.360 to 175.824
+     - 1.024
+   * - supplies
+     - over the core
+     - M9
+     - ``VDD`` and ``VSS``, 14 straps each (see Supplies)
+     -
+     -
+
+The link pitch is 0.336 um with a few gaps of 0.384 um where the spread meets the track grid. Pin widths are 24 nm on M4 and M5 and 32 nm on M6. The links' wires reach the block on M4 from the west, and the seeds' wires leave on M6 into the notch, because the r/z line buffers behind the notch's west edge fill M1 to M4.
+
+Clocks
+------
+
+``core_clk`` (889 ps, 1.125 GHz) clocks the links, the seed port and seven scan chains. ``cfg_clk`` (10 ns) clocks the register port and chain 7. The two are asynchronous, and only the register handshake crosses between them, through two-flop synchronizers. In shift mode both clocks run at 10 ns.
+
+Each clock has its own buffered tree inside the block, and the ten SRAM clock pins are tapped onto the ``core_clk`` tree ahead of the registers that drive them. The insertion delays below are the views run's late arrivals, with extracted parasitics and the SDC's 5% late derate, from the clock pin to each register's clock pin:
+
+===========  =========  ======  =================  =================  =================
+Clock        Registers  Figure  SS                 TT                 FF
+===========  =========  ======  =================  =================  =================
+core_clk     9,263      mean    312.8 ps           241.2 ps           200.1 ps
+\                       range   260.4 to 386.7 ps  199.9 to 306.3 ps  164.7 to 260.3 ps
+cfg_clk      63         mean    68.8 ps            53.2 ps            44.2 ps
+\                       range   66.6 to 71.6 ps    50.9 to 55.9 ps    41.8 to 47.0 ps
+SRAM taps    10         range   238.1 to 295.4 ps  180.4 to 221.2 ps  147.0 to 180.4 ps
+===========  =========  ======  =================  =================  =================
+
+The chip should balance each instance's clock pin to its neighbours with the mean insertion, because the port budgets count from the mean clock arrival at the block's registers. The timing models already contain the insertion in every arc, with the SDC's derates. They carry no source latency.
+
+At sign-off, the registers on port paths lie within 44.45 ps (5% of the period) of the mean arrival at TT and FF, 42.6 ps and 40.6 ps at worst. At SS one register, ``u_merge.merge_last_q``, lies 47.0 ps after the mean, which is an open item of the sign-off run. In the sign-off run every SRAM clock leads the earliest register that drives it by 52.0 ps or more at FF (runs/sram_clock_leads.rst), and the taps are described in runs/clock_tree_sram_taps.rst. The lead is an estimate, since it rests on the SRAMs' typical views.
+
+Port budgets
+------------
+
+The budgets are the specification's. Each counts from the mean arrival of its clock at the block's registers, which the views' SDC expresses by the register clock pin nearest that mean (``-reference_pin``). Sign-off drives every input with a ``BUFx4_ASAP7_75t_L`` and loads every output with 10 fF.
+
+==============================  ======  =================  =================  ========
+Ports                           Mode    Input delay        Output delay       Clock
+==============================  ======  =================  =================  ========
+``link*``                       func    0 to 355 ps                           core_clk
+``seed*``                       func                       0 to 310 ps        core_clk
+``link*``, ``seed*``            shift   0 to 40% (4 ns)    0 to 40% (4 ns)    core_clk
+``reg_*``                       both    0 to 5.5 ns        0 to 5.5 ns        cfg_clk
+``scan_in``, ``scan_out`` 0-6   both    0 to 40%           0 to 40%           core_clk
+``scan_in``, ``scan_out`` 7     both    0 to 40% (4 ns)    0 to 40% (4 ns)    cfg_clk
+``scan_en``                     shift   0 to 40% (4 ns)                       both
+==============================  ======  =================  =================  ========
+
+What each budget asks of the neighbours:
+
+- A link source must launch its word and bring it to our pin within 355 ps of our mean clock arrival, and must not change it before that arrival. The block keeps the other 534 ps, less 27 ps of setup uncertainty, for the alignment registers.
+- The cluster builder must capture a seed output with at most 310 ps of wire and setup after our launch edge, counted from our mean arrival, and its hold time less the shortest wire delay must not exceed 0 ps. Every seed output comes straight from a register.
+- The register controller has 5.5 ns of the 10 ns ``cfg_clk`` period on each side. The handshake is four-phase, so the controller holds ``reg_write``, ``reg_addr`` and ``reg_wdata`` steady while ``reg_req`` is high.
+- The minimum delay of 0 on every input means that the neighbours' data may change right at our mean clock arrival. The block's own hold margin covers it, so the chip must keep the neighbours' clocks balanced to that arrival.
+
+The budgets hold in the sign-off modes only with the chip's clocks balanced as above. A neighbour clocked later than our mean arrival eats into the input budgets and adds to the output ones, and the reverse for one clocked earlier.
+
+Resets
+------
+
+``core_rst_n`` and ``cfg_rst_n`` are asynchronous and active low. Each enters a two-flop synchronizer on its own clock (``u_core_reset`` and ``u_cfg_reset``), which samples it like data, so both assertion and release take effect within two edges of that clock. A reset pulse must last at least one period of its own clock, and the two resets need no order. The SDC bounds the path from each reset pin to its first stage to one ``core_clk`` period (889 ps) and has no hold check on it. The chip needs no reset synchronizer of its own for the block, and the reset behaviour at the ports is in the interface note, section Resets.
+
+Scan
+----
+
+There are eight chains of SDFH scan flops, stitched by location in the layout. Chains 0 to 6 are clocked by ``core_clk`` and chain 7 by ``cfg_clk``, and ``scan_en`` is common to all of them. SDFH has only an inverting output, so every flop inverts the bit that passes it, and a chain with an odd number of flops delivers the complement of what entered it.
+
+=====  ========  ===============  ================  ======  =========================
+Chain  Clock     Input            Output            Flops   At the output
+=====  ========  ===============  ================  ======  =========================
+0      core_clk  ``scan_in[0]``   ``scan_out[0]``   1,324   as shifted in
+1      core_clk  ``scan_in[1]``   ``scan_out[1]``   1,323   inverted
+2      core_clk  ``scan_in[2]``   ``scan_out[2]``   1,323   inverted
+3      core_clk  ``scan_in[3]``   ``scan_out[3]``   1,324   as shifted in
+4      core_clk  ``scan_in[4]``   ``scan_out[4]``   1,323   inverted
+5      core_clk  ``scan_in[5]``   ``scan_out[5]``   1,323   inverted
+6      core_clk  ``scan_in[6]``   ``scan_out[6]``   1,323   inverted
+7      cfg_clk   ``scan_in[7]``   ``scan_out[7]``   63      inverted
+=====  ========  ===============  ================  ======  =========================
+
+A bit shifted in at edge k leaves after edge k + length - 1. The chain lengths are from the flow's chain order, and the scan shift simulation of the final netlist passes every chain (runs/signoff_final.rst).
+
+The chains shift at 100 MHz, with both clocks at 10 ns. In functional operation ``scan_en`` must be held low, and the functional SDC holds it at 0 by case analysis.
+
+``scan_en`` is timed in sign-off's shift mode, at the shift clock, with 40% of the 10 ns period as its input budget on both clocks, and the clock gates' test enables are timed with it. The flow repairs it against a 10 ns bound (``set_max_delay`` from the pin) in place of a false path, and keeps its hold check. *To be confirmed against the committed SDC once the constraint change is in.*
+
+Supplies
+--------
+
+``VDD`` and ``VSS`` are pins on M9, 14 straps each, 1.6 um wide, running north and south over the core from y = 1.071 um to 180.369 um at a pitch of 21.6 um per net. The six straps of each net east of the notch's x stop at y = 107.81 um. The chip joins them from above, or with its own M9 where its grid meets them. Inside, an M8 mesh and M7, M6 and M5 straps take the supply down to the rails on M1 and M2.
+
+The block's share of the chip's static drop is 2.5% per rail (the sign-off limit). **Figure to be replaced by the next run:** the sign-off run reads 4.61% on VDD and 2.68% on VSS, worst at the core's corner beside the notch (173.475, 180.09) um, with each rail fed at its 14 M9 pin shapes. It is an estimate, because it rests on the SRAMs' abstract views.
+
+Power
+-----
+
+The sign-off run estimates 84.3 mW for one instance at TT on the bench's workload run, 58.6 mW of it in the SRAMs. Three instances need about 253 mW at TT on that workload. These are estimates, since the SRAM figures come from their abstract views.
+
+Three instances
+---------------
+
+- The block is signed off in R0, with the notch at the north-east. Mirrored about its vertical axis (MY) it keeps every pin on a track if its lower-left corner sits 12 nm above a multiple of 48 nm in x, because the south pins on M5 then move by the width, 290.412 um. The abstract allows this mirror (``SYMMETRY Y``).
+- MX and R180 are not allowed. The west and seed pins would need a y offset of 24 nm modulo 48 nm for M4 and 32 nm modulo 64 nm for M6, and no offset gives both.
+- In R0 the pins stay on the chip's tracks when the lower-left corner sits on a multiple of 48 nm in x and of 192 nm in y, with the chip's track grids laid out from the same origin as the block's.
+- The cluster builder goes in the notch, at most 116.154 um by 72.63 um, and may abut the notch's edges. Its own shapes must keep their layers' spacing from the edges, since the block's cells and rails reach them. Its seed inputs face the seed pins on M6 at x = 174.258 um.
+- Each instance needs routing room in front of its west edge for 520 link wires on M4 and in front of its south edge for 104 wires on M5.
+- The clock pins of the three instances should be balanced to each other and to their neighbours with the mean insertion of the Clocks section. The three instances share the same views.
+
+Views
+-----
+
+``make views`` writes the views from the final database of the current run into ``build/flow/views`` (``VIEWS_DIR`` moves them), and ``make views-check`` reads every one of them back. They are generated by scripts in ``flow/`` and ``scripts/`` and are never committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - File
+     - Content
+   * - ``albion_hsu.gds``
+     - the final stream, with fill and cells as instances. The ten SRAM cells are empty, as the kit gives them, so the chip's stream must take the SRAM layouts from elsewhere.
+   * - ``albion_hsu.lef``
+     - the abstract: SIZE of the box, every signal pin with its layer and shape, ``VDD`` and ``VSS`` on M9, M1 to M7 obstructed over the L except at the pins, the M8 mesh as drawn and the ``OVERLAP`` outline of the L. The notch is empty.
+   * - ``albion_hsu_SS.lib``, ``albion_hsu_TT.lib``, ``albion_hsu_FF.lib``
+     - timing models from ``write_timing_model``, one OpenROAD session a corner, from the functional SDC with ``scan_en`` freed, so that the scan arcs are in them. Every arc through the SRAMs rests on their typical view.
+   * - ``albion_hsu.v``
+     - the final netlist
+   * - ``albion_hsu_pg.v``
+     - the final netlist with supply connections (``write_verilog -include_pwr_gnd``)
+   * - ``albion_hsu_SS.spef``, ``albion_hsu_TT.spef``, ``albion_hsu_FF.spef``
+     - the flow's extraction (OpenRCX with the kit's rules), one copy a corner. The kit has one set of rules, and sign-off reads the same parasitics at every corner.
+   * - ``albion_hsu_func.sdc``, ``albion_hsu_shift.sdc``
+     - the constraints of each mode, flattened from the committed SDC with the reason above every exception, the budgets referenced to the mean clock arrival, and no driving cell
+
+The models are written from an SDC without ``set_driving_cell``, because ``write_timing_model`` counts the clock port's driver into every arc. They are written one corner to a session, because with several corners loaded the fast model takes the slow corner's clock-to-output, which hides hold misses at the chip.
+
+``make views-check`` fails on a missing view or pin, or on a mismatch between views:
+
+- The abstract is read into OpenROAD with a cell that fills the notch. The check fails on an obstruction or pin in the notch, on obstructions and pins that do not cover the L on M1 to M7 exactly, on a signal pin off the L's edge and on supply pins that are missing or not on M9.
+- The netlist, the TT parasitics and each mode's SDC are read into OpenSTA. The check fails on any name that matches nothing, on a driver without parasitics, and on a timing model whose pins differ from the netlist's ports.
+- As text, the netlists' ports must equal the abstract's pins, every budgeted input must have setup and hold arcs at its clock and every budgeted output an arc from its clock in each model, each SPEF's ports must equal the netlist's, each SDC exception must have a reason, and the GDS must have ``albion_hsu`` as its top cell and empty SRAM cells. Ports that sign-off allows to be unread or constant (``reg_wdata[31:16]``, ``reg_rdata[31:16]``) need no arc.
+
+``make views-fails`` runs the check on broken copies of the views (a LEF without a pin, an obstruction in the notch, a model without setup arcs, an SDC naming a port that does not exist, a missing SPEF), and passes only if each one fails (``tests/views_fails.sh``).
+
+What was run
+~~~~~~~~~~~~
+
+``make views``, ``make views-check`` and ``make views-fails`` ran on the final database of the sign-off run, with the SDC as it stands with the ``scan_en`` change of the Scan section. Every check passed, and every broken copy failed.
+
+==============================  ==============================================================================
+Check                           Result on the views run
+==============================  ==============================================================================
+abstract in OpenROAD            685 signal pins on the L's edges, 719 obstruction shapes, VDD and VSS on M9,
+                                nothing in the notch
+text                            685 ports in the netlists, the abstract and every model, 1,214 budgeted arcs
+                                in each model, SPEF ports equal, GDS top ``albion_hsu`` with empty SRAM cells
+OpenSTA, func at TT             no unmatched name, 1,101 drivers without parasitics and none with a load;
+                                setup +251.6 ps, hold -3.3 ps
+OpenSTA, shift at TT            no unmatched name; setup -3,830.2 ps at ``u_regs.read_data_q[12]/SE``,
+                                hold -161.2 ps at ``u_core_reset.stage1_q/SE``
+broken copies                   each of the six cases fails with its own message
+==============================  ==============================================================================
+
+The 1,101 drivers without parasitics drive nothing: the 701 load cells of the clock tree, 384 unused line-buffer outputs and the 16 unread ``reg_wdata`` bits. The slacks are read with the views' SDC, which has no driving cell, so they are not sign-off figures. Setup at TT in func equals the sign-off run's +251.6 ps. Hold reads 3.3 ps short at TT, where sign-off read +3.6 ps with the driving cell on every input. In shift mode, with ``scan_en`` timed, the crossing bound of 889 ps (``set_max_delay -from [get_clocks core_clk]``) also takes ``scan_en`` into the read-data register, whose input delay is referenced to ``core_clk``, and ``scan_en`` misses hold at the core reset synchronizer by 161.2 ps with its minimum input delay of 0. Both come from the changed constraints and are not yet judged by sign-off.
+
+Not run: a chip-level placement or route with the abstract, timing of the models at the chip, and a stream merge with real SRAM layouts.
