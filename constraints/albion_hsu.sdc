@@ -36,13 +36,11 @@ set_timing_derate -early -cell_delay 0.90 $macro_cells
 set_timing_derate -late -cell_delay 1.10 $macro_cells
 
 # TEST MODE
-# scan_en is 0 in functional operation and 1 while the chains shift.
+# scan_en is 0 in functional operation. In shift mode it stays free, so that its own paths to
+# the scan flops and the clock gates' test enables are timed at the shift clock, together with
+# the shift paths.
 if {$mode eq "func"} {
     set_case_analysis 0 [get_ports scan_en]
-}
-# Shift mode holds every scan flop on its scan input and every clock gate open.
-if {$mode eq "shift"} {
-    set_case_analysis 1 [get_ports scan_en]
 }
 
 # PORT ELECTRICALS
@@ -92,16 +90,34 @@ set_input_delay {*}$cfg -max $cfg_scan_delay [get_ports {scan_in[7]}]
 set_output_delay {*}$cfg -min 0 [get_ports {scan_out[7]}]
 set_output_delay {*}$cfg -max $cfg_scan_delay [get_ports {scan_out[7]}]
 
-# scan_en reaches the scan flops and clock gates of both domains
+# scan_en reaches the scan flops and clock gates of both domains. It only changes with the
+# clocks at the shift rate, so the flow takes its budget at the 100 MHz shift period.
+set shift_period 10000.0
+set scan_enable_delay [expr {$mode eq "func" ? $core_scan_delay : 0.4 * $shift_period}]
 set_input_delay {*}$core -min 0 [get_ports scan_en]
-set_input_delay {*}$core -max $core_scan_delay [get_ports scan_en]
+set_input_delay {*}$core -max $scan_enable_delay [get_ports scan_en]
 set_input_delay {*}$cfg -min 0 -add_delay [get_ports scan_en]
 set_input_delay {*}$cfg -max $cfg_scan_delay -add_delay [get_ports scan_en]
-# The flow leaves scan_en free, so that the scan paths get their hold repair, but takes no
-# timing from it: the sign-off modes hold it constant, and before buffering its 10,000 loads
-# made it the worst path and steered the timing-driven placement.
+# Each clock's budget applies to its own domain's pins. Taken against the other domain, the
+# budget that counts from one clock's mean arrival would be read against the other's tree, which
+# is 240 ps shorter for cfg_clk.
+set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks cfg_clk]
+set_false_path -from [get_clocks cfg_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
+# The flow times the core clock at the functional period, where a scan_en path would get
+# 889 ps and steer placement and repair. Its bound is the shift period instead, which is
+# where sign-off times it (shift mode). The hold check stays.
 if {$mode eq "flow"} {
-    set_false_path -from [get_ports scan_en]
+    set_max_delay $shift_period -from [get_ports scan_en]
+}
+
+# FLOW HOLD MARGIN
+# The step from the flow's estimated wires to extracted ones cost up to 14 ps of hold at the fast
+# corner, which the flow's margin covers, except on paths from the scan inputs and at the store
+# data registers, where it cost up to 21 ps (runs/hold_margin.rst). The flow asks 10 ps more of
+# those. Sign-off reads none of this.
+if {$mode eq "flow"} {
+    set_input_delay {*}$core -min -10 $core_scan_inputs
+    set_clock_uncertainty -hold 18 [get_pins {u_store.store_data*/CLK}]
 }
 
 # RESETS
@@ -114,30 +130,32 @@ set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n}]
 # CLOCK CROSSINGS
 # Only the register handshake crosses between the clocks. Each crossing below is bounded to one
 # core period, so that it settles well inside the synchronizer's two edges, and has no hold check
-# because the receiving side never samples it in the edge that it changes.
+# because the receiving side never samples it in the edge that it changes. The bounds name the
+# data pins, so that scan_en, whose budget counts from the core clock, keeps its own timing at
+# the scan-enable pins of these registers.
 
 # request, into its core-side synchronizer
-set request_sync [get_cells {u_regs.request_sync.stage1_q*}]
+set request_sync [get_pins {u_regs.request_sync.stage1_q*/D}]
 set_max_delay -ignore_clock_latency 889 -from [get_clocks cfg_clk] -to $request_sync
 set_false_path -hold -from [get_clocks cfg_clk] -to $request_sync
 
 # write flag, address and write data, held by the configuration side from before the request
 # rises until the acknowledge has fallen, and taken by the core on the synchronized request
-set request_fields [get_cells {u_regs.core_write_q* u_regs.core_address_q* u_regs.core_data_q*}]
+set request_fields [get_pins {u_regs.core_write_q*/D u_regs.core_address_q*/D u_regs.core_data_q*/D}]
 set_max_delay -ignore_clock_latency 889 -from [get_clocks cfg_clk] -to $request_fields
 set_false_path -hold -from [get_clocks cfg_clk] -to $request_fields
 
 # acknowledge, into its configuration-side synchronizer
-set acknowledge_sync [get_cells {u_regs.acknowledge_sync.stage1_q*}]
+set acknowledge_sync [get_pins {u_regs.acknowledge_sync.stage1_q*/D}]
 set_max_delay -ignore_clock_latency 889 -from [get_clocks core_clk] -to $acknowledge_sync
 set_false_path -hold -from [get_clocks core_clk] -to $acknowledge_sync
 
 # core reset flag, into its configuration-side synchronizer
-set reset_flag_sync [get_cells {u_regs.reset_flag_sync.stage1_q*}]
+set reset_flag_sync [get_pins {u_regs.reset_flag_sync.stage1_q*/D}]
 set_max_delay -ignore_clock_latency 889 -from [get_clocks core_clk] -to $reset_flag_sync
 set_false_path -hold -from [get_clocks core_clk] -to $reset_flag_sync
 
 # read data, held by the core while the acknowledge is high and captured on the synchronized one
-set read_hold [get_cells {u_regs.read_data_q*}]
+set read_hold [get_pins {u_regs.read_data_q*/D}]
 set_max_delay -ignore_clock_latency 889 -from [get_clocks core_clk] -to $read_hold
 set_false_path -hold -from [get_clocks core_clk] -to $read_hold

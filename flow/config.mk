@@ -26,7 +26,9 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # SYNTHESIS
 # The stock adder map (FAx1, HAxp5) gives slow carry chains on ASAP7, and ABC maps them better.
 export ADDER_MAP_FILE =
-export SYNTH_ARGS = -noabc
+# FSM recoding is off, so that state registers keep their RTL encoding and names, which the
+# sign-off check of registers against the RTL compares.
+export SYNTH_ARGS = -noabc -nofsm
 export ABC_CLOCK_PERIOD_IN_PS = 889
 # Register arrays are mapped to flip-flops ahead of the memory passes, so that every flip-flop
 # is named after its own array element and bit, as the RTL check expects.

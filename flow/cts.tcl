@@ -55,16 +55,30 @@ proc report_tree {stage} {
     }
 }
 
+source [file join $::env(FLOW_SCRIPTS) port_registers.tcl]
+
+# TREE AS BUILT
+measure_registers
+report_tree "built"
+report_checks -path_delay max -corner slow -format full_clock_expanded -digits 1
+
+# PORT REGISTERS
+# Sign-off holds every register on a port path within 44.45 ps of the mean arrival at each corner.
+# Any port register more than PORT_MOVE_PS off it moves to a nearby leaf.
+set moved [move_port_registers [dict get $::latency core_clk] [dict get $::mean core_clk] $::env(PORT_MOVE_PS) cts]
+note "cts: $moved port registers moved to another leaf"
+if {$moved} {
+    estimate_parasitics -placement
+    measure_registers
+}
+report_tree "port registers placed"
+
 # SRAM TAPS
 # Each SRAM is clocked through a chain of buffers from a net on the path between the root and
 # the tree buffer nearest to the macro. The tap and the chain's length are chosen so that the
 # macro sees the clock SRAM_LEAD_SLOW ahead of the earliest register that drives it at the slow
 # corner and at least SRAM_LEAD_FAST_MIN ahead at the fast one. Estimating the parasitics takes
 # 10 s here, so all ten chains are measured and changed together.
-measure_registers
-report_tree "built"
-report_checks -path_delay max -corner slow -format full_clock_expanded -digits 1
-
 set slow [lindex [lsort -real -decreasing -index 1 [lmap corner $::corners {
     list $corner [dict get $::mean core_clk $corner]}]] 0 0]
 set fast [lindex [lsearch -all -inline -not $::corners $slow] 0]
@@ -290,7 +304,6 @@ proc report_leads {stage} {
 
 # Registers on port paths, against sign-off's bound of 5% of the period or 30 ps, whichever
 # is larger, around the mean.
-source [file join $::env(FLOW_SCRIPTS) port_registers.tcl]
 proc report_port_registers {} {
     set on_ports [port_registers]
     note "PORT REGISTERS"

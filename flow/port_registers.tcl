@@ -1,16 +1,101 @@
 # Names of the registers on port paths, as a dict with the instance names as keys. Clocks, the
 # scan enable and the asynchronous resets carry no port budget, so their fanout is left out.
-proc ::port_registers {} {
+proc ::port_registers {{direction both}} {
     set inputs {}
     foreach port [all_inputs] {
         if {[get_full_name $port] ni {core_clk cfg_clk scan_en core_rst_n cfg_rst_n}} { lappend inputs $port }
     }
     set found {}
-    foreach pin [get_fanout -from $inputs -flat -endpoints_only] {
-        dict set found [get_full_name [$pin instance]] 1
+    if {$direction in {both input}} {
+        foreach pin [get_fanout -from $inputs -flat -endpoints_only] {
+            dict set found [get_full_name [$pin instance]] 1
+        }
     }
-    foreach pin [get_fanin -to [all_outputs] -flat -startpoints_only] {
-        if {[$pin instance] ne "NULL"} { dict set found [get_full_name [$pin instance]] 1 }
+    if {$direction in {both output}} {
+        foreach pin [get_fanin -to [all_outputs] -flat -startpoints_only] {
+            if {[$pin instance] ne "NULL"} { dict set found [get_full_name [$pin instance]] 1 }
+        }
     }
     return $found
+}
+
+# Latency at the output of the driver of a clock net, {clock {corner seconds}}.
+proc ::clock_net_arrival {net} {
+    set driver [$net getFirstOutput]
+    set pin [sta::find_pin "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+    return [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+}
+
+proc ::is_core_leaf {net} {
+    return [expr {[regexp {^clknet_.*_core_clk(_regs)?$} [$net getName]] && [$net getFirstOutput] ne "NULL"}]
+}
+
+# Moves each core_clk port register that lies more than LIMIT_PS off the mean arrival at some
+# corner to the ungated tree net, a leaf or one nearer the root, that passes within 30 um of it
+# and whose driver brings its arrival nearest the mean. Its own wire is assumed to stay as it is.
+# A net takes at most four moved registers, so that its slew and delay stay near what was measured.
+# REGISTER_PINS and MEANS come from ::clock_arrival::measure. Returns the number moved.
+proc ::move_port_registers {register_pins means limit_ps tag} {
+    set taken {}
+    set ps 1e-12
+    set block [ord::get_db_block]
+    set on_port [port_registers]
+    set leaves {}
+    foreach net [$block getNets] {
+        if {![is_core_leaf $net]} continue
+        set xs {}
+        set ys {}
+        foreach iterm [$net getITerms] {
+            lassign [[$iterm getInst] getLocation] x y
+            lappend xs $x
+            lappend ys $y
+        }
+        lappend leaves [list $net [dict get [clock_net_arrival $net] core_clk] \
+            [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
+            [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+    }
+    set moved 0
+    dict for {pin corners} $register_pins {
+        set inst_name [get_full_name [$pin instance]]
+        if {![dict exists $on_port $inst_name]} continue
+        set off 0.0
+        dict for {corner latency} $corners {
+            set off [expr {max($off, abs($latency - [dict get $means $corner]))}]
+        }
+        if {$off <= $limit_ps * $ps} continue
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        set clock_pin [$inst findITerm CLK]
+        set old_net [$clock_pin getNet]
+        if {![is_core_leaf $old_net]} {
+            puts [format "%s: %s is %.1f ps off the mean behind a clock gate, left as it is" $tag $inst_name [expr {$off / $ps}]]
+            continue
+        }
+        set old_arrival [dict get [clock_net_arrival $old_net] core_clk]
+        lassign [$inst getLocation] x y
+        set best [list $off $old_net]
+        foreach leaf $leaves {
+            lassign $leaf net arrival x0 y0 x1 y1
+            set distance [expr {max(0, $x0 - $x, $x - $x1) + max(0, $y0 - $y, $y - $y1)}]
+            if {$distance > 30 * [$block getDbUnitsPerMicron]} continue
+            if {[dict exists $taken [$net getName]] && [dict get $taken [$net getName]] >= 4} continue
+            set new_off 0.0
+            dict for {corner latency} $corners {
+                set estimate [expr {$latency - [dict get $old_arrival $corner] + [dict get $arrival $corner]}]
+                set new_off [expr {max($new_off, abs($estimate - [dict get $means $corner]))}]
+            }
+            if {$new_off < [lindex $best 0]} { set best [list $new_off $net] }
+        }
+        lassign $best new_off new_net
+        if {$new_net eq $old_net} {
+            puts [format "%s: %s is %.1f ps off the mean and no leaf nearby is better" $tag $inst_name [expr {$off / $ps}]]
+            continue
+        }
+        $clock_pin disconnect
+        $clock_pin connect $new_net
+        dict incr taken [$new_net getName]
+        incr moved
+        puts [format "%s: %s moved from %s to %s, %.1f ps off the mean, about %.1f ps after" $tag $inst_name \
+            [$old_net getName] [$new_net getName] [expr {$off / $ps}] [expr {$new_off / $ps}]]
+    }
+    return $moved
 }

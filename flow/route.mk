@@ -10,10 +10,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_layers.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_timing.tcl
 
 # DETAILED ROUTE
-# A pass of the router over the whole block takes 30 to 45 minutes here, so the router stops after
-# three passes and the sign-off DRC check counts what is left. Antennas are repaired at global
-# routing only, because each repair after detailed routing is another pass of the router.
-export DETAILED_ROUTE_END_ITERATION = 3
+# The router runs until it is clean. Once few violations are left, it reroutes only the tiles
+# that hold them and skips a pass that changed nothing since the last, so a stall costs little;
+# the end iteration is a ceiling against a stall that never ends. Antennas are repaired at
+# global routing only, because each repair after detailed routing is another pass of the router.
+export DETAILED_ROUTE_END_ITERATION = 30
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # ANTENNAS
