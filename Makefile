@@ -105,11 +105,10 @@ eco: route
 		sh -c '$(ORFS) NUM_CORES=$(ROUTE_CORES) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run && \
 		grep -q "^eco: done" $(FLOW_LOGS)/5_4_eco.log'
 
-# The ECO stage stops with ORD-2018 on the routed database (runs/signoff_final.rst), so the final
-# stage takes the route stage's filled database until the ECO stage runs through.
-final: route
-	$(STAGE) final $(FLOW_STAMPS) $(FLOW_RESULTS)/6_final.gds "$(FINAL_INPUTS)" "route" -- \
-		$(ORFS) do-5_route do-5_route.sdc do-final do-gds
+# The ECO stage writes 5_route.odb and its SDC, which the final stage takes.
+final: eco
+	$(STAGE) final $(FLOW_STAMPS) $(FLOW_RESULTS)/6_final.gds "$(FINAL_INPUTS)" "eco" -- \
+		$(ORFS) do-final do-gds
 
 gds: final
 

@@ -1,9 +1,15 @@
-# Run by make eco through ORFS's run target, on the filled database of the route stage.
+# Timing ECO on the routed and filled database, rerouting only the nets that it changes.
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] outline.tcl]
 load_design 5_3_fillcell.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
+set ::report_lines {}
+
+proc note {line} {
+    puts $line
+    lappend ::report_lines $line
+}
 
 # EXTRACTED TIMING
 proc extracted_timing {stage} {
@@ -13,20 +19,32 @@ proc extracted_timing {stage} {
     foreach corner {slow fast} {
         read_spef -corner $corner $spef
     }
-    set lines {}
     foreach corner {slow fast} {
-        lappend lines [format "ECO %s %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" \
+        note [format "eco: %s %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" \
             $stage $corner [worst_slack -corner $corner -max] [total_negative_slack -corner $corner -max] \
             [worst_slack -corner $corner -min] [total_negative_slack -corner $corner -min]]
     }
-    puts [join $lines \n]
-    return $lines
 }
-set report [extracted_timing before]
-report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1 -format end -digits 1
-report_checks -path_delay min -corner fast -group_path_count 10 -endpoint_path_count 1 -format end -digits 1
 
-# Pins, places and masters of every signal net, to find the nets that the repair touches.
+proc count_markers {report} {
+    if {![file exists $report]} {
+        return -1
+    }
+    set file [open $report]
+    set count [regexp -all -line {^violation type:} [read $file]]
+    close $file
+    return $count
+}
+
+set route_markers [count_markers [file join $::env(REPORTS_DIR) 5_route_drc.rpt]]
+if {$route_markers < 0} {
+    note "eco: route stage left no violation report"
+} else {
+    note "eco: route stage left $route_markers router violations"
+}
+
+
+# Pins, places and masters of a net, to find the nets that the ECO touches.
 proc net_signature {net} {
     set items {}
     foreach iterm [$net getITerms] {
@@ -39,6 +57,7 @@ proc net_signature {net} {
     }
     return [lsort $items]
 }
+
 array unset ::signature
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
@@ -46,114 +65,237 @@ foreach net [$block getNets] {
 }
 
 # CLOCK PINS OF PORT REGISTERS
-# The walk over the clock paths below stopped with ORD-2018 on 12 threads and ran through on 2,
-# so it runs on one thread.
+# The walk over the clock paths stopped with ORD-2018 on 12 threads and ran through on 2, so it
+# runs on one thread.
 set_thread_count 1
-# Sign-off holds every register on a port path within 5% of the period (44.45 ps here) of the
-# mean clock arrival at each corner. A register more than 35 ps off is moved to the ungated
-# tree net, a leaf or one nearer the root, that passes within 30 um of it and whose driver
-# brings its arrival nearest the mean. Its own wire is assumed to stay as it is.
+# Sign-off holds every register on a port path within 5% of the period of the mean clock arrival
+# at each corner. A register that comes within 2 ps of that window moves to a nearby leaf.
 set ::clock_tree_built 1
 source $::env(CLOCK_TREE_SDC)
+# The flow's extra hold margins on the scan inputs and the store data registers cover the step to
+# extracted parasitics, which this stage already has.
+set core_arrival [at_mean_arrival core_clk]
+set_input_delay {*}$core_arrival -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_clock_uncertainty -hold 8 [get_pins {u_store.store_data*/CLK}]
+extracted_timing before
+report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1 -format end -digits 1
+report_checks -path_delay min -corner fast -group_path_count 10 -endpoint_path_count 1 -format end -digits 1
 set ps 1e-12
+set window [expr {0.05 * [get_property [get_clocks core_clk] period] * $ps}]
+set move_above [expr {$window - 2 * $ps}]
 lassign [::clock_arrival::measure core_clk] clock_name register_pins clock_means
 source [file join $::env(FLOW_SCRIPTS) port_registers.tcl]
-set on_port [port_registers]
-
-proc driver_arrival {net} {
-    set driver [$net getFirstOutput]
-    set pin [sta::find_pin "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
-    return [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-}
-
-set leaves {}
-foreach net [$block getNets] {
-    if {![regexp {^clknet_.*_core_clk(_regs)?$} [$net getName]] || [$net getFirstOutput] eq "NULL"} continue
-    set arrival [dict get [driver_arrival $net] core_clk]
-    set xs {}
-    set ys {}
-    foreach iterm [$net getITerms] {
-        lassign [[$iterm getInst] getLocation] x y
-        lappend xs $x
-        lappend ys $y
-    }
-    lappend leaves [list $net $arrival [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
-        [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
-}
-
-set moved 0
-dict for {pin corners} $register_pins {
-    set inst_name [get_full_name [$pin instance]]
-    if {![dict exists $on_port $inst_name]} continue
-    set off 0.0
-    dict for {corner latency} $corners {
-        set off [expr {max($off, abs($latency - [dict get $clock_means $corner]))}]
-    }
-    if {$off <= 35 * $ps} continue
-    set inst [sta::sta_to_db_inst [$pin instance]]
-    set clock_pin [$inst findITerm CLK]
-    set old_net [$clock_pin getNet]
-    if {![regexp {^clknet_.*_core_clk(_regs)?$} [$old_net getName]]} {
-        puts [format "eco: %s is %.1f ps off the mean behind a clock gate, left as it is" $inst_name [expr {$off / $ps}]]
-        continue
-    }
-    set old_arrival [dict get [driver_arrival $old_net] core_clk]
-    lassign [$inst getLocation] x y
-    set best [list $off $old_net]
-    foreach leaf $leaves {
-        lassign $leaf net arrival x0 y0 x1 y1
-        set distance [expr {max(0, $x0 - $x, $x - $x1) + max(0, $y0 - $y, $y - $y1)}]
-        if {$distance > [dbu 30.0]} continue
-        set new_off 0.0
-        dict for {corner latency} $corners {
-            set estimate [expr {$latency - [dict get $old_arrival $corner] + [dict get $arrival $corner]}]
-            set new_off [expr {max($new_off, abs($estimate - [dict get $clock_means $corner]))}]
-        }
-        if {$new_off < [lindex $best 0]} { set best [list $new_off $net] }
-    }
-    lassign $best new_off new_net
-    if {$new_net eq $old_net} {
-        puts [format "eco: %s is %.1f ps off the mean and no leaf nearby is better" $inst_name [expr {$off / $ps}]]
-        continue
-    }
-    $clock_pin disconnect
-    $clock_pin connect $new_net
-    incr moved
-    puts [format "eco: %s moved from %s to %s, %.1f ps off the mean, about %.1f ps after" $inst_name \
-        [$old_net getName] [$new_net getName] [expr {$off / $ps}] [expr {$new_off / $ps}]]
-}
-puts "eco: $moved port registers moved to another clock net"
+set moved_clocks [move_port_registers $register_pins $clock_means [expr {$move_above / $ps}] eco]
+note [format "eco: %d port registers moved to another clock net (window %.2f ps)" $moved_clocks [expr {$window / $ps}]]
 
 set_thread_count $::env(NUM_CORES)
 
 # REPAIR
-# Fillers go first so that new and resized cells find room. Only the setup and hold misses that
-# extraction shows are repaired; the margins match the clock-tree stage.
 remove_fillers
-global_route -start_incremental
+array unset ::before_master
+foreach inst [$block getInsts] {
+    set ::before_master([$inst getName]) [[$inst getMaster] getName]
+}
+
+# The hold margin is the step between the flow's extraction and sign-off at FF (about 1 ps), with
+# some room. The stage margin of 15 ps asked for some 250 buffers here.
+set hold_margin 3
+global_route -start_incremental -allow_congestion
+repair_design -slew_margin 2 -cap_margin 2 -verbose
 repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-detailed_placement
+repair_timing -hold -hold_margin $hold_margin -verbose
+
+# LEGALIZE ONLY NEW AND RESIZED CELLS
+# Every other placed cell is locked while the placer runs, so that only the ECO's cells move.
+set added 0
+set resized 0
+set locked {}
+array unset ::placed_at
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set ::placed_at($name) [$inst getLocation]
+    if {![info exists ::before_master($name)]} {
+        incr added
+        continue
+    }
+    if {$::before_master($name) ne [[$inst getMaster] getName]} {
+        incr resized
+        continue
+    }
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+set removed [expr {[array size ::before_master] - ([llength [$block getInsts]] - $added)}]
+note "eco: $added cells added, $resized resized, $removed removed, [llength $locked] locked for legalization"
+
+# NOTHING TO CHANGE
+# A clean routed database with every check met keeps its routing as it is.
+if {!$added && !$resized && !$removed && !$moved_clocks && $route_markers == 0} {
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    note "eco: nothing to change, routing kept as it is"
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    check_placement -verbose
+    set file [open [file join $::env(REPORTS_DIR) 5_4_eco.rpt] w]
+    puts $file [join $::report_lines \n]
+    close $file
+    write_db [file join $::env(RESULTS_DIR) 5_route.odb]
+    write_sdc -no_timestamp [file join $::env(RESULTS_DIR) 5_route.sdc]
+    puts "eco: done"
+    exit
+}
+
+detailed_placement -max_displacement {10 5}
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+set moved 0
+set total_move 0
+set max_move 0
+foreach inst [$block getInsts] {
+    lassign $::placed_at([$inst getName]) x y
+    lassign [$inst getLocation] new_x new_y
+    set distance [expr {abs($new_x - $x) + abs($new_y - $y)}]
+    if {$distance == 0} continue
+    incr moved
+    incr total_move $distance
+    set max_move [expr {max($max_move, $distance)}]
+}
+note [format "eco: %d cells moved by legalization, %.2f um in all, %.2f um at most" $moved \
+    [um $total_move] [um $max_move]]
 check_placement -verbose
 
-# The wires of every net whose pins changed, moved or were resized are removed, so that the
-# routers route those nets again and keep the rest.
-set touched 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set name [$net getName]
-    if {[info exists ::signature($name)] && $::signature($name) eq [net_signature $net]} continue
+# REOPEN CHANGED NETS
+# A net keeps its wire unless its pins changed, moved or were resized.
+proc destroy_wire {net} {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
+        return 1
     }
-    incr touched
+    return 0
 }
-puts "eco: $touched nets to route again"
-global_route -end_incremental
-# One pass of the router: it routes the reopened nets, and a further pass over the violations
-# that the route stage left would take as long as that stage.
-detailed_route -output_drc [file join $::env(REPORTS_DIR) 5_4_eco_drc.rpt] -verbose 1 -droute_end_iter 1
+
+set reopened 0
+set new_nets 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    if {![info exists ::signature($name)]} {
+        incr new_nets
+        continue
+    }
+    if {$::signature($name) eq [net_signature $net]} continue
+    incr reopened [destroy_wire $net]
+}
+note "eco: $reopened nets reopened, $new_nets new nets"
+global_route -end_incremental -allow_congestion
+
+# The database still carries the global-route guides of every routed net, and the detailed
+# router lays a track-assigned wire along each guide that it reads, over the net's own wires.
+# Only the nets to be routed keep their guides. The others are kept here, for a net that has to
+# be reopened later.
+array unset ::stored_guides
+proc keep_guides_of_open_nets {block} {
+    set open 0
+    set missing 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+        if {[$net getWire] ne "NULL"} {
+            set guides {}
+            foreach guide [$net getGuides] {
+                set box [$guide getBox]
+                lappend guides [list [$guide getLayer] [$guide getViaLayer] \
+                    [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+            if {[llength $guides]} {
+                set ::stored_guides([$net getName]) $guides
+            }
+            $net clearGuides
+            continue
+        }
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+        incr open
+        if {![llength [$net getGuides]]} { incr missing }
+    }
+    if {$missing} {
+        error "eco: $missing of $open nets to route have no global route"
+    }
+    return $open
+}
+
+proc restore_guides {net} {
+    set name [$net getName]
+    if {![info exists ::stored_guides($name)]} return
+    foreach guide $::stored_guides($name) {
+        lassign $guide layer via_layer x0 y0 x1 y1
+        odb::dbGuide_create $net $layer $via_layer [odb::Rect guide_box[incr ::guide_boxes] $x0 $y0 $x1 $y1] 0
+    }
+}
+set ::guide_boxes 0
+
+# DETAILED ROUTE
+# The router's first passes route only the open nets. Its later passes also repair around the
+# markers that are left, the route stage's ones among them.
+proc pin_net {block pin} {
+    set cut [string last / $pin]
+    set owner [string map {\\ {}} [string range $pin 0 [expr {$cut - 1}]]]
+    set term [string range $pin [expr {$cut + 1}] end]
+    if {$owner eq "PIN"} {
+        set bterm [$block findBTerm $term]
+        return [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
+    }
+    set inst [$block findInst $owner]
+    if {$inst eq "NULL"} { return NULL }
+    set iterm [$inst findITerm $term]
+    return [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+}
+
+set drc_report [file join $::env(REPORTS_DIR) 5_4_eco_drc.rpt]
+set router_log [file join $::env(REPORTS_DIR) 5_4_eco_drt.log]
+for {set attempt 1} {1} {incr attempt} {
+    note "eco: detailed route attempt $attempt, [keep_guides_of_open_nets $block] nets to route"
+    set failed [catch {tee -file $router_log [list detailed_route -output_drc $drc_report \
+        -droute_end_iter 30 -verbose 1]} message]
+    if {!$failed} break
+    # DRT-1231 names a pin without an access point, on a net that the ECO did not touch.
+    # Its wire goes too, and the router starts again.
+    set file [open $router_log]
+    set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} [read $file]]
+    close $file
+    if {$message ne "DRT-1231" || ![llength $pins] || $attempt >= 3} {
+        error "eco: detailed route stopped: $message"
+    }
+    set destroyed 0
+    foreach {line pin} $pins {
+        set net [pin_net $block $pin]
+        if {$net eq "NULL"} {
+            error "eco: DRT-1231 names $pin, which has no net here"
+        }
+        if {[destroy_wire $net]} {
+            restore_guides $net
+            incr destroyed
+        }
+    }
+    note "eco: DRT-1231, $destroyed more nets reopened"
+}
+
+set file [open $router_log]
+set counts [regexp -all -inline -line {Number of violations = (\d+)} [read $file]]
+close $file
+if {![llength $counts]} {
+    error "eco: the router reported no violation count"
+}
+note "eco: router violations after its first pass [lindex $counts 1], at the end [lindex $counts end]"
+set left [count_markers $drc_report]
+if {$left < 0} {
+    set left [lindex $counts end]
+}
 if {![design_is_routed]} {
     error "eco: unrouted nets remain"
 }
@@ -163,10 +305,16 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-lappend report {*}[extracted_timing after]
+extracted_timing after
+report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1 -format end -digits 1
+report_checks -path_delay min -corner fast -group_path_count 10 -endpoint_path_count 1 -format end -digits 1
 set file [open [file join $::env(REPORTS_DIR) 5_4_eco.rpt] w]
-puts $file [join $report \n]
+puts $file [join $::report_lines \n]
 close $file
+
+if {$left != 0 || [lindex $counts end] != 0} {
+    error "eco: $left router violations left"
+}
 write_db [file join $::env(RESULTS_DIR) 5_route.odb]
 write_sdc -no_timestamp [file join $::env(RESULTS_DIR) 5_route.sdc]
 puts "eco: done"

@@ -1,0 +1,105 @@
+ECO stage on the routed database
+================================
+
+The ECO stage (``flow/eco.tcl``) repairs the timing misses that the route stage leaves, on the route stage's filled database, and should reroute only the nets that it changes. Its first trial (runs/signoff_final.rst, section "The ECO stage") legalized 246 new cells with nothing held in place, reopened 1,331 nets, and was stopped at 831,999 router violations, 30% into the router's first pass. We read that trial's log and the database, reworked the stage, and ran it once on a copy of the clean build's route-stage results. The placement side is fixed. The router count is not: the reworked stage reached 848,871 violations at the same point, so the stage still does not run through, and it fails as it should.
+
+Why the first trial moved so much
+---------------------------------
+
+The hold repair inserted 246 buffers, not two. Its closing line reads ``Inserted 2 hold buffers``, but the router's instance count rose from 65,980 in the route stage to 66,226, and the placer handled 57,986 cells where the database holds 57,740. The repair ran with the clock-tree stage's margin of 15 ps, which 219 endpoints missed:
+
+.. code-block:: text
+
+   [INFO RSZ-0046] Found 219 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 2 hold buffers.
+   [INFO DPL-0005] Max displacement: +/- 500 sites horizontally, +/- 100 rows vertically.
+   total displacement        252.9 u
+   max displacement           17.7 u
+
+The fillers were removed, so they are not the cause. The same database, with its fillers removed and nothing else changed, legalizes with no movement at all. Every unchanged cell was free to move, though, within the default window of 500 sites and 100 rows, so the 246 buffers pushed their neighbours by up to 17.7 um, and every net on a moved cell was reopened.
+
+What the router did
+-------------------
+
+The routed database keeps the global-route guides of every net: 61,814 of its 62,214 signal nets carry both a wire and guides. The router reads every guide, assigns each one a track, and adds those track wires to the net before its first pass, whether the net has a wire or not. The first trial shows a track assignment of the whole design, as in the route stage (603,175 guides and 273,142 vertical track wires there):
+
+.. code-block:: text
+
+   [INFO DRT-0157] Number of guides:     604746
+   [INFO DRT-0184] Done with 273827 vertical wires in 11 frboxes and 200071 horizontal wires in 7 frboxes.
+       Completing 30% with 831999 violations.
+       elapsed time = 00:08:49, memory = 30645.25 (MB).
+
+The reworked stage removes the guides of every net that keeps its wire, and the router then read 571 guides and assigned 267 vertical and 190 horizontal wires. Its count at 30% of the first pass was still 848,871, so the track wires were not what the router counted. The kept wiring does not hold that many violations either. ``drt::check_drc`` on the route stage's database over a 30 um square of the lane array (x 100 to 130 um, y 60 to 90 um) reported 58 (40 Lef58EolKeepOut, 11 Metal Spacing, 5 Lef58SpacingEndOfLine, 1 Min Width, 1 Corner Spacing), the same with and without the fillers. At that density the whole core would hold a few thousand. So the count builds up inside the router's incremental first pass. Its cause is not found.
+
+That pass is also slow and large. It visits the whole design even when 33 nets are open. Pin access is computed again for every instance first (16 minutes on 4 threads), and the pass took 16 minutes to its first 10% and held 29.2 GB at 30%:
+
+.. code-block:: text
+
+   [INFO DRT-0267] cpu time = 00:59:49, elapsed time = 00:15:57, memory = 4576.58 (MB), peak = 4633.81 (MB)
+   [INFO DRT-0195] Start 0th optimization iteration.
+       Completing 10% with 0 violations.
+       elapsed time = 00:16:11, memory = 21076.50 (MB).
+       Completing 30% with 848871 violations.
+       elapsed time = 00:27:45, memory = 29233.60 (MB).
+
+What the stage does now
+-----------------------
+
+- It removes the fillers first, and then records every cell and its master.
+- A port register is moved to another clock leaf only when it comes within 2 ps of the skew window (5% of the period, 44.45 ps). The clock walk stays on one thread.
+- Repair is ``repair_design`` with 2% slew and capacitance margins, then setup repair with no margin, then hold repair with a margin of 3 ps in place of 15.
+- Every placed cell that is neither new nor resized is set LOCKED. ``detailed_placement -max_displacement {10 5}`` legalizes the rest, and the locked cells are set PLACED again.
+- A net loses its wire only when its pins, their masters, places or orientations changed. New nets have no wire.
+- After ``global_route -end_incremental``, every net that keeps its wire loses its guides. The script keeps them, so that a net named in DRT-1231 can be reopened with its guides and the router started again, three attempts at most.
+- ``detailed_route`` may take up to 30 passes. From the fourth pass on it rips up around its markers, which includes those the route stage left.
+- The stage fails unless the router's last count and its DRC report are both 0 and the design is routed. Only then does it write ``5_route.odb`` and print ``eco: done``.
+
+The run
+-------
+
+The stage ran through ORFS's ``run`` target with ``NUM_CORES=4``, on the route stage's filled database of the clean build (83 router violations left by the route stage). We stopped it 28 minutes into the router's first pass, because the count showed the same failure and the pass held 30 GB while another flow run shared the machine. Nothing was written.
+
+===================================  ========================  ========================
+Figure                               first trial (12 threads)  this run (4 threads)
+===================================  ========================  ========================
+Port registers moved                 2                         1
+Hold margin                          15 ps                     3 ps
+Cells added                          246                       16 (3 slew, 13 hold)
+Cells locked for legalization        none                      57,740
+Cells moved by legalization          not counted               16
+Displacement, total and largest      252.9 um, 17.7 um         6.86 um, 1.40 um
+Nets reopened                        1,331                     17, and 16 new nets
+Guides read by the router            604,746                   571
+Vertical wires in track assignment   273,827                   267
+Violations at 30% of the first pass  831,999                   848,871
+Memory at 30% of the first pass      30.6 GB                   29.2 GB
+Time to 30% of the first pass        8.8 min                   27.8 min
+===================================  ========================  ========================
+
+The one register moved is ``u_merge.merge_last_q``, 47.0 ps off the mean, about 21.4 ps after by the stage's estimate. ``u_store.store_data[38]`` (40.3 ps), which the first trial also moved, now lies inside the trigger and stays. ``repair_design`` found two slew violations and inserted three buffers in two nets. The hold repair found 13 endpoints under 3 ps and inserted 13 buffers. No cell was resized and no setup repair was needed.
+
+Timing before the ECO, extracted by the stage and read for each corner, in ps:
+
+======  ===============  ===============
+Corner  Setup WNS (TNS)  Hold WNS (TNS)
+======  ===============  ===============
+slow    +14.0 (0)        +14.5 (0)
+fast    +352.3 (0)       -0.1 (-0.2)
+======  ===============  ===============
+
+The run took 50 minutes until it was stopped, 6 of them before the router, and its peak resident memory was 30.5 GB. The log line that counts removed cells read 105,583, because the cells were recorded before the fillers were removed. The script was changed after the run to record them afterwards, and that change was not run.
+
+Not run or not checked
+----------------------
+
+- Timing after the ECO, the router's final count, fill, and the written database: the run stopped before them.
+- The DRT-1231 retry path never ran.
+- ``repair_design`` margins of 2% were not compared with sign-off's slew check (three pins 0.6 ps over at FF).
+- Why ``drt::check_drc`` finds 58 violations in one 30 um square while the route stage's router counted 83 in the whole design was not followed up.
+
+Next
+----
+
+- Find what the router counts in its incremental first pass. With ``-drc_report_iter_step 1`` the router writes its markers after that pass, which would take well over an hour on 4 threads here, and the report names the rules and nets.
+- Keep the ECO's router from running next to another detailed route: at 4 threads its first pass alone needs about 30 GB.
