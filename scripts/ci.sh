@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Runs every CI step, keeps going after a failure, and ends with one count line.
-# The function checks (4 threads) run beside the flow (8 threads).
+# The function checks (7 threads) run beside the flow (8 threads).
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -32,7 +32,7 @@ step() {
 
 # FUNCTION, in the background
 function_start=$SECONDS
-make --no-print-directory function > build/ci/function.log 2>&1 &
+make --no-print-directory SIGNOFF_CORES=7 function > build/ci/function.log 2>&1 &
 function_job=$!
 
 step model make --no-print-directory model-test
