@@ -113,14 +113,16 @@ Power grid
 Layer       Direction  Width (um)  Pitch (um)  Use
 ==========  =========  ==========  ==========  ==============================================
 M1, M2      H          0.018       0.54        rails on every row
-M5          V          0.12        10.8        straps, twice the kit's pitch
-M6          H          0.288       10.8        straps
+M5          V          0.12        10.8        straps, twice the kit's pitch, and edge pairs
+M6          H          0.288       10.8        straps, and one pair along the north edge
 M7          V          0.544       10.8        sparse straps joining M6 and M8
-M8          H          1.6         21.6        mesh
-M9          V          1.6         21.6        mesh, the block's supply pins
+M8          H          1.6         10.8        mesh
+M9          V          1.6         10.8        mesh, the block's supply pins
 ==========  =========  ==========  ==========  ==============================================
 
-M5 and M6 first had the kit's pitch of 5.4 um. Each M5 strap drops a via stack through M3 and M4 to every rail of its net, and at twice the pitch the first detailed-routing pass left 7% fewer violations (runs/detailed_route.rst), while the mesh above still carries the current. M6 and M8 both run horizontally, so the M7 straps are what joins them. The V6 arrays between M6 and M7 use a cut pitch of 0.078 um and the V8 arrays between M8 and M9 one of 0.114 um, because pdngen's default arrays break the spacing rules there. Every SRAM has its own grid: M5 straps at 2.7 um over the macro take its M4 rails up to M6 and M7. pdngen keeps every strap out of the notch's obstructions. The flow's own drop analysis needs a resistance on M8 and M9, which the platform leaves at zero, so the reporting stages set them to the extraction rules' values.
+M5 and M6 first had the kit's pitch of 5.4 um. Each M5 strap drops a via stack through M3 and M4 to every rail of its net, and at twice the pitch the first detailed-routing pass left 7% fewer violations (runs/detailed_route.rst), while the mesh above still carries the current. M6 and M8 both run horizontally, so the M7 straps are what joins them. The V6 arrays between M6 and M7 use a cut pitch of 0.078 um and the V8 arrays between M8 and M9 one of 0.114 um, because pdngen's default arrays break the spacing rules there. Every SRAM has its own grid: M5 straps at 2.7 um over the macro take its M4 rails up to M6 and M7. pdngen keeps every strap out of the notch's obstructions.
+
+The two rows between the top line buffers' halo and the core's north edge lie above the last regular M6 strap, so one extra M6 pair runs along the north edge and joins their M5 stubs to M7. Without it those rails were fed from one M5 strap 43 um west of the notch, and the static drop beside the notch was 4.61% (runs/ir_grid.rst). Where the regular M5 straps leave the rails hanging almost a pitch past a macro's halo or the notch, an M5 pair stands 3 um beyond it, except on a macro's pin edge, whose escapes fill M3 and M4. On this floorplan that gives pairs at x = 171.0, 178.3 and 242.9 um. M8 and M9 carry no signals and have the M7 pitch, and each M9 strap is a supply pin (27 a net). The flow's own drop analysis needs a resistance on M8 and M9, which the platform leaves at zero, so the reporting stages set them to the extraction rules' values.
 
 Scan
 ----
