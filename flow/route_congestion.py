@@ -2,6 +2,7 @@
 or python3 route_congestion.py draw DATA.json OUT.png density|M2|...|M7"""
 
 import json
+import os
 import re
 import sys
 
@@ -233,7 +234,8 @@ def colour(value):
 
 def draw(json_path, picture_path, what):
     import klayout.db as kdb
-    import klayout.lay as lay
+    sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+    from picture import save_view
 
     with open(json_path) as handle:
         data = json.load(handle)
@@ -293,22 +295,7 @@ def draw(json_path, picture_path, what):
     index = layer("die", 0x000000, 0x000000, 1, 2)
     top.shapes(index).insert(box(data["die"]))
 
-    view = lay.LayoutView()
-    view.show_layout(layout, False)
-    view.max_hier_levels = 1
-    view.clear_layers()
-    for number, fill, frame, stipple, width in styles:
-        props = lay.LayerProperties()
-        props.source = f"{number}/0@1"
-        props.fill_color = fill
-        props.frame_color = frame
-        props.dither_pattern = stipple
-        props.width = width
-        view.insert_layer(view.end_layers(), props)
-    view.set_config("background-color", "#ffffff")
-    view.set_config("grid-visible", "false")
-    view.zoom_fit()
-    view.save_image(picture_path, 1360, 860)
+    save_view(layout, [style[1:] for style in styles], picture_path)
 
 
 if __name__ == "__main__":
