@@ -101,7 +101,7 @@ route: cts
 # Timing ECO on the routed database (flow/eco.tcl). ORFS's run target ends with tee, so the
 # stage passes only on the script's last line.
 eco: route
-	$(STAGE) eco $(FLOW_STAMPS) $(FLOW_RESULTS)/5_route.odb "flow/eco.tcl flow/port_registers.tcl" "route" -- \
+	$(STAGE) eco $(FLOW_STAMPS) $(FLOW_RESULTS)/5_route.odb "flow/eco.tcl flow/hold_swap.tcl flow/port_registers.tcl flow/outline.tcl" "route" -- \
 		sh -c '$(ORFS) NUM_CORES=$(ROUTE_CORES) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run && \
 		grep -q "^eco: done" $(FLOW_LOGS)/5_4_eco.log'
 

@@ -1,6 +1,7 @@
 # Timing ECO on the routed and filled database, rerouting only the nets that it changes.
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] outline.tcl]
+source [file join [file dirname [info script]] hold_swap.tcl]
 load_design 5_3_fillcell.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
@@ -44,13 +45,14 @@ if {$route_markers < 0} {
 }
 
 
-# Pins, places and masters of a net, to find the nets that the ECO touches.
+# Pins, places and footprints of a net, to find the nets that the ECO touches. A cell swapped for
+# its twin of another threshold voltage keeps its footprint, and its nets keep their wires.
 proc net_signature {net} {
     set items {}
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        lappend items [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
-            [$inst getLocation] [$inst getOrient]]
+        lappend items [list [$inst getName] [[$iterm getMTerm] getName] \
+            [master_footprint [$inst getMaster]] [$inst getLocation] [$inst getOrient]]
     }
     foreach bterm [$net getBTerms] {
         lappend items [list PIN [$bterm getName]]
@@ -103,6 +105,9 @@ set hold_margin 3
 global_route -start_incremental -allow_congestion
 repair_design -slew_margin 2 -cap_margin 2 -verbose
 repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+# Threshold-voltage swaps first, since they keep the routing; buffers for what is left.
+set vt_swaps [hold_vt_swap $hold_margin 30 20]
+note "eco: $vt_swaps cells swapped to a slower threshold voltage for hold"
 repair_timing -hold -hold_margin $hold_margin -verbose
 
 # LEGALIZE ONLY NEW AND RESIZED CELLS
@@ -118,7 +123,9 @@ foreach inst [$block getInsts] {
         incr added
         continue
     }
-    if {$::before_master($name) ne [[$inst getMaster] getName]} {
+    set master [$inst getMaster]
+    if {$::before_master($name) ne [$master getName] && ([master_footprint $master] ne
+            [master_footprint [[ord::get_db] findMaster $::before_master($name)]])} {
         incr resized
         continue
     }
@@ -136,7 +143,11 @@ if {!$added && !$resized && !$removed && !$moved_clocks && $route_markers == 0} 
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
-    note "eco: nothing to change, routing kept as it is"
+    note "eco: no cell added, moved or resized, routing kept as it is"
+    foreach corner {slow fast} {
+        note [format "eco: kept %s: setup WNS %.1f ps, hold WNS %.1f ps" $corner \
+            [worst_slack -corner $corner -max] [worst_slack -corner $corner -min]]
+    }
     filler_placement $::env(FILL_CELLS)
     global_connect
     check_placement -verbose
