@@ -158,7 +158,7 @@ A bit shifted in at edge k leaves after edge k + length - 1. The chain lengths a
 
 The chains shift at 100 MHz, with both clocks at 10 ns. In functional operation ``scan_en`` must be held low, and the functional SDC holds it at 0 by case analysis.
 
-``scan_en`` is timed in sign-off's shift mode, at the shift clock, with 40% of the 10 ns period as its input budget on both clocks, and the clock gates' test enables are timed with it. The flow repairs it against a 10 ns bound (``set_max_delay`` from the pin) in place of a false path, and keeps its hold check. *To be confirmed against the committed SDC once the constraint change is in.*
+``scan_en`` is timed in sign-off's shift mode, at the shift clock, with 40% of the 10 ns period as its input budget on both clocks, and the clock gates' test enables are timed with it. Each clock's budget applies to its own domain's pins: the paths from one clock's budget to the other domain are false paths, since the budget counts from that clock's mean arrival. The flow repairs it against a 10 ns bound (``set_max_delay`` from the pin) in place of a false path, and keeps its hold check with a minimum input delay of 0. The chip must therefore change ``scan_en`` at least 4 ns before the next shift edge at the block's pin, and not before the edge's hold time has passed.
 
 Supplies
 --------

@@ -144,9 +144,15 @@ if {!$added && !$resized && !$removed && !$moved_clocks && $route_markers == 0} 
         $inst setPlacementStatus PLACED
     }
     note "eco: no cell added, moved or resized, routing kept as it is"
+    # worst_slack can keep a figure from before replace_cell; a path search reads afresh.
     foreach corner {slow fast} {
-        note [format "eco: kept %s: setup WNS %.1f ps, hold WNS %.1f ps" $corner \
-            [worst_slack -corner $corner -max] [worst_slack -corner $corner -min]]
+        set slacks {}
+        foreach delay {max min} {
+            set path [lindex [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1 \
+                -sort_by_slack] 0]
+            lappend slacks [get_property $path slack]
+        }
+        note [format "eco: kept %s: setup WNS %.1f ps, hold WNS %.1f ps" $corner {*}$slacks]
     }
     filler_placement $::env(FILL_CELLS)
     global_connect

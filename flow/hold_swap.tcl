@@ -37,7 +37,7 @@ proc slower_twin {master} {
     return $twin
 }
 
-# Setup slack in ps at the worst output pin of an instance, at the slow corner.
+# Setup slack at the worst output pin of an instance, in the SDC's unit (ps).
 proc instance_setup_slack {inst} {
     set worst 1e9
     foreach iterm [$inst getITerms] {
@@ -46,31 +46,39 @@ proc instance_setup_slack {inst} {
         if {![llength $pin]} continue
         set slack [get_property $pin slack_max]
         if {$slack eq "" || $slack eq "INF"} continue
-        set worst [expr {min($worst, $slack * 1e12)}]
+        set worst [expr {min($worst, $slack)}]
     }
     return $worst
 }
 
 # Swaps cells on hold paths below MARGIN_PS at the fast corner, keeping KEEP_PS of setup slack on
-# every swapped cell. Returns the number of swaps.
+# every swapped cell. Returns the number of swaps. A timing query invalidates the paths that
+# find_timing_paths returned, so each round first reads the cells of every path.
 proc hold_vt_swap {margin_ps keep_ps max_rounds} {
     set block [ord::get_db_block]
     set swaps 0
     for {set round 1} {$round <= $max_rounds} {incr round} {
-        set paths [find_timing_paths -path_delay min -corner fast -group_path_count 2000 \
-            -endpoint_path_count 1 -slack_max $margin_ps]
-        if {![llength $paths]} break
-        set done {}
-        foreach path $paths {
-            set best ""
-            set best_slack $keep_ps
-            set points [get_property $path points]
-            foreach point [lrange $points 1 end] {
+        set paths {}
+        foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 2000 \
+                -endpoint_path_count 1 -slack_max $margin_ps] {
+            set cells {}
+            foreach point [lrange [get_property $path points] 1 end] {
                 set pin [get_property $point pin]
                 if {[get_property $pin direction] ne "output"} continue
                 set name [get_full_name $pin]
-                set inst [$block findInst [string range $name 0 [expr {[string last / $name] - 1}]]]
-                if {$inst eq "NULL" || [$inst getName] in $done} continue
+                lappend cells [string range $name 0 [expr {[string last / $name] - 1}]]
+            }
+            lappend paths [list [get_property $path slack] $cells]
+        }
+        if {![llength $paths]} break
+        set done {}
+        foreach path $paths {
+            lassign $path path_slack cells
+            set best ""
+            set best_slack $keep_ps
+            foreach name $cells {
+                set inst [$block findInst $name]
+                if {$inst eq "NULL" || $name in $done} continue
                 set master [$inst getMaster]
                 if {[$master isSequential] || [slower_twin $master] eq ""} continue
                 set slack [instance_setup_slack $inst]
@@ -81,11 +89,18 @@ proc hold_vt_swap {margin_ps keep_ps max_rounds} {
             }
             if {$best eq ""} continue
             set twin [slower_twin [$best getMaster]]
-            puts [format "hold_swap: %s %s -> %s (setup slack %.1f ps, path hold slack %.1f ps)" \
-                [$best getName] [[$best getMaster] getName] [$twin getName] $best_slack \
-                [expr {[get_property $path slack] * 1e12}]]
+            puts [format "hold_swap: %s %s -> %s (setup slack %.1f ps, hold slack %.1f ps)" \
+                [$best getName] [[$best getMaster] getName] [$twin getName] $best_slack $path_slack]
+            set old_master [[$best getMaster] getName]
             replace_cell [$best getName] [$twin getName]
             lappend done [$best getName]
+            # Swaps on one path share its setup slack, so each is checked once made.
+            set after [instance_setup_slack $best]
+            if {$after < $keep_ps / 2.0} {
+                replace_cell [$best getName] $old_master
+                puts [format "hold_swap: %s back to %s (setup slack %.1f ps)" [$best getName] $old_master $after]
+                continue
+            }
             incr swaps
         }
         if {![llength $done]} break

@@ -22,9 +22,15 @@ detailed_route        detailed route (3)                                        
 register_names        synthesis                                                          50,485 synth  rtl check proves 9,513 of 9,513
 signoff_final         GDS, sign-off       +14.0    0        -1.1       0 (4)     83      60,284        make signoff, clean checkout
 reset_unknowns        reset simulation                                                                 unknown outputs traced, classed
+ir_grid               sign-off ir (5)                                                                  drop 1.00/0.91% (estimate), was 4.61/2.68%
+eco_stage             ECO trial           +14.0    0        -0.1                 (6)                   16 cells, 17 nets; router count unsolved
+route_congestion      global route        +0.7     0        -11.3      0                               soft blockages; not in the flow
+hold_margin           analysis                                                                         step to extraction per endpoint class
 ====================  ==================  =======  =======  =========  ========  ======  ============  ======================================
 
 (1) before the clock tree, at the fast corner.
 (2) the RTL of that placement predates the merge and peak timing changes, which keep the function.
 (3) not finished: the router's own count when it was stopped.
 (4) global route of the same run. Timing of this row is sign-off's, setup at SS and hold at FF.
+(5) the grid rebuilt over the final database of signoff_final, with sign-off's ir check alone.
+(6) stopped at 848,871 violations, 30% into the router's first pass.
