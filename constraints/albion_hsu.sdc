@@ -98,11 +98,11 @@ set_input_delay {*}$core -min 0 [get_ports scan_en]
 set_input_delay {*}$core -max $scan_enable_delay [get_ports scan_en]
 set_input_delay {*}$cfg -min 0 -add_delay [get_ports scan_en]
 set_input_delay {*}$cfg -max $cfg_scan_delay -add_delay [get_ports scan_en]
-# Each clock's budget applies to its own domain's pins. Taken against the other domain, the
+# Each clock's hold budget applies to its own domain's pins. Taken against the other domain, the
 # budget that counts from one clock's mean arrival would be read against the other's tree, which
-# is 240 ps shorter for cfg_clk.
-set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks cfg_clk]
-set_false_path -from [get_clocks cfg_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
+# is 240 ps shorter for cfg_clk. Setup stays timed across: both clocks shift at 10 ns.
+set_false_path -hold -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks cfg_clk]
+set_false_path -hold -from [get_clocks cfg_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
 # The flow times the core clock at the functional period, where a scan_en path would get
 # 889 ps and steer placement and repair. Its bound is the shift period instead, which is
 # where sign-off times it (shift mode). The hold check stays.
