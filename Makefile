@@ -65,6 +65,18 @@ check-floorplan-fails: place
 ci-flow-fails: ci-flow
 	FLOW_HOME=$(FLOW_HOME) tests/ci_flow_fails.sh $(FLOW_RESULTS)/3_3_place_gp.odb
 
+# The sliced-register placement as a step of its own: a floorplanned database with its macros,
+# rows and taps placed and the sliced registers not yet placed goes in (by default the floorplan
+# stage's database before the supply grid, from make floorplan), and the site list and the
+# database come out. slices-check compares that site list with the floorplan stage's own.
+SLICES_ODB ?= $(FLOW_RESULTS)/2_3_floorplan_tapcell.odb
+SLICES_OUT ?= build/slices
+.PHONY: slices slices-check
+slices:
+	SLICES_ODB=$(SLICES_ODB) SLICES_OUT=$(SLICES_OUT) openroad -exit -no_init flow/slices_step.tcl
+slices-check: slices
+	cmp $(SLICES_OUT)/sliced_registers.csv $(FLOW_RESULTS)/sliced_registers.csv
+
 # Layout picture and timing of the placed database, into the flow's reports.
 FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/albion_hsu/base
 

@@ -182,6 +182,19 @@ Three instances
 - Each instance needs routing room in front of its west edge for 520 link wires on M4 and in front of its south edge for 104 wires on M5.
 - The clock pins of the three instances should be balanced to each other and to their neighbours with the mean insertion of the Clocks section. The three instances share the same views.
 
+Sliced-register placement
+-------------------------
+
+The window, lane pipeline and line-buffer read registers are placed before global placement by ``flow/slices.tcl``, one column per lane in phi order, each column's registers south to north in the order of the lane pipeline and, within a bus, bit by bit. The floorplan stage runs it after the supply grid. ``make slices`` runs the same script as a step of its own (``flow/slices_step.tcl``):
+
+- Input ``SLICES_ODB``: a floorplanned database with the die, rows, macros and tap cells placed and the sliced registers not placed. By default it is the floorplan stage's database after the tap cells (``2_3_floorplan_tapcell.odb``, from ``make floorplan``). The script takes the lane count from the netlist, the array's span from the two line-buffer stacks and the notch, and needs nothing else.
+- Output in ``SLICES_OUT`` (``build/slices`` by default): ``sliced_registers.csv``, one row per register with its lane, its site (x and y in database units) and its orientation, and ``sliced.odb`` with the registers placed and FIRM.
+- ``make slices-check`` compares that site list with the one that the floorplan stage wrote, byte for byte.
+
+On the floorplan database of the release run (commit 0a0dac7), ``make slices-check`` placed 2,544 registers in six columns of 14.62 um and its site list equalled the floorplan stage's. Given the finished floorplan database, whose registers are already placed and FIRM, the step stops with ODB-0359 and ``make`` fails.
+
+``make check-floorplan`` (``scripts/check_floorplan.py``) reads the placed database against the floorplan stage's site list: every listed register must stand on its listed site and orientation and be FIRM or LOCKED, every lane of the netlist must have a column, each lane's registers must run from south to north in the listed order, and each lane's column must lie east of the one before.
+
 Views
 -----
 

@@ -26,6 +26,7 @@ ir_grid               sign-off ir (5)                                           
 eco_stage             ECO trial           +14.0    0        -0.1                 (6)                   16 cells, 17 nets; router count unsolved
 route_congestion      global route        +0.7     0        -11.3      0                               soft blockages; not in the flow
 hold_margin           analysis                                                                         step to extraction per endpoint class
+scan_enable_timing    early sign-off                                                                   four forms of the scan_en crossing
 ====================  ==================  =======  =======  =========  ========  ======  ============  ======================================
 
 (1) before the clock tree, at the fast corner.

@@ -91,9 +91,10 @@ The project's sign-off is the installed `signoff` command (1.6d); only its SIGNO
 | `make test` | the CI run: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the bench's failure cases, the eight-lane bench, the flow through placement, `signoff run --early` on the placed database, and the floorplan check with its failing case |
 | `make bench` | the twelve testbench runs under `signoff` |
 | `make place` | synthesis, floorplan and placement under `build/flow/` |
-| `make route`, `make final` | routing, and the final database with its GDS |
-| `make eco` | the timing ECO on the routed database, not yet in the chain to `make final` |
+| `make route`, `make eco`, `make final` | routing, the timing ECO on the routed database, and the final database with its GDS |
 | `make signoff` | every stage to GDS, then the whole sign-off run and the own checks |
+| `make views`, `make views-check`, `make views-fails` | the hand-off views from the final database, their read-back check, and the check failing on broken copies |
+| `make slices`, `make slices-check` | the sliced-register placement alone on a floorplanned database, and its site list against the floorplan stage's |
 | `make cases` | regenerates `tests/cases/` from the model |
 
 `build/` is best a link to a cache folder. A flow stage is redone when the content of its inputs changes, not their dates.
