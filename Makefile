@@ -137,6 +137,8 @@ include flow/views.mk
 SIGNOFF_CONFIG = signoff/albion_hsu.toml
 SIGNOFF_OUT = build/signoff
 SIGNOFF_CORES ?= 4
+# The early run comes after the function checks in CI, so it takes most of the machine.
+EARLY_CORES ?= 12
 
 .PHONY: test ci model-test cases bench function bench-fails bench-lanes8 early
 
@@ -191,7 +193,7 @@ bench-lanes8:
 	done; exit $$status
 
 early: place
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.odb --out $(SIGNOFF_OUT)/early
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.odb -j $(EARLY_CORES) --out $(SIGNOFF_OUT)/early
 
 # WHOLE SIGN-OFF
 # Every stage to GDS, the signoff command and the project's own checks of what it does not measure.

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Runs every CI step, keeps going after a failure, and ends with one count line.
-# The function checks (7 threads) run beside the flow (8 threads).
+# The function checks (7 threads) run beside the flow (8 threads); sign-off's early run then takes 12.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -30,9 +30,15 @@ step() {
   record "$name" $? $((SECONDS - start))
 }
 
-# FUNCTION, in the background
-function_start=$SECONDS
-make --no-print-directory SIGNOFF_CORES=7 function > build/ci/function.log 2>&1 &
+# FUNCTION, in the background, timed by itself
+rm -f build/ci/function.seconds
+(
+  start=$SECONDS
+  make --no-print-directory SIGNOFF_CORES=7 function > build/ci/function.log 2>&1
+  status=$?
+  echo $((SECONDS - start)) > build/ci/function.seconds
+  exit $status
+) &
 function_job=$!
 
 step model make --no-print-directory model-test
@@ -44,7 +50,8 @@ step floorplan make --no-print-directory check-floorplan
 step floorplan-fails make --no-print-directory check-floorplan-fails
 
 wait "$function_job"
-record function $? $((SECONDS - function_start))
+function_status=$?
+record function $function_status "$(cat build/ci/function.seconds 2>/dev/null || echo unknown)"
 
 echo "failed:${failures:- none}"
 echo "$passed passed, $failed failed"
