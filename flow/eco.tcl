@@ -27,6 +27,13 @@ proc extracted_timing {stage} {
     }
 }
 
+# worst_slack can keep a figure from before replace_cell; a path search reads afresh.
+proc fresh_worst_slack {delay corner} {
+    set path [lindex [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1 \
+        -sort_by_slack] 0]
+    return [get_property $path slack]
+}
+
 proc count_markers {report} {
     if {![file exists $report]} {
         return -1
@@ -103,12 +110,27 @@ foreach inst [$block getInsts] {
 # some room. The stage margin of 15 ps asked for some 250 buffers here.
 set hold_margin 3
 global_route -start_incremental -allow_congestion
-repair_design -slew_margin 2 -cap_margin 2 -verbose
-repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
-# Threshold-voltage swaps first, since they keep the routing; buffers for what is left.
+# Threshold-voltage swaps come first, since they keep every wire. Repairs that need new wires
+# (buffers, other drive strengths) come only for what then still misses the specification's
+# own limits: the router's incremental pass over this routed database has not converged in any
+# trial (runs/eco_stage.rst), so an ECO that reopens nets stops the chain.
 set vt_swaps [hold_vt_swap $hold_margin 30 20]
 note "eco: $vt_swaps cells swapped to a slower threshold voltage for hold"
-repair_timing -hold -hold_margin $hold_margin -verbose
+set slew_misses [sta::max_slew_violation_count]
+set cap_misses [sta::max_capacitance_violation_count]
+set setup_wns [fresh_worst_slack max slow]
+set hold_wns [fresh_worst_slack min fast]
+note [format "eco: after the swaps: setup WNS %.1f ps at SS, hold WNS %.1f ps at FF, %d slew and %d capacitance misses" \
+    $setup_wns $hold_wns $slew_misses $cap_misses]
+if {$slew_misses || $cap_misses} {
+    repair_design -slew_margin 2 -cap_margin 2 -verbose
+}
+if {$setup_wns < 0} {
+    repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+}
+if {$hold_wns < 0} {
+    repair_timing -hold -hold_margin $hold_margin -verbose
+}
 
 # LEGALIZE ONLY NEW AND RESIZED CELLS
 # Every other placed cell is locked while the placer runs, so that only the ECO's cells move.
@@ -144,15 +166,9 @@ if {!$added && !$resized && !$removed && !$moved_clocks && $route_markers == 0} 
         $inst setPlacementStatus PLACED
     }
     note "eco: no cell added, moved or resized, routing kept as it is"
-    # worst_slack can keep a figure from before replace_cell; a path search reads afresh.
     foreach corner {slow fast} {
-        set slacks {}
-        foreach delay {max min} {
-            set path [lindex [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1 \
-                -sort_by_slack] 0]
-            lappend slacks [get_property $path slack]
-        }
-        note [format "eco: kept %s: setup WNS %.1f ps, hold WNS %.1f ps" $corner {*}$slacks]
+        note [format "eco: kept %s: setup WNS %.1f ps, hold WNS %.1f ps" $corner \
+            [fresh_worst_slack max $corner] [fresh_worst_slack min $corner]]
     }
     filler_placement $::env(FILL_CELLS)
     global_connect
