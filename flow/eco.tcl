@@ -94,7 +94,16 @@ set window [expr {0.05 * [get_property [get_clocks core_clk] period] * $ps}]
 set move_above [expr {$window - 2 * $ps}]
 lassign [::clock_arrival::measure core_clk] clock_name register_pins clock_means
 source [file join $::env(FLOW_SCRIPTS) port_registers.tcl]
-set moved_clocks [move_port_registers $register_pins $clock_means [expr {$move_above / $ps}] eco]
+# Rewiring repairs (port-register moves, buffers, other drive strengths) reopen nets, and the
+# router's incremental pass over this routed database has not converged in any trial
+# (runs/eco_stage.rst). They run only with ECO_REWIRE=1; by default the stage keeps every wire,
+# makes the swaps and reports what still misses, and sign-off judges it.
+set rewire [expr {[info exists ::env(ECO_REWIRE)] && $::env(ECO_REWIRE)}]
+if {$rewire} {
+    set moved_clocks [move_port_registers $register_pins $clock_means [expr {$move_above / $ps}] eco]
+} else {
+    set moved_clocks 0
+}
 note [format "eco: %d port registers moved to another clock net (window %.2f ps)" $moved_clocks [expr {$window / $ps}]]
 
 set_thread_count $::env(NUM_CORES)
@@ -122,14 +131,18 @@ set setup_wns [fresh_worst_slack max slow]
 set hold_wns [fresh_worst_slack min fast]
 note [format "eco: after the swaps: setup WNS %.1f ps at SS, hold WNS %.1f ps at FF, %d slew and %d capacitance misses" \
     $setup_wns $hold_wns $slew_misses $cap_misses]
-if {$slew_misses || $cap_misses} {
-    repair_design -slew_margin 2 -cap_margin 2 -verbose
-}
-if {$setup_wns < 0} {
-    repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
-}
-if {$hold_wns < 0} {
-    repair_timing -hold -hold_margin $hold_margin -verbose
+if {!$rewire} {
+    note "eco: rewiring repairs off (ECO_REWIRE=1 turns them on); what misses above is left to sign-off"
+} else {
+    if {$slew_misses || $cap_misses} {
+        repair_design -slew_margin 2 -cap_margin 2 -verbose
+    }
+    if {$setup_wns < 0} {
+        repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+    }
+    if {$hold_wns < 0} {
+        repair_timing -hold -hold_margin $hold_margin -verbose
+    }
 }
 
 # LEGALIZE ONLY NEW AND RESIZED CELLS

@@ -1,5 +1,5 @@
 # Hold repair by threshold voltage on a routed database.
-# A data-path cell is swapped for the same cell of the next slower threshold voltage (SLVT to LVT,
+# A data-path cell or the launching register is swapped for the same cell of the next slower threshold voltage (SLVT to LVT,
 # LVT to RVT). The kit draws the three flavours of a cell with the same size and the same pin
 # shapes, and the swap is made only where the two masters' footprints are equal, so every wire
 # stays as it is. Each swap takes the cell with the most setup slack on the worst hold path.
@@ -37,11 +37,13 @@ proc slower_twin {master} {
     return $twin
 }
 
-# Setup slack at the worst output pin of an instance, in the SDC's unit (ps).
+# Setup slack at the worst signal pin of an instance, in the SDC's unit (ps). A register's data
+# inputs count, since a swap changes its setup time as well as its clock-to-output delay.
 proc instance_setup_slack {inst} {
     set worst 1e9
     foreach iterm [$inst getITerms] {
-        if {![$iterm isOutputSignal]} continue
+        if {[$iterm getSigType] in {POWER GROUND CLOCK} || [[$iterm getMTerm] getName] eq "CLK"} continue
+        if {![$iterm isOutputSignal] && ![$iterm isInputSignal]} continue
         set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
         if {![llength $pin]} continue
         set slack [get_property $pin slack_max]
@@ -80,7 +82,9 @@ proc hold_vt_swap {margin_ps keep_ps max_rounds} {
                 set inst [$block findInst $name]
                 if {$inst eq "NULL" || $name in $done} continue
                 set master [$inst getMaster]
-                if {[$master isSequential] || [slower_twin $master] eq ""} continue
+                # The launching register is a candidate too: its clock-to-output delay is on
+                # every path that it starts.
+                if {[slower_twin $master] eq ""} continue
                 set slack [instance_setup_slack $inst]
                 if {$slack > $best_slack} {
                     set best $inst
