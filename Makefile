@@ -44,13 +44,11 @@ place: floorplan
 	$(STAGE) place $(FLOW_STAMPS) $(FLOW_RESULTS)/3_place.odb "$(PLACE_INPUTS)" "floorplan" -- \
 		$(ORFS) do-place
 
-# CI: through global placement, then the flow's own checks on that database in the functional
+# CI: through placement, then the flow's own checks on the global placement in the functional
 # mode. The flow's own mode leaves scan_en untimed, and in shift mode OpenSTA passes no edge
 # through a clock gate whose test enable is held at 1, so both would list endpoints that
 # sign-off times; signoff run --early judges the shift mode.
-ci-flow: floorplan
-	$(STAGE) global_place $(FLOW_STAMPS) $(FLOW_RESULTS)/3_3_place_gp.odb "$(PLACE_INPUTS)" "floorplan" -- \
-		$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+ci-flow: place
 	SIGNOFF_MODE=func $(ORFS) CHECK_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb \
 		RUN_SCRIPT=$(CURDIR)/flow/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks run
 	! grep -E "STA-[0-9]+\] [a-z ]+ '.*' not found" $(FLOW_LOGS)/ci_checks.log

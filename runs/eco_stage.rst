@@ -103,3 +103,42 @@ Next
 
 - Find what the router counts in its incremental first pass. With ``-drc_report_iter_step 1`` the router writes its markers after that pass, which would take well over an hour on 4 threads here, and the report names the rules and nets.
 - Keep the ECO's router from running next to another detailed route: at 4 threads its first pass alone needs about 30 GB.
+
+On the release database
+-----------------------
+
+The route stage of the release run (runs/signoff_release.rst) ended at zero router violations, so the ECO stage met a clean routed database. OpenROAD's extraction there read setup +1.8 ps at SS and hold -3.1 ps at FF, on nine endpoints: eight link input registers (``u_merge.port_data_q``, ``u_merge.port_first_q``) and the first register of scan chain 5 (``u_lanes.column[4].u_lane.window_q[0][0]/SI``, from ``scan_in[5]``). The stage was run three times on that database, each time from the same route-stage result:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 50
+
+   * - Trial
+     - Stage as run
+     - Result
+   * - 1
+     - slew repair at a 2% margin, setup repair, swaps, hold buffers
+     - 22 swaps; 2 slew buffers, 1 resize, 10 hold buffers; 16 nets reopened, 12 new; stopped by hand in the router's pin access
+   * - 2
+     - swaps, then repairs only for misses against the limits
+     - 22 swaps; hold -3.0 ps at FF and 40 slew misses in OpenSTA's count remained, so the same 12 cells followed; stopped by hand
+   * - 3
+     - swaps only, rewiring repairs off (the committed stage)
+     - 22 swaps, nothing added or moved, routing kept; hold -3.0 ps at FF left to sign-off
+
+The 22 swaps are all input buffers and one placement buffer on the link and scan-input paths, LVT to RVT, each with at least 294 ps of setup slack. The worst miss moved only from -3.1 to -3.0 ps, because a BUFx2 is a small part of those paths' delay. The launching registers are candidates too since trial 3, but these paths start at ports. The misses that remain need a buffer each, which is a rewiring change: ``ECO_REWIRE=1`` turns the moves, buffers and resizing back on, and the incremental router pass that they need is the open item of this record.
+
+The stage's lines of trial 3:
+
+.. code-block:: text
+
+   eco: route stage left 0 router violations
+   eco: before slow: setup WNS 1.8 ps, TNS 0.0 ps, hold WNS 15.3 ps, TNS 0.0 ps
+   eco: before fast: setup WNS 338.3 ps, TNS 0.0 ps, hold WNS -3.1 ps, TNS -16.4 ps
+   eco: 0 port registers moved to another clock net (window 44.45 ps)
+   eco: 22 cells swapped to a slower threshold voltage for hold
+   eco: after the swaps: setup WNS 1.8 ps at SS, hold WNS -3.0 ps at FF, 40 slew and 0 capacitance misses
+   eco: rewiring repairs off (ECO_REWIRE=1 turns them on); what misses above is left to sign-off
+   eco: 0 cells added, 0 resized, 0 removed, 57255 locked for legalization
+   eco: no cell added, moved or resized, routing kept as it is
+   eco: kept fast: setup WNS 338.3 ps, hold WNS -3.0 ps
