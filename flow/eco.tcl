@@ -183,13 +183,25 @@ if {!$added && !$resized && !$removed && !$moved_clocks && $route_markers == 0} 
         note [format "eco: kept %s: setup WNS %.1f ps, hold WNS %.1f ps" $corner \
             [fresh_worst_slack max $corner] [fresh_worst_slack min $corner]]
     }
-    filler_placement $::env(FILL_CELLS)
-    global_connect
-    check_placement -verbose
+    # extract_parasitics drops the router's patches from the wires in this session, so the
+    # swaps go onto a fresh copy of the route stage's database, which keeps them and its fillers.
+    set fresh [odb::dbDatabase_create]
+    odb::read_db $fresh [file join $::env(RESULTS_DIR) 5_3_fillcell.odb]
+    set fresh_block [[$fresh getChip] getBlock]
+    set swapped 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![info exists ::before_master($name)]} continue
+        set master [[$inst getMaster] getName]
+        if {$::before_master($name) eq $master} continue
+        [$fresh_block findInst $name] swapMaster [$fresh findMaster $master]
+        incr swapped
+    }
+    note "eco: $swapped swaps written onto the route stage's database"
     set file [open [file join $::env(REPORTS_DIR) 5_4_eco.rpt] w]
     puts $file [join $::report_lines \n]
     close $file
-    write_db [file join $::env(RESULTS_DIR) 5_route.odb]
+    odb::write_db $fresh [file join $::env(RESULTS_DIR) 5_route.odb]
     write_sdc -no_timestamp [file join $::env(RESULTS_DIR) 5_route.sdc]
     puts "eco: done"
     exit

@@ -62,6 +62,13 @@ from = ["core_rst_n", "cfg_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset inputs, each into its own two-flop synchronizer"
 
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "cfg_rst_n"]
+to = ["u_core_reset.stage1_q", "u_cfg_reset.stage1_q"]
+modes = ["shift"]
+reason = "the same asynchronous reset inputs in shift mode, where scan_en is free and the scan flops' data inputs stay open, into the first stages of their two-flop synchronizers"
+
 # STRUCTURE
 [[allow]]
 what = "constant_output"
