@@ -107,7 +107,7 @@ Next
 On the release database
 -----------------------
 
-The route stage of the release run (runs/signoff_release.rst) ended at zero router violations, so the ECO stage met a clean routed database. OpenROAD's extraction there read setup +1.8 ps at SS and hold -3.1 ps at FF, on nine endpoints: eight link input registers (``u_merge.port_data_q``, ``u_merge.port_first_q``) and the first register of scan chain 5 (``u_lanes.column[4].u_lane.window_q[0][0]/SI``, from ``scan_in[5]``). The stage was run three times on that database, each time from the same route-stage result:
+The route stage of the release run (runs/signoff_release.rst) ended at zero router violations, so the ECO stage met a clean routed database. OpenROAD's extraction there read setup +1.8 ps at SS and hold -3.1 ps at FF, on nine endpoints: eight link input registers (``u_merge.port_data_q``, ``u_merge.port_first_q``) and the first register of scan chain 5 (``u_lanes.column[4].u_lane.window_q[0][0]/SI``, from ``scan_in[5]``). The stage was run four times on that database, each time from the same route-stage result:
 
 .. list-table::
    :header-rows: 1
@@ -123,12 +123,15 @@ The route stage of the release run (runs/signoff_release.rst) ended at zero rout
      - swaps, then repairs only for misses against the limits
      - 22 swaps; hold -3.0 ps at FF and 40 slew misses in OpenSTA's count remained, so the same 12 cells followed; stopped by hand
    * - 3
-     - swaps only, rewiring repairs off (the committed stage)
-     - 22 swaps, nothing added or moved, routing kept; hold -3.0 ps at FF left to sign-off
+     - swaps only, rewiring repairs off, database written from the session
+     - 22 swaps, nothing added or moved; sign-off read 32,234 routing rule violations and 11 shapes missing from the GDS, since the session's extraction had dropped the router's patches
+   * - 4
+     - as 3, with the swaps written onto a fresh copy of the route stage's database (the committed stage)
+     - 22 swaps, routing and patches kept; sign-off's slack, routing and LVS checks on the result are in runs/signoff_release.rst
 
-The 22 swaps are all input buffers and one placement buffer on the link and scan-input paths, LVT to RVT, each with at least 294 ps of setup slack. The worst miss moved only from -3.1 to -3.0 ps, because a BUFx2 is a small part of those paths' delay. The launching registers are candidates too since trial 3, but these paths start at ports. The misses that remain need a buffer each, which is a rewiring change: ``ECO_REWIRE=1`` turns the moves, buffers and resizing back on, and the incremental router pass that they need is the open item of this record.
+The 22 swaps are all input buffers and one placement buffer on the link and scan-input paths, LVT to RVT, each with at least 294 ps of setup slack. The worst miss moved only from -3.1 to -3.0 ps, because a BUFx2 is a small part of those paths' delay. The launching registers are candidates too since trial 3, but these paths start at ports. The misses that remain need a buffer each, which is a rewiring change: OpenROAD reads these paths about 3 ps worse than sign-off, which met hold on them (runs/signoff_release.rst). ``ECO_REWIRE=1`` turns the moves, buffers and resizing back on, and the incremental router pass that they need is the open item of this record.
 
-The stage's lines of trial 3:
+The stage's lines of trial 4:
 
 .. code-block:: text
 
@@ -142,3 +145,4 @@ The stage's lines of trial 3:
    eco: 0 cells added, 0 resized, 0 removed, 57255 locked for legalization
    eco: no cell added, moved or resized, routing kept as it is
    eco: kept fast: setup WNS 338.3 ps, hold WNS -3.0 ps
+   eco: 22 swaps written onto the route stage's database
