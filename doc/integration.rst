@@ -3,7 +3,7 @@ Albion-HSU integration
 
 Albion-HSU is one flat ASAP7 hard macro with an L-shaped outline. The chip places three instances, one for each endcap sector, and puts a cluster builder in the notch of each, where it takes the seed port over the inner edge of the L. Every instance is the same layout and uses the same views. This note gives what the chip needs from the block and what the block assumes of the chip.
 
-Two runs give the figures below. The views, the pin coordinates and the clock insertion delays come from ``make views`` on the final database of the sign-off run (the views run). Timing, drop and power figures at sign-off come from the whole sign-off run of runs/signoff_final.rst (the sign-off run). Both read the same database. Figures that involve the SRAM macros rest on their abstract, typical-only views and are estimates.
+One run gives the figures below: the release run of runs/signoff_release.rst. The views, the pin coordinates and the clock insertion delays come from ``make views`` on its final database (the views run), and the timing, drop and power figures from its whole sign-off (the sign-off run). Figures that involve the SRAM macros rest on their abstract, typical-only views and are estimates.
 
 Outline
 -------
@@ -94,16 +94,16 @@ Each clock has its own buffered tree inside the block, and the ten SRAM clock pi
 ===========  =========  ======  =================  =================  =================
 Clock        Registers  Figure  SS                 TT                 FF
 ===========  =========  ======  =================  =================  =================
-core_clk     9,263      mean    312.8 ps           241.2 ps           200.1 ps
-\                       range   260.4 to 386.7 ps  199.9 to 306.3 ps  164.7 to 260.3 ps
-cfg_clk      63         mean    68.8 ps            53.2 ps            44.2 ps
-\                       range   66.6 to 71.6 ps    50.9 to 55.9 ps    41.8 to 47.0 ps
-SRAM taps    10         range   238.1 to 295.4 ps  180.4 to 221.2 ps  147.0 to 180.4 ps
+core_clk     9,257      mean    311.2 ps           239.3 ps           198.0 ps
+\                       range   265.9 to 347.3 ps  204.9 to 272.0 ps  169.8 to 230.1 ps
+cfg_clk      61         mean    68.0 ps            52.6 ps            43.7 ps
+\                       range   66.5 to 69.8 ps    51.2 to 54.4 ps    42.2 to 45.4 ps
+SRAM taps    10         range   252.4 to 305.0 ps  191.1 to 229.3 ps  155.8 to 185.7 ps
 ===========  =========  ======  =================  =================  =================
 
 The chip should balance each instance's clock pin to its neighbours with the mean insertion, because the port budgets count from the mean clock arrival at the block's registers. The timing models already contain the insertion in every arc, with the SDC's derates. They carry no source latency.
 
-At sign-off, the registers on port paths lie within 44.45 ps (5% of the period) of the mean arrival at TT and FF, 42.6 ps and 40.6 ps at worst. At SS one register, ``u_merge.merge_last_q``, lies 47.0 ps after the mean, which is an open item of the sign-off run. In the sign-off run every SRAM clock leads the earliest register that drives it by 52.0 ps or more at FF (runs/sram_clock_leads.rst), and the taps are described in runs/clock_tree_sram_taps.rst. The lead is an estimate, since it rests on the SRAMs' typical views.
+At sign-off in the release run, every register on a port path lies within 44.45 ps (5% of the period) of the mean arrival at every corner; the tree stage moved 31 of them to a nearer leaf so that this holds without a later move. Every SRAM clock leads the earliest register that drives it by 53.9 ps or more at FF after the tree stage's repair (its own report), and the taps are described in runs/clock_tree_sram_taps.rst. The lead is an estimate, since it rests on the SRAMs' typical views.
 
 Port budgets
 ------------
@@ -163,14 +163,14 @@ The chains shift at 100 MHz, with both clocks at 10 ns. In functional operation 
 Supplies
 --------
 
-``VDD`` and ``VSS`` are pins on M9, 14 straps each, 1.6 um wide, running north and south over the core from y = 1.071 um to 180.369 um at a pitch of 21.6 um per net. The six straps of each net east of the notch's x stop at y = 107.81 um. The chip joins them from above, or with its own M9 where its grid meets them. Inside, an M8 mesh and M7, M6 and M5 straps take the supply down to the rails on M1 and M2.
+``VDD`` and ``VSS`` are pins on M9, 27 straps each, 1.6 um wide, running north and south over the core from y = 1.071 um to 180.369 um at a pitch of 10.8 um per net, the two nets interleaved. The 11 straps of each net east of the notch's x stop at y = 107.81 um. The chip joins them from above, or with its own M9 where its grid meets them. Inside, an M8 mesh at the same pitch and M7, M6 and M5 straps take the supply down to the rails on M1 and M2.
 
-The block's share of the chip's static drop is 2.5% per rail (the sign-off limit). **Figure to be replaced by the next run:** the sign-off run reads 4.61% on VDD and 2.68% on VSS, worst at the core's corner beside the notch (173.475, 180.09) um, with each rail fed at its 14 M9 pin shapes. It is an estimate, because it rests on the SRAMs' abstract views.
+The block's share of the chip's static drop is 2.5% per rail (the sign-off limit). The sign-off run reads 1.49% on VDD, worst at (139.8, 128.8) um, and 1.83% on VSS, worst at (139.6, 119.3) um, both at the east edge of the lane array beside the ``u_peak`` line buffers, with each rail fed at its 27 M9 pin shapes as ideal sources (runs/ir_drop_release.png). The chip's own drop to those pins adds to it. These are estimates, because they rest on the SRAMs' abstract views and the limits' fixed SRAM power.
 
 Power
 -----
 
-The sign-off run estimates 84.3 mW for one instance at TT on the bench's workload run, 58.6 mW of it in the SRAMs. Three instances need about 253 mW at TT on that workload. These are estimates, since the SRAM figures come from their abstract views.
+The sign-off run estimates 84.4 mW for one instance at TT on the bench's workload run. Three instances need about 253 mW at TT on that workload. These are estimates, since the SRAM figures come from their abstract views.
 
 Three instances
 ---------------
@@ -234,22 +234,20 @@ The models are written from an SDC without ``set_driving_cell``, because ``write
 What was run
 ~~~~~~~~~~~~
 
-``make views``, ``make views-check`` and ``make views-fails`` ran on the final database of the sign-off run, with the SDC as it stands with the ``scan_en`` change of the Scan section. Every check passed, and every broken copy failed.
+``make views`` and ``make views-check`` ran on the final database of the release run, and ``make views-fails`` after them. Every check passed, and the check failed on each of the six broken copies with its own message.
 
 ==============================  ==============================================================================
 Check                           Result on the views run
 ==============================  ==============================================================================
-abstract in OpenROAD            685 signal pins on the L's edges, 719 obstruction shapes, VDD and VSS on M9,
-                                nothing in the notch
+abstract in OpenROAD            685 signal pins on the L's edges, 736 obstruction shapes, VDD and VSS on M9,
+                                nothing in the notch, with a dummy cell placed in the notch at (174.258, 108.81)
 text                            685 ports in the netlists, the abstract and every model, 1,214 budgeted arcs
                                 in each model, SPEF ports equal, GDS top ``albion_hsu`` with empty SRAM cells
-OpenSTA, func at TT             no unmatched name, 1,101 drivers without parasitics and none with a load;
-                                setup +251.6 ps, hold -3.3 ps
-OpenSTA, shift at TT            no unmatched name; setup -3,830.2 ps at ``u_regs.read_data_q[12]/SE``,
-                                hold -161.2 ps at ``u_core_reset.stage1_q/SE``
-broken copies                   each of the six cases fails with its own message
+OpenSTA, func at TT             no unmatched name, 1,075 drivers without parasitics and none with a load;
+                                setup +244.3 ps, hold +12.4 ps
+OpenSTA, shift at TT            no unmatched name; setup +708.9 ps, hold +12.4 ps
 ==============================  ==============================================================================
 
-The 1,101 drivers without parasitics drive nothing: the 701 load cells of the clock tree, 384 unused line-buffer outputs and the 16 unread ``reg_wdata`` bits. The slacks are read with the views' SDC, which has no driving cell, so they are not sign-off figures. Setup at TT in func equals the sign-off run's +251.6 ps. Hold reads 3.3 ps short at TT, where sign-off read +3.6 ps with the driving cell on every input. In shift mode, with ``scan_en`` timed, the crossing bound of 889 ps (``set_max_delay -from [get_clocks core_clk]``) also takes ``scan_en`` into the read-data register, whose input delay is referenced to ``core_clk``, and ``scan_en`` misses hold at the core reset synchronizer by 161.2 ps with its minimum input delay of 0. Both come from the changed constraints and are not yet judged by sign-off.
+The 1,075 drivers without parasitics drive nothing: load cells of the clock tree, unused line-buffer outputs and the unread ``reg_wdata`` bits. The slacks are read with the views' SDC, which has no driving cell, so they are not sign-off figures.
 
 Not run: a chip-level placement or route with the abstract, timing of the models at the chip, and a stream merge with real SRAM layouts.

@@ -46,7 +46,7 @@ The event rate goal is max(432, 3456 / LANES) edges an event, which is 432 at ei
 Planned size
 ------------
 
-The block is planned at about 48,000 placed cells. That figure is an estimate of the logic at six lanes, and six is the smallest lane count that meets the event rate goal (five lanes would need 692 edges an event, and 96 bins must divide into whole lanes). The planned size that sign-off's size check reads is 96,000 synthesized cells, twice the estimate, as a ceiling. It is not a target. The run of the sign-off record (runs/signoff_final.rst) counts 50,475 synthesized cells and 47,033 logic cells after layout, with 60,284 placed cells once the clock tree, hold and repair buffers are added.
+The block is planned at about 48,000 placed cells. That figure is an estimate of the logic at six lanes, and six is the smallest lane count that meets the event rate goal (five lanes would need 692 edges an event, and 96 bins must divide into whole lanes). The planned size that sign-off's size check reads is 96,000 synthesized cells, twice the estimate, as a ceiling. It is not a target. The release run (runs/signoff_release.rst) counts 50,304 synthesized cells and 46,884 logic cells after layout, buffers and ties aside; the clock tree, about 6,400 hold buffers and the repair buffers come on top.
 
 Internal interfaces
 -------------------
