@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was read against the requirements in independent passes that worked concrete cases through it and kept only the faults that a failing case showed. A second reading of the plan added cases S1 to S5, a review of the six-lane change added L1 to L7, and a review of the kernel's sum register added K1 to K7. Every fix below is in the specification, the interface note or the floorplan note unless the row says otherwise. The last column names the bench run or flow run that covers the case and its result on the current design, which has six lanes.
+The plan was read against the requirements in independent passes that worked concrete cases through it and kept only the faults that a failing case showed. A second reading of the plan added cases S1 to S5, a review of the six-lane change added L1 to L7, a review of the kernel's sum register added K1 to K7, and a review of the first whole sign-off added C1 to C8. Every fix below is in the specification, the interface note or the floorplan note unless the row says otherwise. The last column names the bench run or flow run that covers the case and its result on the current design, which has six lanes. On the released design the bench runs were run again by sign-off's bench check in the release run (runs/signoff_release.rst, 16 of 16 items), the model tests and the eight-lane bench by CI at commit a91fe05, and the floorplan, scan and reset checks by the release run's own checks; the RTL, the bench and the cases are the same as in every row's run.
 
 First review
 ------------
@@ -241,3 +241,58 @@ The kernel's sum register (``sum_q``, with the Booth digits aligned to it) came 
      - minor
      - The record gives both counts.
      - document only
+
+Closure review
+--------------
+
+The first whole sign-off (runs/signoff_final.rst) was read class by class against the requirements and the limits, and each miss was traced to a cause before anything changed. The findings below are those causes. The fixes are in the constraints, the flow scripts and the synthesis settings; the RTL is unchanged by them. The last column gives the run on the released design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by, result
+   * - C1
+     - ``scan_en`` was held by case analysis in both sign-off modes and false-pathed in the flow, so its net to about 9,300 scan-enable pins and the clock gates' test enables was timed nowhere. A late enable at the shift clock would shift wrong data with every check passing.
+     - major
+     - Sign-off's shift mode leaves ``scan_en`` free and times it against its input budget of 40% of the 10 ns shift period. The flow bounds it with a maximum delay of one shift period, which the repair steps meet, instead of a false path. Across the two clocks setup stays timed and only hold is cut, each with its reason (runs/scan_enable_timing.rst).
+     - sign-off's ``constrained``, ``exceptions``, ``sdc`` and ``slack`` in shift mode, release run (runs/signoff_release.rst): pass
+   * - C2
+     - The two rows between the top line buffers' halo and the north edge lay above the last M6 strap and were fed from one M5 strap 43 um west of the notch, so the static drop beside the notch was 4.61% on VDD and 2.68% on VSS against 2.5%.
+     - major
+     - An M6 pair along the north edge, M5 pairs beside macro edges without pins, and the M8/M9 mesh at the M7 pitch (runs/ir_grid.rst; the floorplan note).
+     - sign-off's ``ir``, release run: 1.49% on VDD and 1.83% on VSS against 2.5% (estimate), pass
+   * - C3
+     - The ECO stage let every cell move and kept every net's guides, so two hold buffers became 246 cells, 252.9 um of movement and 1,331 reopened nets, and the router counted 831,999 violations (runs/eco_stage.rst).
+     - major
+     - Unchanged cells are locked, new cells legalize within 10 um, only changed nets are reopened and the guides of kept nets are cleared. A routed database that needs no repair passes through unchanged. The incremental router pass itself is not solved.
+     - ``make signoff``, release run: the route stage was clean and the stage kept its routing with 22 threshold-voltage swaps. A repair that needs new wires still has no converging router pass: open (runs/eco_stage.rst)
+   * - C4
+     - The four-state reset simulation passed with ``reg_rdata[31:16]`` and one ``seed_data`` bit unknown at the end, where the interface specifies 0 for the first.
+     - minor
+     - The check lists and classes every unknown output bit (runs/reset_unknowns.rst). ``reg_rdata[31:16]`` is driven by tie cells and reads 0 once the simulator breaks the tie loop; ``seed_data[36]`` is four-state pessimism from an unreset column register and stays listed.
+     - ``scripts/reset_sim`` on the final netlist of the release run: pass, no control or tied output unknown; 18 data bits unknown, ``reg_rdata[15:0]``, ``seed_data[7]`` and ``seed_data[36]``, each classed
+   * - C5
+     - One hold margin of 15 ps everywhere left the scan inputs 1.1 ps short at FF, where the step from estimated to extracted wires was 18.6 ps, while the link inputs took 2,654 hold buffers.
+     - major
+     - The margin goes where the step was measured: 14 ps in general and 10 ps more on the scan inputs and the store data registers, in the flow only (runs/hold_margin.rst).
+     - sign-off's ``slack``, release run: hold met at every corner in both modes; the tree stage added 6,193 hold buffers against 6,552 before, and global route 214
+   * - C6
+     - ``u_merge.merge_last_q`` was clocked 47.0 ps after the mean at SS against a port-register window of 44.45 ps, which the ECO move had to mend.
+     - major
+     - The clock-tree stage moves any port register more than 30 ps from the mean to a leaf within 30 um once the tree is built, before timing repair.
+     - sign-off's ``clocks``, release run: pass, with 31 port registers moved in the tree stage and none in the ECO stage
+   * - C7
+     - The rtl check failed on the final netlist: synthesis had recoded the state register ``u_regs.target_q``, and 787 of 9,515 registers no longer matched.
+     - major
+     - Synthesis keeps the state encoding as written (no FSM recoding).
+     - sign-off's ``rtl`` on the final netlist, release run: pass
+   * - C8
+     - Three pins at FF slewed 0.3206 ns against 0.32 ns after extraction; the flow had repaired slew on the estimate without margin.
+     - minor
+     - Slew and capacitance are repaired 10% inside their limits at global route.
+     - sign-off's ``electrical``, release run: 40 pins over at SS (0.360 ns at worst) and 22 at FF (0.328 ns): open

@@ -144,17 +144,17 @@ There are eight chains of SDFH scan flops, stitched by location in the layout. C
 =====  ========  ===============  ================  ======  =========================
 Chain  Clock     Input            Output            Flops   At the output
 =====  ========  ===============  ================  ======  =========================
-0      core_clk  ``scan_in[0]``   ``scan_out[0]``   1,324   as shifted in
-1      core_clk  ``scan_in[1]``   ``scan_out[1]``   1,323   inverted
+0      core_clk  ``scan_in[0]``   ``scan_out[0]``   1,323   inverted
+1      core_clk  ``scan_in[1]``   ``scan_out[1]``   1,322   as shifted in
 2      core_clk  ``scan_in[2]``   ``scan_out[2]``   1,323   inverted
-3      core_clk  ``scan_in[3]``   ``scan_out[3]``   1,324   as shifted in
+3      core_clk  ``scan_in[3]``   ``scan_out[3]``   1,322   as shifted in
 4      core_clk  ``scan_in[4]``   ``scan_out[4]``   1,323   inverted
-5      core_clk  ``scan_in[5]``   ``scan_out[5]``   1,323   inverted
-6      core_clk  ``scan_in[6]``   ``scan_out[6]``   1,323   inverted
-7      cfg_clk   ``scan_in[7]``   ``scan_out[7]``   63      inverted
+5      core_clk  ``scan_in[5]``   ``scan_out[5]``   1,322   as shifted in
+6      core_clk  ``scan_in[6]``   ``scan_out[6]``   1,322   as shifted in
+7      cfg_clk   ``scan_in[7]``   ``scan_out[7]``   61      inverted
 =====  ========  ===============  ================  ======  =========================
 
-A bit shifted in at edge k leaves after edge k + length - 1. The chain lengths are from the flow's chain order, and the scan shift simulation of the final netlist passes every chain (runs/signoff_final.rst).
+A bit shifted in at edge k leaves after edge k + length - 1. The chain lengths are from the flow's chain order, and the scan shift simulation of the final netlist passes every chain (runs/signoff_release.rst).
 
 The chains shift at 100 MHz, with both clocks at 10 ns. In functional operation ``scan_en`` must be held low, and the functional SDC holds it at 0 by case analysis.
 

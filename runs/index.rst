@@ -27,6 +27,7 @@ eco_stage             ECO trial           +14.0    0        -0.1                
 route_congestion      global route        +0.7     0        -11.3      0                               soft blockages; not in the flow
 hold_margin           analysis                                                                         step to extraction per endpoint class
 scan_enable_timing    early sign-off                                                                   four forms of the scan_en crossing
+signoff_release       GDS, sign-off       +1.8     0        +6.2       0 (4)     0       46,884 logic  release 1.0: SIGNOFF OPEN, slew
 ====================  ==================  =======  =======  =========  ========  ======  ============  ======================================
 
 (1) before the clock tree, at the fast corner.

@@ -2,13 +2,15 @@
 
 Albion-HSU is the seed-finding histogram unit of the endcap calorimeter trigger ASIC, one for each 120-degree sector. It adds the four stage-1 partial histograms of its sector (36 r/z rows by 96 phi bins of 16-bit energy) with saturation, smooths the sum in phi over a per-row width and in r/z, and sends the 3x3 local maxima that pass a per-row threshold as seed records, up to two a cycle. It is one flat ASAP7 macro with an L-shaped outline, six phi lanes, ten SRAM macros and full scan, clocked at 1.125 GHz.
 
-<img src="runs/final_layout.png" width="480" alt="Routed layout, M3 to M7: line buffers left and centre, the lane array between them, store SRAMs in the south-east arm, the notch empty">
+<img src="runs/final_layout.png" width="480" alt="Routed layout of the release run, the flow's routing view: line buffers left and centre, the lane array between them, store SRAMs in the south-east arm, the notch empty">
 
-**The design is not signed off.** `make signoff` built it from a clean checkout to GDS at 889 ps with six lanes, full scan, clock trees and four passes of detailed routing, and the whole sign-off run in both modes ends SIGNOFF FAIL (runs/signoff_final.rst), partly on pending rows of checks that now pass, which are removed since. Setup is met at every corner in both modes. The open items are a hold miss of 1.1 ps at FF on three scan-input paths, one port register 2.6 ps outside the skew window at SS, three pins 0.6 ps over the slew limit at FF, static IR drop of 4.6% beside the notch against 2.5%, 83 router violations with 7 shorts in the lane array, and the rtl check on the final netlist. The ECO stage that should repair the timing misses does not run through yet and is not in the chain. Each figure below names the run that gave it.
+**The design is not signed off: SIGNOFF OPEN, with one open item.** `make signoff` built it from a clean checkout to GDS at 889 ps with six lanes, full scan, clock trees and detailed routing run to zero violations, and the whole sign-off in both modes passes 26 checks and leaves `electrical` open: 40 pins at SS and 22 at FF slew over the 0.32 ns limit, 0.360 ns at worst (runs/signoff_release.rst). Setup and hold are met at every corner in both modes, routing, DRC and LVS are clean, the static drop is 1.49% and 1.83% against 2.5%, and the own checks pass. The ECO stage keeps the routed database as it is and repairs hold only by threshold-voltage swaps; a repair that needs new wires, such as the slew buffers, has no converging incremental router pass yet (runs/eco_stage.rst).
+
+Release 1.0 (tag `v1.0`) rests on the release run of runs/signoff_release.rst: `make signoff` from a clean checkout of commit 0a0dac7, brought to commit 29d4b65 for the ECO stage with every earlier stage up to date by content, then `make views`, `make views-check` and `make views-fails` on its final database, and one `signoff run --release`. The release commit changes no flow or sign-off input after 29d4b65.
 
 ## RTL freeze
 
-The RTL is frozen at six lanes with the sum register in each lane (runs/kernel_sum_stage.rst). Later RTL changes need a reason from a report, a review or a failing test. Since the freeze only a comment in `hsu_regs` has changed (review finding K1 in doc/design_review.rst), and synthesis now maps register arrays to flip-flops before its memory passes, because the rtl check could not match their names (runs/register_names.rst). The outline that 53% of the L gives is fixed with it:
+The RTL is frozen at six lanes with the sum register in each lane (runs/kernel_sum_stage.rst). Later RTL changes need a reason from a report, a review or a failing test. Since the freeze only a comment in `hsu_regs` has changed (review finding K1 in doc/design_review.rst), synthesis maps register arrays to flip-flops before its memory passes, because the rtl check could not match their names (runs/register_names.rst), and synthesis keeps the state encoding as written (no FSM recoding), because a recoded state register failed the rtl check on the final netlist. The outline that 53% of the L gives is fixed with it:
 
 | Outline figure | Value |
 |---|---|
@@ -20,50 +22,60 @@ The RTL is frozen at six lanes with the sum register in each lane (runs/kernel_s
 
 ## Targets and results
 
-Figures come from the run of runs/signoff_final.rst (sign-off at SS, TT and FF with extracted parasitics) unless the source says otherwise.
+Figures come from the release run of runs/signoff_release.rst (`make signoff` from a clean checkout of commit 0a0dac7 with the ECO stage of commit 29d4b65; sign-off at SS, TT and FF with extracted parasitics) unless the source says otherwise.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, setup | 889 ps (1.125 GHz) | WNS +14.0 ps at SS, TNS 0, in func; +633.4 ps in shift | sign-off `slack` |
-| Hold | met at every corner | -1.1 ps at FF (3 of 20,494 endpoints, from `scan_in[5]`), +3.6 ps TT, +9.0 ps SS, both modes | sign-off `slack` |
-| Port registers against the mean arrival | within 44.45 ps | 47.0 ps at SS (`u_merge.merge_last_q`), 42.6 ps TT, 40.6 ps FF | sign-off `clocks` |
-| SRAM clock lead at FF | at least 45 ps | 52.0 ps or more for all ten macros after the tree | `4_clock_tree.rpt`, runs/sram_clock_leads.rst |
-| Slew | at most 0.32 ns | 0.3206 ns at FF on 3 pins | sign-off `electrical` |
-| Event rate | at most 675 cycles, max(432, 3456 / LANES) | 576 cycles at six lanes | bench `workload` |
+| Core clock, setup | 889 ps (1.125 GHz) | WNS +1.8 ps at SS, TNS 0, in func; +623.5 ps in shift | sign-off `slack` |
+| Hold | met at every corner | +6.2 ps at FF, +15.1 ps TT, +25.1 ps SS, both modes | sign-off `slack` |
+| Port registers against the mean arrival | within 44.45 ps | 34.0 ps at SS, 29.7 ps TT, 27.4 ps FF (`u_merge.port_data_q[0][51]`) | sign-off `clocks` |
+| SRAM clock lead at FF | at least 45 ps | 53.9 ps or more for all ten macros after the tree (estimate) | `4_1_cts.log`, SRAM clock leads |
+| Slew | at most 0.32 ns | 0.360 ns at SS on 40 pins, 0.328 ns at FF on 22; 0.319 ns at TT | sign-off `electrical` |
+| Capacitance | Liberty's limits | met, 16.96 fF against 23.04 fF at worst | sign-off `electrical` |
+| Event rate | at most 675 cycles, max(432, 3456 / LANES) | 576 cycles at six lanes | sign-off `goals`, bench `workload` |
 | Seed latency | at most 22 cycles | 19 cycles worst | bench `dense` |
-| Starting utilization | 53% of the L | 52.8% of the L, 44.4% of the box; 55.1% of the L placed | `scripts/check_floorplan.py` on the final database |
-| SLVT share | at most 28% of cells | 7.3% of 60,284 cells | `scripts/slvt_share.py` on the final database |
-| Placed cells | about 48,000 | 47,033 logic cells, 60,284 placed with buffers, tree and hold cells | sign-off `size`, `placement` |
+| Starting utilization | 53% of the L | 52.8% of the L, 44.4% of the box; 55.0% of the L placed | `scripts/check_floorplan.py` on the final database |
+| SLVT share | at most 28% of cells | 7.7% of 59,799 cells | `scripts/slvt_share.py` on the final database |
+| Placed cells | about 48,000 | 46,884 logic cells, buffers and ties aside; 50,304 synthesized | sign-off `size` |
 | Coverage | 90% of lines and branches | 99.2% and 98.4% | sign-off `coverage` |
-| Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 | sign-off `mutants` |
-| Signal layers | M1 to M7 | M2 to M7, 574,292 um of wire | sign-off `routing` |
-| Routing | clean | 83 router violations, 7 shorts | sign-off `routing`, `lvs` |
-| Static IR drop | at most 2.5% per rail | 4.61% VDD, 2.68% VSS beside the notch (estimate) | sign-off `ir` |
-| Power | estimate | 84.3 mW at TT on the workload run, 58.6 mW of it in the SRAMs (estimate) | sign-off `power` |
-| Scan | full scan, 7 + 1 chains | 7 chains of 1,323 or 1,324 flops on `core_clk` and 63 on `cfg_clk`; the shift simulation of the final netlist passes every chain | `scripts/scan_shift_sim` |
-| Reset | no control output unknown after reset | four-state simulation of the final netlist passes; `reg_rdata[31:16]` read 0, and `reg_rdata[15:0]` (no reset, no read made) and `seed_data[36]` (four-state pessimism) are data bits left unknown (runs/reset_unknowns.rst) | `scripts/reset_sim` |
+| Mutants | 85% of all, 70% of control | 29 of 30 and 20 of 20 | sign-off `mutants` |
+| Signal layers | M1 to M7 | M2 to M7, 577,740 um of wire | sign-off `routing` |
+| Routing | clean | router 0 after six passes; sign-off 0 violations, 0 shorts, 0 opens | sign-off `routing` |
+| Static IR drop | at most 2.5% per rail | 1.49% VDD, 1.83% VSS (estimate) | sign-off `ir` |
+| Power | estimate | 84.4 mW at TT on the workload run (estimate) | sign-off `power` |
+| Scan | full scan, 7 + 1 chains | 7 chains of 1,322 or 1,323 flops on `core_clk` and 61 on `cfg_clk`; the shift simulation of the final netlist passes every chain | `scripts/scan_shift_sim` |
+| Reset | no control output unknown after reset | four-state simulation of the final netlist passes: no control or tied output unknown; `reg_rdata[15:0]` (no reset, no read made) and `seed_data[7]`, `seed_data[36]` (four-state pessimism) are data bits left unknown (runs/reset_unknowns.rst) | `scripts/reset_sim` |
 | Gate-level bench and equivalence | pass | pass on the final netlist | sign-off `gatesim`, `equiv` |
-| RTL against the final netlist | pass | 787 of 9,515 registers differ; 9,513 of 9,513 proved on the synthesized netlist | sign-off `rtl`, runs/register_names.rst |
-| DRC | no error beyond a stock block's | 0 on 114 of 570 windows | sign-off `drc` |
-| LVS | clean | 6 shorts | sign-off `lvs` |
+| RTL against the final netlist | pass | pass | sign-off `rtl` |
+| DRC | no error beyond a stock block's | 0 on 114 of 570 windows (the check's own sample) | sign-off `drc` |
+| LVS | clean | clean (connectivity traced to the cells' pins; the kit has no LVS deck) | sign-off `lvs` |
 
 Figures that rest on the SRAM macros' abstract, typical-only views (timing into and out of the SRAMs, the SRAM clock leads, power and IR drop) are estimates.
 
 ## Open items
 
-Each row of `signoff/pending`, from the run of runs/signoff_final.rst:
+One row stands in `signoff/pending`, from the release run:
 
 | Key | Figure |
 |---|---|
-| `albion_hsu:slack` | hold -1.1 ps at FF in both modes, 3 of 20,494 endpoints from `scan_in[5]` |
-| `albion_hsu:clocks` | `u_merge.merge_last_q` 47.0 ps after the mean arrival at SS against 44.45 ps |
-| `albion_hsu:electrical` | slew 0.3206 ns against 0.32 ns at FF on 3 pins |
-| `albion_hsu:ir` | static drop 4.61% on VDD and 2.68% on VSS against 2.5%, at the core's corner beside the notch |
-| `albion_hsu:lvs` | 6 shorts in the GDS, left by detailed routing |
-| `albion_hsu:routing` | 72 rule violations and 7 shorts in the lane array after four router passes |
-| `albion_hsu:rtl` | 787 of 9,515 registers differ on the final netlist, from the recoded state register `u_regs.target_q`; all proved on the synthesized netlist |
+| `albion_hsu:electrical` | slew over 0.32 ns on 40 pins at SS (0.360 ns at worst, the net of `u_store.store_data[83]`) and 22 at FF (0.328 ns, one placement buffer's net to 22 pins) |
 
-The ECO stage (`make eco`, `flow/eco.tcl`) is meant to repair the first three. It stopped with ORD-2018 on the routed database. With its clock measuring on one thread it got through the moves and the repair in a trial, but its router pass then counted 831,999 violations, so `make final` takes the route stage's database until the stage is reworked (runs/signoff_final.rst).
+Its cause and the attempts so far are in runs/signoff_release.rst. Also open, without a sign-off miss of its own: the ECO stage's rewiring repairs (port-register moves, buffers, resizing) need an incremental router pass on the routed database that has not converged in any trial, so they are off by default (`ECO_REWIRE=1`), and the stage repairs only by swaps that keep every wire. The signoff `--release` run of the release commit is recorded in runs/signoff_release.rst.
+
+## Hand-off views
+
+`make views` builds the views that chip integration receives from the final database into `build/flow/views` (`VIEWS_DIR` moves them); none of them is committed. `make views-check` reads every one back and fails on a missing pin or a mismatch, and `make views-fails` shows that check failing on six broken copies. doc/integration.rst describes each view, the outline, pins, clocks, budgets, resets, scan, supplies and how three instances go on the chip.
+
+| View | Files |
+|---|---|
+| GDS, with fill and cells as instances; the ten SRAM cells are empty, as the kit gives them | `albion_hsu.gds` |
+| Abstract LEF of the L: bounding-box SIZE, signal pins, M9 supply pins, obstructions on M1 to M7 and the M8 mesh, the notch open | `albion_hsu.lef` |
+| Timing models at SS, TT and FF, one session a corner; arcs through the SRAMs rest on their typical view | `albion_hsu_SS.lib`, `albion_hsu_TT.lib`, `albion_hsu_FF.lib` |
+| Final netlist, without and with supply connections | `albion_hsu.v`, `albion_hsu_pg.v` |
+| Extracted parasitics for each corner that sign-off uses (one set of rules in the kit) | `albion_hsu_SS.spef`, `albion_hsu_TT.spef`, `albion_hsu_FF.spef` |
+| Constraints of each mode, with every exception's reason | `albion_hsu_func.sdc`, `albion_hsu_shift.sdc` |
+
+`make slices` runs the sliced-register placement (`flow/slices.tcl`, the script that the floorplan stage runs) alone on a floorplanned database and writes its site list.
 
 ## Repository
 
@@ -82,7 +94,7 @@ The ECO stage (`make eco`, `flow/eco.tcl`) is meant to repair the first three. I
 
 ## Tools
 
-The project's sign-off is the installed `signoff` command (1.6d); only its SIGNOFF PASS signs the design off. The flow also needs OpenROAD-flow-scripts with its ASAP7 platform in `$FLOW_HOME`, OpenROAD, Yosys with `read_slang`, Verilator 5, Icarus Verilog, KLayout and Python 3.11 with NumPy.
+The project's sign-off is the installed `signoff` command (1.6d), which the project needs and does not contain; only its SIGNOFF PASS signs the design off. The flow also needs OpenROAD-flow-scripts with its ASAP7 platform in `$FLOW_HOME`, OpenROAD, Yosys with `read_slang`, Verilator 5, Icarus Verilog, KLayout and Python 3.11 with NumPy.
 
 ## Use
 
