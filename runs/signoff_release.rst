@@ -219,4 +219,11 @@ The figures before are those of runs/signoff_final.rst (commit 2d3181b); the fig
 The release run
 ---------------
 
-``signoff run signoff/albion_hsu.toml --release`` ran once on the same database, from the same clone, beside the sign-off run (6 threads, its own output folder). Its verdict is recorded below when it has ended.
+``signoff run signoff/albion_hsu.toml --release`` ran once on the same database, from the same clone at commit 29d4b65, beside the sign-off run (6 threads, its own output folder). The release bars allow nothing open, so the pending slew row fails it:
+
+.. code-block:: text
+
+   SIGNOFF FAIL albion_hsu (not signed off): 27 passed; failed: electrical; not applicable: lock,
+   frozen, antenna, rebuilt, levels, faults
+
+Every other check passed as in the sign-off run, and ``record`` compared the 18 figures of ``runs/signoff.csv`` and passed. Release 1.0 is therefore not signed off.

@@ -6,7 +6,7 @@ Albion-HSU is the seed-finding histogram unit of the endcap calorimeter trigger 
 
 **The design is not signed off: SIGNOFF OPEN, with one open item.** `make signoff` built it from a clean checkout to GDS at 889 ps with six lanes, full scan, clock trees and detailed routing run to zero violations, and the whole sign-off in both modes passes 26 checks and leaves `electrical` open: 40 pins at SS and 22 at FF slew over the 0.32 ns limit, 0.360 ns at worst (runs/signoff_release.rst). Setup and hold are met at every corner in both modes, routing, DRC and LVS are clean, the static drop is 1.49% and 1.83% against 2.5%, and the own checks pass. The ECO stage keeps the routed database as it is and repairs hold only by threshold-voltage swaps; a repair that needs new wires, such as the slew buffers, has no converging incremental router pass yet (runs/eco_stage.rst).
 
-Release 1.0 (tag `v1.0`) rests on the release run of runs/signoff_release.rst: `make signoff` from a clean checkout of commit 0a0dac7, brought to commit 29d4b65 for the ECO stage with every earlier stage up to date by content, then `make views`, `make views-check` and `make views-fails` on its final database, and one `signoff run --release`. The release commit changes no flow or sign-off input after 29d4b65.
+Release 1.0 (tag `v1.0`) rests on the release run of runs/signoff_release.rst: `make signoff` from a clean checkout of commit 0a0dac7, brought to commit 29d4b65 for the ECO stage with every earlier stage up to date by content, then `make views`, `make views-check` and `make views-fails` on its final database, and one `signoff run --release`, whose verdict is SIGNOFF FAIL on `electrical` alone, since the release bars allow nothing open. The release commit changes no flow or sign-off input after 29d4b65.
 
 ## RTL freeze
 
