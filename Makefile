@@ -108,12 +108,17 @@ route: cts
 	$(STAGE) route $(FLOW_STAMPS) $(FLOW_RESULTS)/5_3_fillcell.odb "$(ROUTE_INPUTS)" "cts" -- \
 		$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_1_grt do-5_2_route do-5_3_fillcell
 
-# Timing ECO on the routed database (flow/eco.tcl). ORFS's run target ends with tee, so the
-# stage passes only on the script's last line.
+# Timing ECO on the routed database in two sessions: flow/eco.tcl reads the extracted timing and
+# writes a change list, flow/eco_route.tcl makes it on the route stage's database and reroutes
+# what it touched. ORFS's run target ends with tee, so each session passes only on its last line.
+ECO_INPUTS = flow/eco.tcl flow/eco_route.tcl flow/eco_common.tcl flow/vt_swap.tcl flow/port_registers.tcl \
+	flow/outline.tcl
 eco: route
-	$(STAGE) eco $(FLOW_STAMPS) $(FLOW_RESULTS)/5_route.odb "flow/eco.tcl flow/hold_swap.tcl flow/port_registers.tcl flow/outline.tcl" "route" -- \
+	$(STAGE) eco $(FLOW_STAMPS) $(FLOW_RESULTS)/5_route.odb "$(ECO_INPUTS)" "route" -- \
 		sh -c '$(ORFS) NUM_CORES=$(ROUTE_CORES) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run && \
-		grep -q "^eco: done" $(FLOW_LOGS)/5_4_eco.log'
+		grep -q "^eco: changes written" $(FLOW_LOGS)/5_4_eco.log && \
+		$(ORFS) NUM_CORES=$(ROUTE_CORES) RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route run && \
+		grep -q "^eco: done" $(FLOW_LOGS)/5_4_eco_route.log'
 
 # The ECO stage writes 5_route.odb and its SDC, which the final stage takes.
 final: eco
