@@ -3,9 +3,6 @@
 # flow/eco_route.tcl makes on a fresh copy of the route stage's database. The extraction here
 # drops the router's patches from the wires of this session (runs/eco_stage.rst), so nothing of
 # this session's database is written.
-source $::env(SCRIPTS_DIR)/load.tcl
-source [file join [file dirname [info script]] outline.tcl]
-source [file join [file dirname [info script]] vt_swap.tcl]
 source [file join [file dirname [info script]] eco_common.tcl]
 load_design 5_3_fillcell.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]

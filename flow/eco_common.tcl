@@ -1,5 +1,8 @@
 # Procedures shared by the ECO stage's two sessions: flow/eco.tcl, which reads the timing and
 # decides the changes, and flow/eco_route.tcl, which makes them on the route stage's database.
+source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] outline.tcl]
+source [file join [file dirname [info script]] vt_swap.tcl]
 
 set ::report_lines {}
 

@@ -2,9 +2,6 @@
 # flow/eco.tcl on a fresh copy of the route stage's database, legalizes only the new and resized
 # cells, reroutes only the nets whose pins changed, and writes 5_route.odb. The wiring is never
 # extracted before it is written, since extraction drops the router's patches in the session.
-source $::env(SCRIPTS_DIR)/load.tcl
-source [file join [file dirname [info script]] outline.tcl]
-source [file join [file dirname [info script]] vt_swap.tcl]
 source [file join [file dirname [info script]] eco_common.tcl]
 load_design 5_3_fillcell.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]

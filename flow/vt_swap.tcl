@@ -26,44 +26,50 @@ proc master_footprint {master} {
     return $::master_footprints($name)
 }
 
-# The same cell at the next slower threshold voltage with the same footprint, or "".
+# The same cell at the next threshold voltage along STEPS (a dict from one flavour to the next)
+# with the same footprint, or "".
+proc vt_twin {master steps} {
+    if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} [$master getName] -> stem vt] || ![dict exists $steps $vt]} {
+        return ""
+    }
+    set twin [[ord::get_db] findMaster "${stem}[dict get $steps $vt]"]
+    if {$twin eq "NULL" || [master_footprint $twin] ne [master_footprint $master]} {
+        return ""
+    }
+    return $twin
+}
+
 proc slower_twin {master} {
-    if {![regexp {^(.*_ASAP7_75t_)(SL|L)$} [$master getName] -> stem vt]} {
-        return ""
-    }
-    set twin [[ord::get_db] findMaster "${stem}[dict get {SL L L R} $vt]"]
-    if {$twin eq "NULL" || [master_footprint $twin] ne [master_footprint $master]} {
-        return ""
-    }
-    return $twin
+    return [vt_twin $master {SL L L R}]
 }
 
-# The same cell at the next faster threshold voltage with the same footprint, or "".
 proc faster_twin {master} {
-    if {![regexp {^(.*_ASAP7_75t_)(R|L)$} [$master getName] -> stem vt]} {
-        return ""
-    }
-    set twin [[ord::get_db] findMaster "${stem}[dict get {R L L SL} $vt]"]
-    if {$twin eq "NULL" || [master_footprint $twin] ne [master_footprint $master]} {
-        return ""
-    }
-    return $twin
+    return [vt_twin $master {R L L SL}]
 }
 
-# Setup slack at the worst signal pin of an instance, in the SDC's unit (ps). A register's data
-# inputs count, since a swap changes its setup time as well as its clock-to-output delay.
-proc instance_setup_slack {inst} {
+# Slack at the worst signal pin of an instance, in the SDC's unit (ps): PROPERTY slack_max for
+# setup, slack_min for hold. A register's data inputs count, since a swap changes its setup and
+# hold times as well as its clock-to-output delay.
+proc instance_slack {inst property} {
     set worst 1e9
     foreach iterm [$inst getITerms] {
         if {[$iterm getSigType] in {POWER GROUND CLOCK} || [[$iterm getMTerm] getName] eq "CLK"} continue
         if {![$iterm isOutputSignal] && ![$iterm isInputSignal]} continue
         set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
         if {![llength $pin]} continue
-        set slack [get_property $pin slack_max]
+        set slack [get_property $pin $property]
         if {$slack eq "" || $slack eq "INF"} continue
         set worst [expr {min($worst, $slack)}]
     }
     return $worst
+}
+
+proc instance_setup_slack {inst} {
+    return [instance_slack $inst slack_max]
+}
+
+proc instance_hold_slack {inst} {
+    return [instance_slack $inst slack_min]
 }
 
 # Database names of the cells that drive the pins of a path, the launching register first. The
@@ -80,15 +86,19 @@ proc path_cells {path} {
     return $cells
 }
 
-# Swaps cells on setup paths below MARGIN_PS at the slow corner for a faster twin, keeping KEEP_PS
-# of hold slack at the fast corner on every swapped cell. Each swap takes the cell with the most
-# hold slack on the path. Returns the number of swaps.
-proc setup_vt_swap {margin_ps keep_ps max_rounds} {
+# Swaps cells on the worst paths of one kind for a threshold-voltage twin, one cell a path a round:
+# DELAY max at the slow corner or min at the fast one, paths under MARGIN_PS. TWIN names the proc
+# that gives a cell's twin, KEPT the proc that reads the slack that the swap must keep: the cell
+# with the most of it takes the swap, which stays only where KEEP_PS / 2 is left afterwards.
+# Returns the number of swaps. A timing query invalidates the paths that find_timing_paths
+# returned, so each round first reads the cells of every path.
+proc vt_swap_paths {delay margin_ps keep_ps max_rounds twin kept tag} {
     set block [ord::get_db_block]
+    set corner [dict get {max slow min fast} $delay]
     set swaps 0
     for {set round 1} {$round <= $max_rounds} {incr round} {
         set paths {}
-        foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 2000 \
+        foreach path [find_timing_paths -path_delay $delay -corner $corner -group_path_count 2000 \
                 -endpoint_path_count 1 -slack_max $margin_ps] {
             lappend paths [list [get_property $path slack] [path_cells $path]]
         }
@@ -101,77 +111,27 @@ proc setup_vt_swap {margin_ps keep_ps max_rounds} {
             foreach name $cells {
                 set inst [$block findInst $name]
                 if {$inst eq "NULL" || $name in $done} continue
-                if {[faster_twin [$inst getMaster]] eq ""} continue
-                set slack [instance_hold_slack $inst]
-                if {$slack > $best_slack} {
-                    set best $inst
-                    set best_slack $slack
-                }
-            }
-            if {$best eq ""} continue
-            set twin [faster_twin [$best getMaster]]
-            puts [format "setup_swap: %s %s -> %s (hold slack %.1f ps, setup slack %.1f ps)" \
-                [$best getName] [[$best getMaster] getName] [$twin getName] $best_slack $path_slack]
-            set old_master [[$best getMaster] getName]
-            replace_cell [$best getName] [$twin getName]
-            lappend done [$best getName]
-            set after [instance_hold_slack $best]
-            if {$after < $keep_ps / 2.0} {
-                replace_cell [$best getName] $old_master
-                puts [format "setup_swap: %s back to %s (hold slack %.1f ps)" [$best getName] $old_master $after]
-                continue
-            }
-            incr swaps
-        }
-        if {![llength $done]} break
-    }
-    return $swaps
-}
-
-# Swaps cells on hold paths below MARGIN_PS at the fast corner, keeping KEEP_PS of setup slack on
-# every swapped cell. Returns the number of swaps. A timing query invalidates the paths that
-# find_timing_paths returned, so each round first reads the cells of every path.
-proc hold_vt_swap {margin_ps keep_ps max_rounds} {
-    set block [ord::get_db_block]
-    set swaps 0
-    for {set round 1} {$round <= $max_rounds} {incr round} {
-        set paths {}
-        foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 2000 \
-                -endpoint_path_count 1 -slack_max $margin_ps] {
-            set cells {}
-            lappend paths [list [get_property $path slack] [path_cells $path]]
-        }
-        if {![llength $paths]} break
-        set done {}
-        foreach path $paths {
-            lassign $path path_slack cells
-            set best ""
-            set best_slack $keep_ps
-            foreach name $cells {
-                set inst [$block findInst $name]
-                if {$inst eq "NULL" || $name in $done} continue
-                set master [$inst getMaster]
                 # The launching register is a candidate too: its clock-to-output delay is on
                 # every path that it starts.
-                if {[slower_twin $master] eq ""} continue
-                set slack [instance_setup_slack $inst]
+                if {[$twin [$inst getMaster]] eq ""} continue
+                set slack [$kept $inst]
                 if {$slack > $best_slack} {
                     set best $inst
                     set best_slack $slack
                 }
             }
             if {$best eq ""} continue
-            set twin [slower_twin [$best getMaster]]
-            puts [format "hold_swap: %s %s -> %s (setup slack %.1f ps, hold slack %.1f ps)" \
-                [$best getName] [[$best getMaster] getName] [$twin getName] $best_slack $path_slack]
+            set new_master [$twin [$best getMaster]]
+            puts [format "%s: %s %s -> %s (kept slack %.1f ps, path slack %.1f ps)" $tag \
+                [$best getName] [[$best getMaster] getName] [$new_master getName] $best_slack $path_slack]
             set old_master [[$best getMaster] getName]
-            replace_cell [$best getName] [$twin getName]
+            replace_cell [$best getName] [$new_master getName]
             lappend done [$best getName]
-            # Swaps on one path share its setup slack, so each is checked once made.
-            set after [instance_setup_slack $best]
+            # Swaps on one path share its slack, so each is checked once made.
+            set after [$kept $best]
             if {$after < $keep_ps / 2.0} {
                 replace_cell [$best getName] $old_master
-                puts [format "hold_swap: %s back to %s (setup slack %.1f ps)" [$best getName] $old_master $after]
+                puts [format "%s: %s back to %s (kept slack %.1f ps)" $tag [$best getName] $old_master $after]
                 continue
             }
             incr swaps
@@ -181,19 +141,14 @@ proc hold_vt_swap {margin_ps keep_ps max_rounds} {
     return $swaps
 }
 
-# Hold slack at the fast corner at the worst signal pin of an instance, in ps.
-proc instance_hold_slack {inst} {
-    set worst 1e9
-    foreach iterm [$inst getITerms] {
-        if {[$iterm getSigType] in {POWER GROUND CLOCK} || [[$iterm getMTerm] getName] eq "CLK"} continue
-        if {![$iterm isOutputSignal] && ![$iterm isInputSignal]} continue
-        set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
-        if {![llength $pin]} continue
-        set slack [get_property $pin slack_min]
-        if {$slack eq "" || $slack eq "INF"} continue
-        set worst [expr {min($worst, $slack)}]
-    }
-    return $worst
+# Hold paths below MARGIN_PS at FF take slower cells that keep KEEP_PS of setup slack at SS.
+proc hold_vt_swap {margin_ps keep_ps max_rounds} {
+    return [vt_swap_paths min $margin_ps $keep_ps $max_rounds slower_twin instance_setup_slack hold_swap]
+}
+
+# Setup paths below MARGIN_PS at SS take faster cells that keep KEEP_PS of hold slack at FF.
+proc setup_vt_swap {margin_ps keep_ps max_rounds} {
+    return [vt_swap_paths max $margin_ps $keep_ps $max_rounds faster_twin instance_hold_slack setup_swap]
 }
 
 # A name as the timer prints it, made a pattern for get_pins: brackets are literal. The database

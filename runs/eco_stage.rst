@@ -43,8 +43,8 @@ That pass is also slow and large. It visits the whole design even when 33 nets a
        Completing 30% with 848871 violations.
        elapsed time = 00:27:45, memory = 29233.60 (MB).
 
-What the stage does now
------------------------
+What the stage did in that run
+------------------------------
 
 - It removes the fillers first, and then records every cell and its master.
 - A port register is moved to another clock leaf only when it comes within 2 ps of the skew window (5% of the period, 44.45 ps). The clock walk stays on one thread.
@@ -146,3 +146,31 @@ The stage's lines of trial 4:
    eco: no cell added, moved or resized, routing kept as it is
    eco: kept fast: setup WNS 338.3 ps, hold WNS -3.0 ps
    eco: 22 swaps written onto the route stage's database
+
+The stage in two sessions
+-------------------------
+
+Trial 3 showed that the session's extraction drops the router's patches from its wires. Every rewiring trial had extracted before routing in the same session, so the stage is now split (commit ea0f148):
+
+- ``flow/eco.tcl`` extracts, reads the timing, makes the swaps and, with ``ECO_REWIRE=1``, the rewiring repairs, and writes them as a change list (``5_4_eco_changes.tcl``: other masters, new cells with their places, removed cells, new nets, and every pin of each net whose pins changed). Nothing of that session's database is written.
+- ``flow/eco_route.tcl`` reads the route stage's database afresh and makes the list. Swaps that keep the footprint are made in place, with every wire and filler kept; other changes are legalized with every other cell locked, their nets reopened, routed, filled and checked as before. It writes ``5_route.odb`` first and then extracts the written wiring for the report.
+- New swaps (``flow/vt_swap.tcl``): cells on setup paths under 5 ps at SS go to a faster twin where they keep 10 ps of hold slack at FF, and the driver of a net over the slew limit goes to a faster twin where that alone clears the net (runs/slew_repair.rst). Swap candidates are found by their database names, which keep brackets escaped; the timer's names had missed every register with a bracketed name.
+
+Three trials on the release database, each from the route stage's result, 4 threads:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 50
+
+   * - Trial
+     - Stage as run
+     - Result
+   * - 5
+     - ``ECO_REWIRE=1``, setup margin 0
+     - 22 hold swaps, 1 slew swap, 1 BUFx24 and 10 hold buffers; 11 cells moved 25.5 um in all; 22 nets reopened or new, 70 open for the router; the router's first pass grew to 11.2 GB in five minutes and was stopped (runs/slew_repair.rst)
+   * - 6
+     - swaps only, setup margin 0
+     - 23 swaps made in place; after: setup +1.8 ps SS, hold -3.0 ps FF in OpenROAD, 32 slew misses (40 before)
+   * - 7
+     - swaps only, setup margin 5 ps (the committed default)
+     - 24 swaps in place; one MAJx2 RVT to LVT; after, on the written database: setup +7.2 ps SS, hold -3.0 ps FF in OpenROAD, 32 slew misses
