@@ -9,6 +9,8 @@ foreach {layer adjustment} $::env(ROUTING_ADJUSTMENTS) {
 
 # REPAIR MARGINS
 # Three pins missed the 0.32 ns slew limit at the fast corner by 0.6 ps after extraction, so
-# slew and capacitance are repaired here to 10% inside the limits.
-set ::env(SLEW_MARGIN) 10
+# capacitance is repaired here to 10% inside the limit. Slew goes to 25% inside: with 10%, the
+# release run's extraction read 0.331 ns on a buffer's 94 loads and 0.357 ns on a register's
+# output, so the estimate on global-route wires read those nets at least 15% and 24% low.
+set ::env(SLEW_MARGIN) 25
 set ::env(CAP_MARGIN) 10
