@@ -269,8 +269,8 @@ The first whole sign-off (runs/signoff_final.rst) was read class by class agains
    * - C3
      - The ECO stage let every cell move and kept every net's guides, so two hold buffers became 246 cells, 252.9 um of movement and 1,331 reopened nets, and the router counted 831,999 violations (runs/eco_stage.rst).
      - major
-     - Unchanged cells are locked, new cells legalize within 10 um, only changed nets are reopened and the guides of kept nets are cleared. A routed database that needs no repair passes through unchanged. The incremental router pass itself is not solved.
-     - ``make signoff``, release run: the route stage was clean and the stage kept its routing with 22 threshold-voltage swaps. A repair that needs new wires still has no converging router pass: open (runs/eco_stage.rst)
+     - Unchanged cells are locked, new cells legalize within 10 um, only changed nets are reopened and the guides of kept nets are cleared. The stage runs in two sessions: the first extracts and decides, the second makes the change list on a fresh copy of the routed database, swaps in place with every wire kept. The incremental router pass itself is not solved.
+     - ``make signoff``, closure run (runs/signoff_closure.rst): 30 threshold-voltage swaps made in place, routing kept, sign-off's routing and LVS pass. A repair that needs new wires still has no converging router pass: open (runs/eco_stage.rst, trial 5)
    * - C4
      - The four-state reset simulation passed with ``reg_rdata[31:16]`` and one ``seed_data`` bit unknown at the end, where the interface specifies 0 for the first.
      - minor
@@ -294,5 +294,5 @@ The first whole sign-off (runs/signoff_final.rst) was read class by class agains
    * - C8
      - Three pins at FF slewed 0.3206 ns against 0.32 ns after extraction; the flow had repaired slew on the estimate without margin.
      - minor
-     - Slew and capacitance are repaired 10% inside their limits at global route.
-     - sign-off's ``electrical``, release run: 40 pins over at SS (0.360 ns at worst) and 22 at FF (0.328 ns): open
+     - Slew is repaired 25% inside its limit at global route, the shortfall of the estimate measured on the release run's two failing nets, and capacitance 10% inside; the ECO stage swaps a net's driver to a faster twin where that alone clears the net (runs/slew_repair.rst).
+     - sign-off's ``electrical``: release run 40 pins over at SS (0.360 ns at worst) and 22 at FF; closure run (runs/signoff_closure.rst) pass, 0.293 ns at worst at SS, on a net that no repair step holds below the limit

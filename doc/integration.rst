@@ -3,7 +3,7 @@ Albion-HSU integration
 
 Albion-HSU is one flat ASAP7 hard macro with an L-shaped outline. The chip places three instances, one for each endcap sector, and puts a cluster builder in the notch of each, where it takes the seed port over the inner edge of the L. Every instance is the same layout and uses the same views. This note gives what the chip needs from the block and what the block assumes of the chip.
 
-One run gives the figures below: the release run of runs/signoff_release.rst. The views, the pin coordinates and the clock insertion delays come from ``make views`` on its final database (the views run), and the timing, drop and power figures from its whole sign-off (the sign-off run). Figures that involve the SRAM macros rest on their abstract, typical-only views and are estimates.
+One run gives the figures below: the closure run of runs/signoff_closure.rst. The views, the pin coordinates and the clock insertion delays come from ``make views`` on its final database (the views run), and the timing, drop and power figures from its whole sign-off (the sign-off run). Figures that involve the SRAM macros rest on their abstract, typical-only views and are estimates.
 
 Outline
 -------
@@ -94,16 +94,16 @@ Each clock has its own buffered tree inside the block, and the ten SRAM clock pi
 ===========  =========  ======  =================  =================  =================
 Clock        Registers  Figure  SS                 TT                 FF
 ===========  =========  ======  =================  =================  =================
-core_clk     9,257      mean    311.2 ps           239.3 ps           198.0 ps
-\                       range   265.9 to 347.3 ps  204.9 to 272.0 ps  169.8 to 230.1 ps
-cfg_clk      61         mean    68.0 ps            52.6 ps            43.7 ps
-\                       range   66.5 to 69.8 ps    51.2 to 54.4 ps    42.2 to 45.4 ps
-SRAM taps    10         range   252.4 to 305.0 ps  191.1 to 229.3 ps  155.8 to 185.7 ps
+core_clk     9,257      mean    311.0 ps           239.2 ps           197.9 ps
+\                       range   266.6 to 347.8 ps  205.5 to 271.9 ps  170.0 to 229.8 ps
+cfg_clk      61         mean    68.1 ps            52.7 ps            43.8 ps
+\                       range   66.4 to 70.1 ps    51.1 to 54.6 ps    42.1 to 45.7 ps
+SRAM taps    10         range   252.2 to 304.1 ps  191.0 to 228.7 ps  155.7 to 185.1 ps
 ===========  =========  ======  =================  =================  =================
 
 The chip should balance each instance's clock pin to its neighbours with the mean insertion, because the port budgets count from the mean clock arrival at the block's registers. The timing models already contain the insertion in every arc, with the SDC's derates. They carry no source latency.
 
-At sign-off in the release run, every register on a port path lies within 44.45 ps (5% of the period) of the mean arrival at every corner; the tree stage moved 31 of them to a nearer leaf so that this holds without a later move. Every SRAM clock leads the earliest register that drives it by 53.9 ps or more at FF after the tree stage's repair (its own report), and the taps are described in runs/clock_tree_sram_taps.rst. The lead is an estimate, since it rests on the SRAMs' typical views.
+At sign-off in the closure run, every register on a port path lies within 44.45 ps (5% of the period) of the mean arrival at every corner; the tree stage moved 31 of them to a nearer leaf so that this holds without a later move. Every SRAM clock leads the earliest register that drives it by 53.9 ps or more at FF after the tree stage's repair (its own report), and the taps are described in runs/clock_tree_sram_taps.rst. The lead is an estimate, since it rests on the SRAMs' typical views.
 
 Port budgets
 ------------
@@ -154,7 +154,7 @@ Chain  Clock     Input            Output            Flops   At the output
 7      cfg_clk   ``scan_in[7]``   ``scan_out[7]``   61      inverted
 =====  ========  ===============  ================  ======  =========================
 
-A bit shifted in at edge k leaves after edge k + length - 1. The chain lengths are from the flow's chain order, and the scan shift simulation of the final netlist passes every chain (runs/signoff_release.rst).
+A bit shifted in at edge k leaves after edge k + length - 1. The chain lengths are from the flow's chain order, and the scan shift simulation of the final netlist passes every chain (runs/signoff_closure.rst).
 
 The chains shift at 100 MHz, with both clocks at 10 ns. In functional operation ``scan_en`` must be held low, and the functional SDC holds it at 0 by case analysis.
 
@@ -165,7 +165,7 @@ Supplies
 
 ``VDD`` and ``VSS`` are pins on M9, 27 straps each, 1.6 um wide, running north and south over the core from y = 1.071 um to 180.369 um at a pitch of 10.8 um per net, the two nets interleaved. The 11 straps of each net east of the notch's x stop at y = 107.81 um. The chip joins them from above, or with its own M9 where its grid meets them. Inside, an M8 mesh at the same pitch and M7, M6 and M5 straps take the supply down to the rails on M1 and M2.
 
-The block's share of the chip's static drop is 2.5% per rail (the sign-off limit). The sign-off run reads 1.49% on VDD, worst at (139.8, 128.8) um, and 1.83% on VSS, worst at (139.6, 119.3) um, both at the east edge of the lane array beside the ``u_peak`` line buffers, with each rail fed at its 27 M9 pin shapes as ideal sources (runs/ir_drop_release.png). The chip's own drop to those pins adds to it. These are estimates, because they rest on the SRAMs' abstract views and the limits' fixed SRAM power.
+The block's share of the chip's static drop is 2.5% per rail (the sign-off limit). The sign-off run reads 1.49% on VDD, worst at (139.8, 128.8) um, and 1.83% on VSS, worst at (139.6, 119.3) um, both at the east edge of the lane array beside the ``u_peak`` line buffers, with each rail fed at its 27 M9 pin shapes as ideal sources (runs/ir_drop_closure.png). The chip's own drop to those pins adds to it. These are estimates, because they rest on the SRAMs' abstract views and the limits' fixed SRAM power.
 
 Power
 -----
@@ -234,7 +234,7 @@ The models are written from an SDC without ``set_driving_cell``, because ``write
 What was run
 ~~~~~~~~~~~~
 
-``make views`` and ``make views-check`` ran on the final database of the release run, and ``make views-fails`` after them. Every check passed, and the check failed on each of the six broken copies with its own message.
+``make views`` and ``make views-check`` ran on the final database of the closure run, at commit b863d9a, and ``make views-fails`` after them. Every check passed, and the check failed on each of the six broken copies with its own message.
 
 ==============================  ==============================================================================
 Check                           Result on the views run
@@ -244,8 +244,8 @@ abstract in OpenROAD            685 signal pins on the L's edges, 736 obstructio
 text                            685 ports in the netlists, the abstract and every model, 1,214 budgeted arcs
                                 in each model, SPEF ports equal, GDS top ``albion_hsu`` with empty SRAM cells
 OpenSTA, func at TT             no unmatched name, 1,075 drivers without parasitics and none with a load;
-                                setup +244.3 ps, hold +12.4 ps
-OpenSTA, shift at TT            no unmatched name; setup +708.9 ps, hold +12.4 ps
+                                setup +259.4 ps, hold +12.3 ps
+OpenSTA, shift at TT            no unmatched name; setup +720.5 ps, hold +12.3 ps
 ==============================  ==============================================================================
 
 The 1,075 drivers without parasitics drive nothing: load cells of the clock tree, unused line-buffer outputs and the unread ``reg_wdata`` bits. The slacks are read with the views' SDC, which has no driving cell, so they are not sign-off figures.

@@ -28,6 +28,8 @@ route_congestion      global route        +0.7     0        -11.3      0        
 hold_margin           analysis                                                                         step to extraction per endpoint class
 scan_enable_timing    early sign-off                                                                   four forms of the scan_en crossing
 signoff_release       GDS, sign-off       +1.8     0        +6.2       0 (4)     0       46,884 logic  release 1.0: SIGNOFF OPEN, slew
+slew_repair           detailed route                                   0 (4)     0       59,400 (4)    slew 25% inside at global route
+signoff_closure       GDS, sign-off       +6.7     0        +7.5       0 (4)     0       46,884 logic  SIGNOFF PASS, 27 checks
 ====================  ==================  =======  =======  =========  ========  ======  ============  ======================================
 
 (1) before the clock tree, at the fast corner.

@@ -2,11 +2,11 @@
 
 Albion-HSU is the seed-finding histogram unit of the endcap calorimeter trigger ASIC, one for each 120-degree sector. It adds the four stage-1 partial histograms of its sector (36 r/z rows by 96 phi bins of 16-bit energy) with saturation, smooths the sum in phi over a per-row width and in r/z, and sends the 3x3 local maxima that pass a per-row threshold as seed records, up to two a cycle. It is one flat ASAP7 macro with an L-shaped outline, six phi lanes, ten SRAM macros and full scan, clocked at 1.125 GHz.
 
-<img src="runs/final_layout.png" width="480" alt="Routed layout of the release run, the flow's routing view: line buffers left and centre, the lane array between them, store SRAMs in the south-east arm, the notch empty">
+<img src="runs/closure_layout.png" width="480" alt="Routed layout of the closure run, the flow's routing view: line buffers left and centre, the lane array between them, store SRAMs in the south-east arm, the notch empty">
 
-**The design is not signed off: SIGNOFF OPEN, with one open item.** `make signoff` built it from a clean checkout to GDS at 889 ps with six lanes, full scan, clock trees and detailed routing run to zero violations, and the whole sign-off in both modes passes 26 checks and leaves `electrical` open: 40 pins at SS and 22 at FF slew over the 0.32 ns limit, 0.360 ns at worst (runs/signoff_release.rst). Setup and hold are met at every corner in both modes, routing, DRC and LVS are clean, the static drop is 1.49% and 1.83% against 2.5%, and the own checks pass. The ECO stage keeps the routed database as it is and repairs hold only by threshold-voltage swaps; a repair that needs new wires, such as the slew buffers, has no converging incremental router pass yet (runs/eco_stage.rst).
+**SIGNOFF PASS for `albion_hsu`** from one `make signoff` at commit b863d9a (runs/signoff_closure.rst): GDS at 889 ps with six lanes, full scan, clock trees and detailed routing run to zero violations; all 27 applicable checks of the whole sign-off pass in both modes at SS, TT and FF, `signoff/pending` is empty, and the own checks pass. Setup is met by 6.7 ps at SS and hold by 7.5 ps at FF, the worst slew is 0.293 ns against 0.32 ns, routing, DRC and LVS are clean, and the static drop is 1.49% and 1.83% against 2.5% (estimate). The run's clone took the results of the stages up to the clock tree from the release run's build, equal by content; global routing, detailed routing, the ECO stage, the final stage and sign-off ran in it.
 
-Release 1.0 (tag `v1.0`) rests on the release run of runs/signoff_release.rst: `make signoff` from a clean checkout of commit 0a0dac7, brought to commit 29d4b65 for the ECO stage with every earlier stage up to date by content, then `make views`, `make views-check` and `make views-fails` on its final database, and one `signoff run --release`, whose verdict is SIGNOFF FAIL on `electrical` alone, since the release bars allow nothing open. The release commit changes no flow or sign-off input after 29d4b65.
+Release 1.0 (tag `v1.0`) was not signed off: its run (runs/signoff_release.rst) left `electrical` open with 40 pins over the slew limit, and `signoff run --release` gave SIGNOFF FAIL on that item alone. Global routing now repairs slew 25% inside the limit, the shortfall of the estimate measured on those two nets (runs/slew_repair.rst).
 
 ## RTL freeze
 
@@ -22,25 +22,25 @@ The RTL is frozen at six lanes with the sum register in each lane (runs/kernel_s
 
 ## Targets and results
 
-Figures come from the release run of runs/signoff_release.rst (`make signoff` from a clean checkout of commit 0a0dac7 with the ECO stage of commit 29d4b65; sign-off at SS, TT and FF with extracted parasitics) unless the source says otherwise.
+Figures come from the closure run of runs/signoff_closure.rst (`make signoff` at commit b863d9a; sign-off at SS, TT and FF with extracted parasitics) unless the source says otherwise.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, setup | 889 ps (1.125 GHz) | WNS +1.8 ps at SS, TNS 0, in func; +623.5 ps in shift | sign-off `slack` |
-| Hold | met at every corner | +6.2 ps at FF, +15.1 ps TT, +25.1 ps SS, both modes | sign-off `slack` |
-| Port registers against the mean arrival | within 44.45 ps | 34.0 ps at SS, 29.7 ps TT, 27.4 ps FF (`u_merge.port_data_q[0][51]`) | sign-off `clocks` |
+| Core clock, setup | 889 ps (1.125 GHz) | WNS +6.7 ps at SS, TNS 0, in func; +645.3 ps in shift | sign-off `slack` |
+| Hold | met at every corner | +7.5 ps at FF, +14.6 ps TT, +24.2 ps SS, both modes | sign-off `slack` |
+| Port registers against the mean arrival | within 44.45 ps | 34.3 ps at SS, 29.9 ps TT, 27.5 ps FF (`u_merge.port_data_q[0][51]`) | sign-off `clocks` |
 | SRAM clock lead at FF | at least 45 ps | 53.9 ps or more for all ten macros after the tree (estimate) | `4_1_cts.log`, SRAM clock leads |
-| Slew | at most 0.32 ns | 0.360 ns at SS on 40 pins, 0.328 ns at FF on 22; 0.319 ns at TT | sign-off `electrical` |
-| Capacitance | Liberty's limits | met, 16.96 fF against 23.04 fF at worst | sign-off `electrical` |
+| Slew | at most 0.32 ns | 0.293 ns at SS, 0.279 ns TT, 0.285 ns FF, on one buffer's net to 94 pins that no repair step holds below the limit (runs/slew_repair.rst) | sign-off `electrical` |
+| Capacitance | Liberty's limits | met, 18.50 fF against 23.04 fF at worst (FF) | sign-off `electrical` |
 | Event rate | at most 675 cycles, max(432, 3456 / LANES) | 576 cycles at six lanes | sign-off `goals`, bench `workload` |
 | Seed latency | at most 22 cycles | 19 cycles worst | bench `dense` |
 | Starting utilization | 53% of the L | 52.8% of the L, 44.4% of the box; 55.0% of the L placed | `scripts/check_floorplan.py` on the final database |
-| SLVT share | at most 28% of cells | 7.7% of 59,799 cells | `scripts/slvt_share.py` on the final database |
+| SLVT share | at most 28% of cells | 7.7% of 59,820 cells | `scripts/slvt_share.py` on the final database |
 | Placed cells | about 48,000 | 46,884 logic cells, buffers and ties aside; 50,304 synthesized | sign-off `size` |
 | Coverage | 90% of lines and branches | 99.2% and 98.4% | sign-off `coverage` |
 | Mutants | 85% of all, 70% of control | 29 of 30 and 20 of 20 | sign-off `mutants` |
-| Signal layers | M1 to M7 | M2 to M7, 577,740 um of wire | sign-off `routing` |
-| Routing | clean | router 0 after six passes; sign-off 0 violations, 0 shorts, 0 opens | sign-off `routing` |
+| Signal layers | M1 to M7 | M2 to M7, 577,761 um of wire | sign-off `routing` |
+| Routing | clean | router 0 after seven passes; sign-off 0 violations, 0 shorts, 0 opens | sign-off `routing` |
 | Static IR drop | at most 2.5% per rail | 1.49% VDD, 1.83% VSS (estimate) | sign-off `ir` |
 | Power | estimate | 84.4 mW at TT on the workload run (estimate) | sign-off `power` |
 | Scan | full scan, 7 + 1 chains | 7 chains of 1,322 or 1,323 flops on `core_clk` and 61 on `cfg_clk`; the shift simulation of the final netlist passes every chain | `scripts/scan_shift_sim` |
@@ -54,13 +54,12 @@ Figures that rest on the SRAM macros' abstract, typical-only views (timing into 
 
 ## Open items
 
-One row stands in `signoff/pending`, from the release run:
+`signoff/pending` holds no row. Open without a sign-off miss of its own:
 
-| Key | Figure |
-|---|---|
-| `albion_hsu:electrical` | slew over 0.32 ns on 40 pins at SS (0.360 ns at worst, the net of `u_store.store_data[83]`) and 22 at FF (0.328 ns, one placement buffer's net to 22 pins) |
-
-Its cause and the attempts so far are in runs/signoff_release.rst. Also open, without a sign-off miss of its own: the ECO stage's rewiring repairs (port-register moves, buffers, resizing) need an incremental router pass on the routed database that has not converged in any trial, so they are off by default (`ECO_REWIRE=1`), and the stage repairs only by swaps that keep every wire. The signoff `--release` run of the release commit is recorded in runs/signoff_release.rst.
+- The ECO stage's rewiring repairs (port-register moves, buffers, resizing) need an incremental router pass on the routed database that has not converged in any trial, so they are off by default (`ECO_REWIRE=1`), and the stage repairs only by threshold-voltage swaps that keep every wire (runs/eco_stage.rst).
+- The slew on `net9019` (one placement buffer to 94 pins) meets the limit by 8% on this routing without a repair step that holds it there; a routing like the release run's put it 3% over (runs/slew_repair.rst).
+- The router's first pass still counts some 16,000 violations, and the route stage takes about 2.5 hours (runs/route_congestion.rst).
+- `seed_data[7]` and `seed_data[36]` are unknown at the restart marker in the four-state reset simulation (runs/reset_unknowns.rst).
 
 ## Hand-off views
 
