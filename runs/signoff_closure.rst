@@ -138,6 +138,17 @@ They ran after sign-off in the same command, on the final netlist and database, 
 
 The 18 unknown data bits of the reset simulation are those of the release run: ``reg_rdata[15:0]``, ``seed_data[7]`` and ``seed_data[36]`` (runs/reset_unknowns.rst). ``make signoff`` ended with status 0.
 
+The release run
+---------------
+
+``signoff run signoff/albion_hsu.toml --release`` ran once on the same database, from the same clone at commit b863d9a (12 threads, its own output folder):
+
+.. code-block:: text
+
+   SIGNOFF PASS albion_hsu: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+``record`` compared the 18 figures of ``runs/signoff.csv`` with the run and passed. Release 1.1 rests on this run and the sign-off run above; its commit changes no flow or sign-off input after b863d9a.
+
 What this run does not show
 ---------------------------
 
