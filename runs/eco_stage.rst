@@ -174,3 +174,13 @@ Three trials on the release database, each from the route stage's result, 4 thre
    * - 7
      - swaps only, setup margin 5 ps (the committed default)
      - 24 swaps in place; one MAJx2 RVT to LVT; after, on the written database: setup +7.2 ps SS, hold -3.0 ps FF in OpenROAD, 32 slew misses
+
+Trial 8 ran the second session of trial 5 once more (the same change list on the release database, 4 threads), with one change that is not in the committed stage: the nets that keep their wires also keep their guides. The router then track-assigned all 601,109 guides, as in trial 1, and its first pass read:
+
+.. code-block:: text
+
+   Completing 10% with 0 violations.     elapsed time = 00:12:05, memory = 18758.75 (MB).
+   Completing 20% with 0 violations.     elapsed time = 00:18:19, memory = 24902.00 (MB).
+   Completing 30% with 282 violations.   elapsed time = 00:21:52, memory = 25946.71 (MB).
+
+Trial 1 also kept every guide but extracted in the same session, and counted 831,999 at 30%; the reworked run of the first section cleared the guides, also after extraction, and counted 848,871. Both counts of hundreds of thousands therefore came with an extraction in the session, and trial 8, without it, counted 282 at the same point. Trial 5, without extraction and with the guides cleared, was stopped before its first count, so whether it would have stayed small is not known. With the guides kept, the router redoes the whole first pass, at about the route stage's cost in time and memory. Trial 8 was still running when this record was written; its end count and the timing after it are not known here.

@@ -50,7 +50,7 @@ The ECO stage's buffers need the incremental detailed route that had not converg
    eco: 11 nets reopened, 11 new nets
    eco: detailed route attempt 1, 70 nets to route
 
-The 11 cells are one BUFx24 that ``repair_design`` put on ``net9019`` (it takes 87 of the 94 loads) and 10 hold buffers. The router's first pass then grew to 11.2 GB within five minutes of starting, before its first progress line, much as the earlier trials grew, and the run was stopped there, because the route stage's router ran beside it at 24 GB on a 47 GB machine. The fresh database did not keep the pass small, so the extraction is probably not its cause; the run ended before the router's first count, and the cause is still not found. Rewiring stays off by default (``ECO_REWIRE=1`` turns it on).
+The 11 cells are one BUFx24 that ``repair_design`` put on ``net9019`` (it takes 87 of the 94 loads) and 10 hold buffers. The router's first pass then grew to 11.2 GB within five minutes of starting, before its first progress line, and the run was stopped there, because the route stage's router ran beside it at 24 GB on a 47 GB machine. A later trial without extraction that kept every guide counted 282 violations at 30% of the first pass, where the trials with extraction had counted over 800,000, but redid the whole first pass (runs/eco_stage.rst, trial 8). Rewiring stays off by default (``ECO_REWIRE=1`` turns it on).
 
 Repair at global route with a measured margin
 ---------------------------------------------

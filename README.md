@@ -56,7 +56,7 @@ Figures that rest on the SRAM macros' abstract, typical-only views (timing into 
 
 `signoff/pending` holds no row. Open without a sign-off miss of its own:
 
-- The ECO stage's rewiring repairs (port-register moves, buffers, resizing) need an incremental router pass on the routed database that has not converged in any trial, so they are off by default (`ECO_REWIRE=1`), and the stage repairs only by threshold-voltage swaps that keep every wire (runs/eco_stage.rst).
+- The ECO stage's rewiring repairs (port-register moves, buffers, resizing) need an incremental router pass on the routed database that has not run to its end in any trial, so they are off by default (`ECO_REWIRE=1`), and the stage repairs only by threshold-voltage swaps that keep every wire. Without extraction in the routing session and with every guide kept, the router's first pass counted 282 violations at 30% where earlier trials counted over 800,000, but it redoes the whole pass (runs/eco_stage.rst, trial 8).
 - The slew on `net9019` (one placement buffer to 94 pins) meets the limit by 8% on this routing without a repair step that holds it there; a routing like the release run's put it 3% over (runs/slew_repair.rst).
 - The router's first pass still counts some 16,000 violations, and the route stage takes about 2.5 hours (runs/route_congestion.rst).
 - `seed_data[7]` and `seed_data[36]` are unknown at the restart marker in the four-state reset simulation (runs/reset_unknowns.rst).
