@@ -182,5 +182,7 @@ Trial 8 ran the second session of trial 5 once more (the same change list on the
    Completing 10% with 0 violations.     elapsed time = 00:12:05, memory = 18758.75 (MB).
    Completing 20% with 0 violations.     elapsed time = 00:18:19, memory = 24902.00 (MB).
    Completing 30% with 282 violations.   elapsed time = 00:21:52, memory = 25946.71 (MB).
+   Completing 50% with 282 violations.   elapsed time = 00:41:07, memory = 26704.62 (MB).
+   Completing 60% with 501 violations.   elapsed time = 00:52:32, memory = 27032.48 (MB).
 
-Trial 1 also kept every guide but extracted in the same session, and counted 831,999 at 30%; the reworked run of the first section cleared the guides, also after extraction, and counted 848,871. Both counts of hundreds of thousands therefore came with an extraction in the session, and trial 8, without it, counted 282 at the same point. Trial 5, without extraction and with the guides cleared, was stopped before its first count, so whether it would have stayed small is not known. With the guides kept, the router redoes the whole first pass, at about the route stage's cost in time and memory. Trial 8 was still running when this record was written; its end count and the timing after it are not known here.
+Trial 1 also kept every guide but extracted in the same session, and counted 831,999 at 30%; the reworked run of the first section cleared the guides, also after extraction, and counted 848,871. Both counts of hundreds of thousands therefore came with an extraction in the session, and trial 8, without it, counted 282 at the same point. Trial 5, without extraction and with the guides cleared, was stopped before its first count, so whether it would have stayed small is not known. With the guides kept, the router redoes the whole first pass, at about the route stage's cost in time and memory. Trial 8 was still in its first pass, at 60%, when this record was written and the session ended; its end count and the timing after it are not known here.
