@@ -274,7 +274,7 @@ eco-route: final eco-netlist
 		$(ORFS) FLOW_VARIANT=$(ECO_NAME) NUM_CORES=$(ROUTE_CORES) RUN_SCRIPT=$(CURDIR)/eco/counter_clear.tcl \
 			RUN_LOG_NAME_STEM=5_4_counter_clear run && \
 		grep -q "^eco: edits done" $(ECO_LOGS)/5_4_counter_clear.log && \
-		RESULTS_DIR=$(ECO_RESULTS) REPORTS_DIR=$(ECO_REPORTS) NUM_CORES=$(ROUTE_CORES) \
+		RESULTS_DIR=$(ECO_RESULTS) REPORTS_DIR=$(ECO_REPORTS) ECO_LOGS=$(ECO_LOGS) NUM_CORES=$(ROUTE_CORES) \
 			openroad -python -exit eco/counter_clear_route.py > $(ECO_LOGS)/5_4_counter_clear_route.log 2>&1 && \
 		grep -q "^eco: done" $(ECO_LOGS)/5_4_counter_clear_route.log'
 

@@ -40,6 +40,8 @@ Special nets, held pins' access cleared      52 violations                      
 
 With every net regular the router computes pin access afresh, finds markers all over the routed block (223 metal spacings on M1 and 471 on M2 in the first pass), and reworks every net near them, which is a whole detailed route of the block again. So the routing session holds every routed net as a special net, with its wire copied into special wires that the router only avoids, and routes the 25 open nets alone. Two faults of the router had to be worked round on the way. Its writer of access points crashed (SIGSEGV in ``dbITerm::setAccessPoint``) on the pins of the special nets, so their preferred access points are cleared. It also rewrote the wires of the special nets, so the first routed trial's final database had 61,763 nets without wires; each held net's own wire is now detached while the router runs and attached again afterwards, and the session checks that every held net gets its own wire back. ``signoff help closing`` describes a held-net route through DEF; this one stays in the database.
 
+The router keeps its spacing to special wires but does not check its corners against them. The first routing session therefore left 8 corner-to-corner spacings under 0.020 um (7 on M3, 1 on M2) between new wires and held ones, which the router counted as 0 and sign-off's routing check found (run at 053e395 below). A spacing rule of 0.024 um on the 25 nets did not converge (446, 171 and 150 violations after three passes). So the routing now goes in rounds, each an openroad process of its own because the router keeps its design between calls in one session: a routing session as above, then a check session that runs the router's own rule check (``check_drc``) on the result with every net regular again, over the open nets' wires and 2 um round them. Each marker that names an open net sends that net to the next round, whose session holds every other net, routes those nets again and puts a routing obstruction on each marker, 0.010 um wider on every side, so that the new wire keeps away from the held corner. The obstructions exist only in the routing sessions. The stage fails if a marker on an open net is left after six rounds, and it stays within the plan's 25 nets, since only open nets are routed again. Markers in the box that name no open net are release 1.1's own: the same check on release 1.1's final database over the same box gives the same 75 (the sign-off check of release 1.1, which reads the wires back through DEF and checks in overlapping strips, passes).
+
 The ECO run
 -----------
 
