@@ -249,7 +249,7 @@ ECO_RTL = $(patsubst rtl/%,$(CURDIR)/$(ECO_SOURCE)/rtl/%,$(sort $(wildcard rtl/*
 COUNTER_CLEAR_INPUTS = eco/counter_clear.tcl eco/counter_clear_route.py flow/eco_common.tcl flow/outline.tcl flow/vt_swap.tcl \
 	flow/route_layers.tcl
 
-.PHONY: eco-source eco-netlist eco-route eco-final eco-bench eco-function
+.PHONY: eco-source eco-netlist eco-route eco-final eco-bench eco-function eco-picture
 
 # The copy is made afresh each time. Stages that read it are redone only when its content changes.
 eco-source:
@@ -287,6 +287,12 @@ eco-final: eco-route
 VIEWS_RESULTS ?= $(ECO_RESULTS)
 VIEWS_STAGE ?= eco-final
 include $(PROJECT_ROOT)flow/views.mk
+
+# Picture of the ECO's area: cells, new cells, the open nets' wires and the routing rounds'
+# obstructions (runs/eco_counter_clear_layout.png is a copy).
+eco-picture: eco-route
+	openroad -python -exit eco/picture_shapes.py $(ECO_RESULTS) $(ECO_REPORTS)/eco_area_shapes.json
+	python3 eco/picture.py $(ECO_REPORTS)/eco_area_shapes.json $(ECO_REPORTS)/eco_area.png
 
 # The ECO configuration's function checks on the patched copy; CI runs the first.
 eco-bench: eco-source
