@@ -45,54 +45,52 @@ The router keeps its spacing to special wires but does not check its corners aga
 The ECO run
 -----------
 
-The run of record is ``make signoff`` at commit 053e395 in the closure run's clone, whose build holds release 1.1's stages (runs/signoff_closure.rst; its stages up to the clock tree came from the release run's build). Make found every release 1.1 stage up to date by content. The ECO's stages had been built by ``make signoff`` at 58e9978 in the same clone, with the same inputs, and were up to date too. That earlier invocation also ran release 1.1's ECO stage again, because a Makefile fault at e08b95d had named the counter clear inputs like release 1.1's and so removed that stage's stamp. It made the same 30 swaps as the closure run and wrote the same database, so the final stage stayed up to date. It was stopped before the ECO's sign-off, because a sign-off of the same stages in a scratch folder had found the frozen table's exception matching nothing.
+The run of record is ``make signoff`` at commit b38d92c in a clean clone, with an empty build and the locked limits beside the clone, on a machine that ran nothing else. It built release 1.1 from synthesis to GDS, signed it off, made the ECO, signed that off, and ran the own checks on both final databases, and exited 0 after 109 minutes (11:13 to 13:03 UTC):
 
-=================================  ==============================================================
-Stage (at 58e9978)                 Result
-=================================  ==============================================================
-Synthesis of the patched RTL       4.1 min, 50,455 cells, the ``equiv`` reference
-Edit session                       1.1 min: 12 cells, 64 pins moved, 25 nets opened
-Routing session                    6.2 min, of which the router 4.4 min at 12 threads, 6.3 GB
-Final and GDS                      7.6 min; the flow's own report reads setup +6.7 ps at SS and hold -3.5 ps at FF, where release 1.1's read +6.7 and -3.6 ps
-=================================  ==============================================================
+============================================  ==========================================================
+Stage                                         Result
+============================================  ==========================================================
+Release 1.1, synthesis to global route        19 min
+Release 1.1, detailed route                   46.4 min at 12 threads, 31.2 GB peak; 16,298, 2,527, 1,829, 76, 3, 3 and 0 violations after its seven passes, as in the closure run
+Release 1.1, fill, timing ECO, final          7 min; the timing ECO's swaps and routing as in the closure run
+ECO synthesis of the patched RTL              1.4 min, 50,455 cells, the ``equiv`` reference
+ECO edit session                              0.4 min: 12 cells, 64 pins moved, 25 nets opened
+ECO routing rounds                            5.0 min (below)
+ECO final and GDS                             3.5 min
+Sign-offs, then the own checks                release 1.1's began after its final stage, beside the ECO's stages; both done 26 min after the ECO's final
+============================================  ==========================================================
 
-These ran while release 1.1's sign-off took the rest of the machine. The router's passes on the 25 open nets:
+The routing rounds, each a routing session at 12 threads and a check session over the box (80.741, 23.321) to (140.341, 74.455) um:
 
-====  ==========
-Pass  Violations
-====  ==========
-0     52
-1     8
-2     9
-3     1
-4     1
-5     0
-====  ==========
+=====  ====  ==============================  =============================  ====================================
+Round  Nets  Router's passes (violations)    Markers in the box, on open    Time, routing and check
+=====  ====  ==============================  =============================  ====================================
+1      25    52, 8, 9, 1, 1, 0               83, 8 (corner spacings)        1.4 min router, 6.1 GB; 0.5 min check
+2      8     24, 2, 0                        78, 3 (corner spacings)        0.6 min router, 5.0 GB; 0.4 min check
+3      2     2, 0                            75, 0                          0.4 min router, 4.6 GB; 0.4 min check
+=====  ====  ==============================  =============================  ====================================
 
-A run of every stage from an empty build at one commit was begun at 569f60f. Its route stage counted 16,298 violations after the first pass, as the closure run did, and was killed by the kernel for want of memory during its second pass, while ECO trials and a sign-off ran beside it. It was not repeated.
-
-At 053e395 both sign-offs ran side by side, each with six jobs, in 47 minutes:
+The eight markers of round 1 are the corner spacings that sign-off's routing check found in the run at 053e395 (below), on the same pairs of nets. Round 2 routed those eight nets again with an obstruction on each marker and left three, on ``net7787`` (twice, against ``net9037``) and on ``u_regs.stray_reset_or_clear`` (against ``_42103_``); round 3 routed those two and left none. The 75 markers left in the box name no open net and equal the same check's count on release 1.1's final database over the same box. The picture of the ECO's area (``make eco-picture``, a target of the commit after the run, drawn from this run's ECO results) is runs/eco_counter_clear_layout.png: the 12 new cells in red, the open nets' wires by layer, and the 11 obstructions of the last two rounds as black squares.
 
 .. code-block:: text
 
    SIGNOFF PASS albion_hsu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-   OPEN  routing      5 of 7 items passed, 1897 s
-   OPEN  drc          3 of 4 items passed, 2829 s
-   SIGNOFF OPEN albion_hsu_eco (not signed off): 27 passed; open: routing, drc; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS albion_hsu_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-The ECO's frozen check kept ports, pins, pin order, outline, clock tree and placement with 0 changes each, and measured 12 cells added, 0 removed, 0 resized, 0 moved and 25 nets rerouted, which are the plan's counts (the check does not count fill cells). Its goals pass: ``cells_moved`` 0 (at most 0), ``cells_added`` 12 (at most 12), ``nets_rerouted`` 25 (at most 25). ``equiv`` proves the ECO netlist against the patched RTL as synthesized by itself (6 of 6), and ``rtl``, ``gatesim`` (the patched bench on both netlists), ``coverage`` (99.2% and 98.8%) and ``mutants`` (29 of 30 and 20 of 20) pass on the patched copy.
+Both records were written (``--record``, runs/signoff.csv). Release 1.1's figures equal the closure run's to the last digit. The ECO's sign-off passes ``routing`` (0 violations, 0 shorts, 0 of 61,788 signal nets open), ``drc`` (0 on 114 of 570 windows, the check's own sample; 60,845 markers of the stock deck against release 1.1's 60,825, which the check does not count) and ``lvs`` (0 shorts, 0 of 61,790 nets open). The frozen check kept ports, pins, pin order, outline, clock tree and placement with 0 changes each, and measured 12 cells added, 0 removed, 0 resized, 0 moved and 25 nets rerouted, which are the plan's counts (the check does not count fill cells). Its goals pass: ``cells_moved`` 0 (at most 0), ``cells_added`` 12 (at most 12), ``nets_rerouted`` 25 (at most 25). ``equiv`` proves the ECO netlist against the patched RTL as synthesized by itself, and ``rtl``, ``gatesim`` (the patched bench on both netlists), ``coverage`` (99.2% of lines, 98.8% of branches) and ``mutants`` (29 of 30 and 20 of 20) pass on the patched copy.
 
-The own checks ran on both final databases after the sign-offs. On release 1.1's they pass as in the closure run. On the ECO's, the scan shift simulation passes all eight chains (1,322 or 1,323 flops on ``core_clk``, 61 on ``cfg_clk``), the four-state reset simulation passes (0 control and 0 tied bits unknown, the same 18 data bits), and the SLVT share is 7.7% of 59,832 cells. The floorplan check failed there, because the Makefile of 053e395 gave it no floorplan database and the ECO's results hold none: ``FAIL: no database at .../counter_clear/2_floorplan.odb``. The next commit passes it release 1.1's floorplan database, which is the ECO's floorplan too, and the same check on the same database then passed (52.8% of the L at start, 55.0% placed, 2,544 sliced registers); that commit changes nothing else that the run read. ``make views-check`` passed on the release 1.2 views built by ``make views`` in the same clone.
+The own checks pass on both final databases. On the ECO's, the scan shift simulation passes all eight chains (1,322 or 1,323 flops on ``core_clk``, 61 on ``cfg_clk``, 64 bits each, 0 wrong), the four-state reset simulation passes (0 control and 0 tied bits unknown, the same 18 data bits as release 1.1), the SLVT share is 7.7%, and the floorplan check passes (52.8% of the L at start, 55.0% placed, 2,544 sliced registers). ``make views`` and ``make views-check`` were not run in this run; the release 1.2 views were last built and read back at 053e395 (doc/integration.rst).
 
 Before and after
 ----------------
 
-Sign-off's figures of the two runs of 053e395, release 1.1 and release 1.2 (``func`` mode unless named):
+Sign-off's figures of release 1.1 and release 1.2 from the run at b38d92c (``func`` mode unless named):
 
 ============================  =========================  =========================
 Figure                        Release 1.1                Release 1.2
 ============================  =========================  =========================
 Setup WNS, SS / TT / FF       +6.7 / +259.4 / +353.6 ps  +6.7 / +252.2 / +345.7 ps
+Setup TNS, every corner       0                          0
 Hold WNS, SS / TT / FF        +24.2 / +14.6 / +7.5 ps    +24.2 / +14.6 / +7.5 ps
 Setup WNS in shift, SS        +645.3 ps                  +645.4 ps
 Port registers from the mean  34.3 ps at SS              34.3 ps at SS
@@ -100,17 +98,25 @@ Worst slew, SS                0.293 ns                   0.293 ns
 Static drop (estimate)        1.83%                      1.83%
 Power, TT (estimate)          84.39 mW                   84.39 mW
 Placed cells                  59,820                     59,832
-Wire                          577,761 um                 578,056 um
-Router violations (sign-off)  0                          8
-DRC on the deck's sample      0                          1
+Wire                          577,761 um                 578,055 um
+Router violations (sign-off)  0                          0
+DRC on the deck's sample      0                          0
 ============================  =========================  =========================
 
 Setup at SS and hold at every corner are unchanged. Setup at TT and FF is 7.2 and 7.9 ps lower; which paths moved there was not looked into.
+
+The first run of the ECO
+------------------------
+
+The first run of record was ``make signoff`` at commit 053e395 in the closure run's clone, whose build held release 1.1's stages (runs/signoff_closure.rst); make found them up to date by content, and the ECO's stages had been built one commit earlier (58e9978) with the same inputs, while release 1.1's sign-off took the rest of the machine. Its ECO had one routing session, whose router passes on the 25 open nets were those of round 1 above. Release 1.1 gave SIGNOFF PASS with the figures above; the ECO gave ``SIGNOFF OPEN albion_hsu_eco (not signed off): 27 passed; open: routing, drc``, on the 8 corner spacings that round 1 now finds (wire 578,056 um). The own checks passed on both databases except the ECO's floorplan check, which the Makefile of that commit gave no floorplan database; the next commit passed it release 1.1's, and the check then passed. ``make views-check`` passed on the release 1.2 views of that run.
+
+A run of every stage from an empty build was begun at 569f60f; it was killed by the kernel for want of memory in the route stage's second pass, while ECO trials and a sign-off ran beside it. A second was begun at c379bf2 and ended when its machine was shut down, after release 1.1's final stage; its detailed route took 1 h 59 min at 12 threads while ECO routing trials ran beside it.
 
 What failed or was not checked
 ------------------------------
 
 - The first trial to reach sign-off named each new cell like its output net, and sign-off's ``parasitics`` check found the 12 new nets unannotated at every corner, because the extracted parasitics' name map then gives one name to a cell and a net. The cells now have names of their own.
-- Open: the 8 corner spacings of ``signoff/pending``. The router keeps its spacing to the held nets' special wires but does not check their corners. A spacing rule of 0.024 um on the 25 rerouted nets was tried to keep them clear and did not converge (446, 171 and 150 violations after three passes). The next step is a second routing session in which the nets that the check names next to the new wires are held as regular nets.
-- The run of every stage from an empty build was not completed (see The ECO run), and the ECO's stages were made one commit before the run of record, with the same inputs.
+- The first routing session left 8 corner spacings between new and held wires, which the router counted as 0 (see The first run of the ECO). A spacing rule of 0.024 um on the 25 rerouted nets did not converge (446, 171 and 150 violations after three passes). The routing rounds with a check session and obstructions on the markers closed them in three rounds.
+- The check session's box is the open nets' wires and 2 um round them; a marker of a new wire outside it would not be seen by the stage, and sign-off's routing check is the one that covers the whole block.
+- ``make views-check`` was not run on the views of the run at b38d92c.
 - No clear meets an overrun's count in the bench, and the EVENTS count at R_0 is checked only through the held-back clear (doc/verification.rst).

@@ -30,7 +30,7 @@ scan_enable_timing    early sign-off                                            
 signoff_release       GDS, sign-off       +1.8     0        +6.2       0 (4)     0       46,884 logic  release 1.0: SIGNOFF OPEN, slew
 slew_repair           detailed route                                   0 (4)     0       59,400 (4)    slew 25% inside at global route
 signoff_closure       GDS, sign-off       +6.7     0        +7.5       0 (4)     0       46,884 logic  SIGNOFF PASS, 27 checks
-eco_counter_clear     ECO, sign-off       +6.7     0        +7.5                 8 (7)   59,832        release 1.2: SIGNOFF OPEN, 12 cells added
+eco_counter_clear     ECO, sign-off       +6.7     0        +7.5                 0 (7)   59,832        release 1.2: SIGNOFF PASS, 12 cells added
 ====================  ==================  =======  =======  =========  ========  ======  ============  ======================================
 
 (1) before the clock tree, at the fast corner.
@@ -39,4 +39,4 @@ eco_counter_clear     ECO, sign-off       +6.7     0        +7.5                
 (4) global route of the same run. Timing of this row is sign-off's, setup at SS and hold at FF.
 (5) the grid rebuilt over the final database of signoff_final, with sign-off's ir check alone.
 (6) stopped at 848,871 violations, 30% into the router's first pass.
-(7) sign-off's routing check: corner spacings between new and held wires; the router counted 0.
+(7) sign-off's routing check at b38d92c, after three routing rounds; the first run of the ECO (053e395) left 8 corner spacings that the router counted as 0.

@@ -30,4 +30,4 @@ albion_hsu_eco,power_mw,84.3948
 albion_hsu_eco,setup_slack_ns,0.00669
 albion_hsu_eco,synth_cells,50455
 albion_hsu_eco,timed_endpoints,50571
-albion_hsu_eco,wire_length_um,578056
+albion_hsu_eco,wire_length_um,578055

@@ -4,9 +4,7 @@ Albion-HSU is the seed-finding histogram unit of the endcap calorimeter trigger 
 
 <img src="runs/closure_layout.png" width="480" alt="Routed layout of the closure run, the flow's routing view: line buffers left and centre, the lane array between them, store SRAMs in the south-east arm, the notch empty">
 
-**Release 1.1, `albion_hsu`: SIGNOFF PASS. Release 1.2, `albion_hsu_eco`: SIGNOFF OPEN**, from one `make signoff` at commit 053e395 (runs/eco_counter_clear.rst). Release 1.1 is GDS at 889 ps with six lanes, full scan, clock trees and detailed routing run to zero violations; all 27 applicable checks pass in both modes at SS, TT and FF, and the own checks pass. Setup is met by 6.7 ps at SS and hold by 7.5 ps at FF, the worst slew is 0.293 ns against 0.32 ns, routing, DRC and LVS are clean, and the static drop is 1.49% and 1.83% against 2.5% (estimate). Release 1.2 clears a counter on a write to it, made as an ECO on release 1.1's final database: 12 cells added, none moved, 25 nets routed again, the clock tree, pins and scan chains unchanged. Its sign-off passes 27 checks, the frozen ports, pins, outline, clock tree and placement among them, with setup +6.7 ps at SS and hold +7.5 ps at FF as in release 1.1. Two checks stay open in `signoff/pending`: 8 corner-to-corner spacings under 0.020 um between new wires and held ones (`routing`), one of which lies in the DRC deck's sample (`drc`), so release 1.2 is not signed off. The own checks pass on both final databases, the ECO's floorplan check once a Makefile fault that gave it no floorplan database was fixed in the next commit (runs/eco_counter_clear.rst).
-
-The run was made in the clone of the closure run (runs/signoff_closure.rst), whose build holds release 1.1's stages; at this commit make found every release 1.1 stage up to date by content, and the ECO's stages had been built by the same command one commit earlier with the same inputs. No run of every stage from an empty build at one commit was completed in this release.
+**Release 1.1, `albion_hsu`: SIGNOFF PASS. Release 1.2, `albion_hsu_eco`: SIGNOFF PASS**, from one `make signoff` at commit b38d92c in a clean clone with an empty build, in 109 minutes on an otherwise idle machine (runs/eco_counter_clear.rst). Release 1.1 is GDS at 889 ps with six lanes, full scan, clock trees and detailed routing run to zero violations; all 28 applicable checks pass in both modes at SS, TT and FF, and the own checks pass. Setup is met by 6.7 ps at SS and hold by 7.5 ps at FF, the worst slew is 0.293 ns against 0.32 ns, routing, DRC and LVS are clean, and the static drop is 1.49% and 1.83% against 2.5% (estimate). Release 1.2 clears a counter on a write to it, made as an ECO on release 1.1's final database: 12 cells added, none moved, 25 nets routed again in three routing rounds, the clock tree, pins and scan chains unchanged. Its sign-off passes 29 checks, the frozen ports, pins, outline, clock tree and placement among them, with setup +6.7 ps at SS and hold +7.5 ps at FF as in release 1.1, and routing and DRC clean. The own checks pass on both final databases.
 
 ## Releases
 
@@ -16,7 +14,7 @@ Tags do not reach the repository, so each release is named by its commit.
 |---|---|---|---|
 | 1.0 | e388488 | six lanes, full scan, first whole sign-off | not signed off: `electrical` open with 40 pins over the slew limit, `signoff run --release` SIGNOFF FAIL on that item alone (runs/signoff_release.rst) |
 | 1.1 | 975f690 | slew repaired 25% inside the limit at global route (runs/slew_repair.rst) | SIGNOFF PASS from `make signoff` at b863d9a, 27 checks, and `signoff run --release` SIGNOFF PASS, 28 checks (runs/signoff_closure.rst); the release commit changes no flow or sign-off input after b863d9a |
-| 1.2 | 053e395 | counters cleared by a register write, made as an ECO on release 1.1's final database (runs/eco_counter_clear.rst) | not signed off: SIGNOFF OPEN, 27 checks pass, `routing` and `drc` open on 8 corner spacings of new wires (runs/eco_counter_clear.rst); release 1.1 from the same run SIGNOFF PASS, 28 checks |
+| 1.2 | b38d92c | counters cleared by a register write, made as an ECO on release 1.1's final database (runs/eco_counter_clear.rst) | SIGNOFF PASS, 29 checks, from `make signoff` at b38d92c with an empty build; release 1.1 from the same run SIGNOFF PASS, 28 checks (runs/eco_counter_clear.rst) |
 
 ## RTL freeze
 
@@ -32,7 +30,7 @@ The RTL is frozen at six lanes with the sum register in each lane (runs/kernel_s
 
 ## Targets and results
 
-Release 1.1's figures come from the closure run of runs/signoff_closure.rst (`make signoff` at commit b863d9a; sign-off at SS, TT and FF with extracted parasitics) unless the source says otherwise, and the run of record at 053e395 repeats them. Release 1.2's come from the ECO's sign-off in that run (runs/eco_counter_clear.rst).
+Release 1.1's figures come from the closure run of runs/signoff_closure.rst (`make signoff` at commit b863d9a; sign-off at SS, TT and FF with extracted parasitics) unless the source says otherwise, and the run of record at b38d92c, from an empty build, repeats them. Release 1.2's come from the ECO's sign-off in that run (runs/eco_counter_clear.rst).
 
 | Target | Specification | Release 1.1 | Release 1.2 | Source |
 |---|---|---|---|---|
@@ -44,31 +42,31 @@ Release 1.1's figures come from the closure run of runs/signoff_closure.rst (`ma
 | Capacitance | Liberty's limits | met, 18.50 fF against 23.04 fF at worst (FF) | met, 18.50 fF at worst (FF) | sign-off `electrical` |
 | Event rate | at most 675 cycles, max(432, 3456 / LANES) | 576 cycles at six lanes | 576 cycles | sign-off `goals`, bench `workload` |
 | Seed latency | at most 22 cycles | 19 cycles worst | 19 cycles worst (patched bench) | bench `dense` |
-| Starting utilization | 53% of the L | 52.8% of the L, 44.4% of the box; 55.0% of the L placed | 52.8% of the L at start, 55.0% placed, 2,544 sliced registers in place (check rerun with release 1.1's floorplan database, see the ECO record) | `scripts/check_floorplan.py` on the final database |
+| Starting utilization | 53% of the L | 52.8% of the L, 44.4% of the box; 55.0% of the L placed | 52.8% of the L at start, 55.0% placed, 2,544 sliced registers in place (release 1.1's floorplan database is the ECO's) | `scripts/check_floorplan.py` on the final database |
 | SLVT share | at most 28% of cells | 7.7% of 59,820 cells | 7.7% of 59,832 cells | `scripts/slvt_share.py` on the final database |
 | Placed cells | about 48,000 | 46,884 logic cells, buffers and ties aside; 50,304 synthesized | 59,832 placed, 12 added by the ECO; size check 46,992 logic and 50,455 synthesized cells (resynthesized patched RTL) | sign-off `size` |
 | Coverage | 90% of lines and branches | 99.2% and 98.4% | 99.2% and 98.8% (patched copy) | sign-off `coverage` |
 | Mutants | 85% of all, 70% of control | 29 of 30 and 20 of 20 | 29 of 30 and 20 of 20; 18 of 18 counter clear mutants | sign-off `mutants` |
-| Signal layers | M1 to M7 | M2 to M7, 577,761 um of wire | M2 to M7, 578,056 um of wire | sign-off `routing` |
-| Routing | clean | router 0 after seven passes; sign-off 0 violations, 0 shorts, 0 opens | open: 8 corner spacings (`signoff/pending`) | sign-off `routing` |
+| Signal layers | M1 to M7 | M2 to M7, 577,761 um of wire | M2 to M7, 578,055 um of wire | sign-off `routing` |
+| Routing | clean | router 0 after seven passes; sign-off 0 violations, 0 shorts, 0 opens | router 0 in each of three rounds; sign-off 0 violations, 0 shorts, 0 opens | sign-off `routing` |
 | Static IR drop | at most 2.5% per rail | 1.49% VDD, 1.83% VSS (estimate) | 1.49% VDD, 1.83% VSS (estimate) | sign-off `ir` |
 | Power | estimate | 84.4 mW at TT on the workload run (estimate) | 84.4 mW (estimate) | sign-off `power` |
 | Scan | full scan, 7 + 1 chains | 7 chains of 1,322 or 1,323 flops on `core_clk` and 61 on `cfg_clk`; the shift simulation of the final netlist passes every chain | the same 8 chains; the shift simulation of the ECO netlist passes every chain | `scripts/scan_shift_sim` |
 | Reset | no control output unknown after reset | four-state simulation of the final netlist passes: no control or tied output unknown; `reg_rdata[15:0]` (no reset, no read made) and `seed_data[7]`, `seed_data[36]` (four-state pessimism) are data bits left unknown (runs/reset_unknowns.rst) | passes: 0 control, 0 tied and the same 18 data bits unknown | `scripts/reset_sim` |
 | Gate-level bench and equivalence | pass | pass on the final netlist | pass; equivalence against the resynthesized patched RTL | sign-off `gatesim`, `equiv` |
 | RTL against the final netlist | pass | pass | pass, against the patched RTL | sign-off `rtl` |
-| DRC | no error beyond a stock block's | 0 on 114 of 570 windows (the check's own sample) | open: 1 of rule M3.S.6 on 114 of 570 windows | sign-off `drc` |
+| DRC | no error beyond a stock block's | 0 on 114 of 570 windows (the check's own sample) | 0 on 114 of 570 windows | sign-off `drc` |
 | LVS | clean | clean (connectivity traced to the cells' pins; the kit has no LVS deck) | clean | sign-off `lvs` |
 
 Figures that rest on the SRAM macros' abstract, typical-only views (timing into and out of the SRAMs, the SRAM clock leads, power and IR drop) are estimates.
 
 ## Open items
 
-`signoff/pending` holds two rows, both of release 1.2's ECO (`albion_hsu_eco:routing` and `albion_hsu_eco:drc:rule/M3.S.6`): the routing session holds every routed net as a special net, and the router keeps its spacing to those wires but not their corner spacing, so 8 corners of new wires come within 0.020 um of held ones (runs/eco_counter_clear.rst). Open without a sign-off miss of its own:
+There is no `signoff/pending`: both configurations pass every applicable check. Open without a sign-off miss of its own:
 
-- Release 1.1's timing ECO stage still repairs only by threshold-voltage swaps that keep every wire (`ECO_REWIRE=1` turns its rewiring on, which needs the whole router pass of runs/eco_stage.rst). The held-net routing session of the counter clear ECO, which routes 25 nets in about 6 minutes, has not been tried there.
+- Release 1.1's timing ECO stage still repairs only by threshold-voltage swaps that keep every wire (`ECO_REWIRE=1` turns its rewiring on, which needs the whole router pass of runs/eco_stage.rst). The held-net routing rounds of the counter clear ECO, which routed 25 nets in 5.0 minutes on an otherwise idle machine, have not been tried there.
 - The slew on `net9019` (one placement buffer to 94 pins) meets the limit by 8% on this routing without a repair step that holds it there; a routing like the release run's put it 3% over (runs/slew_repair.rst).
-- The router's first pass on the whole block counts 16,298 violations. Detailed routing took 133 minutes at 12 threads in the closure run, on a machine that other runs shared; no figure on an otherwise idle machine was taken here (runs/route_congestion.rst, runs/signoff_closure.rst).
+- The router's first pass on the whole block counts 16,298 violations. Detailed routing took 46.4 minutes at 12 threads in the run of record at b38d92c on an otherwise idle machine, and 133 minutes in the closure run on a machine that other runs shared (runs/route_congestion.rst, runs/signoff_closure.rst, runs/eco_counter_clear.rst).
 - `seed_data[7]` and `seed_data[36]` are unknown at the restart marker in the four-state reset simulation (runs/reset_unknowns.rst).
 
 ## Hand-off views
@@ -98,7 +96,7 @@ Figures that rest on the SRAM macros' abstract, typical-only views (timing into 
 | `flow/` | OpenROAD-flow-scripts settings by stage and the Tcl hooks, the timing ECO stage included |
 | `eco/` | release 1.2: the RTL, model, case and bench patch, the ECO script on release 1.1's database and its routing session |
 | `scripts/` | the project's own checks and the CI driver |
-| `signoff/` | sign-off configuration, locked limits and open items (`signoff/pending`) |
+| `signoff/` | sign-off configurations and locked limits; open items would go in `signoff/pending`, which no check needs at present |
 | `doc/` | specification, interface, floorplan, verification and design review |
 | `runs/` | run table, run records, layout pictures and report excerpts |
 
