@@ -270,7 +270,7 @@ The first whole sign-off (runs/signoff_final.rst) was read class by class agains
      - The ECO stage let every cell move and kept every net's guides, so two hold buffers became 246 cells, 252.9 um of movement and 1,331 reopened nets, and the router counted 831,999 violations (runs/eco_stage.rst).
      - major
      - Unchanged cells are locked, new cells legalize within 10 um, only changed nets are reopened and the guides of kept nets are cleared. The stage runs in two sessions: the first extracts and decides, the second makes the change list on a fresh copy of the routed database, swaps in place with every wire kept. The incremental router pass itself is not solved.
-     - ``make signoff``, closure run (runs/signoff_closure.rst): 30 threshold-voltage swaps made in place, routing kept, sign-off's routing and LVS pass. A repair that needs new wires still has no router pass that has run to its end: open (runs/eco_stage.rst, trials 5 and 8). Release 1.2's counter clear ECO routed its 25 nets with every other net held as a special net, 0 router violations after six passes in 6.2 minutes, and left 8 corner spacings against held wires open (runs/eco_counter_clear.rst)
+     - ``make signoff``, closure run (runs/signoff_closure.rst): 30 threshold-voltage swaps made in place, routing kept, sign-off's routing and LVS pass. A repair that needs new wires still has no router pass that has run to its end: open (runs/eco_stage.rst, trials 5 and 8). Release 1.2's counter clear ECO routed its 25 nets with every other net held as a special net, in three rounds of a routing session and a rule check (8, 3 and 0 corner spacings on open nets) in 5.0 minutes, and ``make signoff`` at b38d92c passes its routing, DRC and LVS checks (runs/eco_counter_clear.rst)
    * - C4
      - The four-state reset simulation passed with ``reg_rdata[31:16]`` and one ``seed_data`` bit unknown at the end, where the interface specifies 0 for the first.
      - minor
