@@ -200,109 +200,29 @@ early: place
 
 # WHOLE SIGN-OFF
 # Every stage to GDS, the signoff command and the project's own checks of what it does not measure.
-.PHONY: signoff own-checks
+# The own checks run whatever the verdict, and the target fails if either part fails.
+.PHONY: signoff own-checks counter-clear-mutants
 
-# Release 1.1 and then the counter clear ECO on its database. Release 1.1's sign-off runs while the
-# ECO is made, and the ECO's beside it once the ECO is built. The own checks run whatever the
-# verdicts, and the target fails if any of the four fails.
 signoff: final
-	mkdir -p $(SIGNOFF_OUT)
 	status=0; \
-	{ signoff run $(SIGNOFF_CONFIG) -D work=$(FLOW_WORK) -j 6 --record --out $(SIGNOFF_OUT)/full; \
-		echo $$? > $(SIGNOFF_OUT)/full.status; } & \
-	echo 1 > $(SIGNOFF_OUT)/eco.status; \
-	if $(MAKE) --no-print-directory eco-final; then \
-		signoff run $(ECO_CONFIG) -D work=$(FLOW_WORK) -j 6 --record --out $(SIGNOFF_OUT)/eco; \
-		echo $$? > $(SIGNOFF_OUT)/eco.status; \
-	fi; \
-	wait; \
-	[ "$$(cat $(SIGNOFF_OUT)/full.status)" = 0 ] || status=1; \
-	[ "$$(cat $(SIGNOFF_OUT)/eco.status)" = 0 ] || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D work=$(FLOW_WORK) -j 6 --record --out $(SIGNOFF_OUT)/full || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory own-checks-eco || status=1; \
 	exit $$status
 
 own-checks: final
-	$(MAKE) --no-print-directory own-checks-on RESULTS=$(FLOW_RESULTS)
+	scripts/scan_shift_sim --netlist $(FLOW_RESULTS)/6_final.v --chains $(FLOW_RESULTS)/scan_chains.txt
+	scripts/reset_sim --netlist $(FLOW_RESULTS)/6_final.v
+	openroad -python -exit scripts/slvt_share.py $(FLOW_RESULTS)/6_final.odb
+	openroad -python -exit scripts/check_floorplan.py $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/2_floorplan.odb \
+		$(FLOW_RESULTS)/sliced_registers.csv
 
-own-checks-eco: eco-final
-	$(MAKE) --no-print-directory own-checks-on RESULTS=$(ECO_RESULTS)
+# Every mutant of the counter clear logic must make a register run of the bench fail, at both
+# lane counts.
+counter-clear-mutants:
+	tests/counter_clear_mutants.sh
+	LANES=8 tests/counter_clear_mutants.sh
 
-.PHONY: own-checks-on own-checks-eco
-own-checks-on:
-	scripts/scan_shift_sim --netlist $(RESULTS)/6_final.v --chains $(RESULTS)/scan_chains.txt
-	scripts/reset_sim --netlist $(RESULTS)/6_final.v
-	openroad -python -exit scripts/slvt_share.py $(RESULTS)/6_final.odb
-	openroad -python -exit scripts/check_floorplan.py $(RESULTS)/6_final.odb $(FLOW_RESULTS)/2_floorplan.odb \
-		$(RESULTS)/sliced_registers.csv
-
-# COUNTER CLEAR ECO (RELEASE 1.2)
-# Release 1.1's sources and flow stay as they are. The RTL, model and bench change is a patch that
-# is applied to a copy, and the layout change is a script on release 1.1's final database.
-ECO_NAME = counter_clear
-ECO_SOURCE = build/eco/src
-ECO_CONFIG = signoff/albion_hsu_eco.toml
-ECO_RESULTS = $(FLOW_WORK)/results/asap7/albion_hsu/$(ECO_NAME)
-ECO_LOGS = $(FLOW_WORK)/logs/asap7/albion_hsu/$(ECO_NAME)
-ECO_REPORTS = $(FLOW_WORK)/reports/asap7/albion_hsu/$(ECO_NAME)
-ECO_RTL = $(patsubst rtl/%,$(CURDIR)/$(ECO_SOURCE)/rtl/%,$(sort $(wildcard rtl/*.sv)))
-COUNTER_CLEAR_INPUTS = eco/counter_clear.tcl eco/counter_clear_route.py flow/eco_common.tcl flow/outline.tcl flow/vt_swap.tcl \
-	flow/route_layers.tcl
-
-.PHONY: eco-source eco-netlist eco-route eco-final eco-bench eco-function eco-picture
-
-# The copy is made afresh each time. Stages that read it are redone only when its content changes.
-eco-source:
-	rm -rf $(ECO_SOURCE)
-	mkdir -p $(ECO_SOURCE)
-	cp -r rtl tb model tests design.json $(ECO_SOURCE)/
-	patch -p1 --quiet --no-backup-if-mismatch -d $(ECO_SOURCE) < eco/counter_clear.patch
-	python3 eco/design_json.py $(ECO_SOURCE) > build/eco/design.json
-
-# The patched RTL as synthesized by itself, which equivalence compares with the ECO netlist.
-eco-netlist: eco-source
-	$(STAGE) eco_netlist $(FLOW_STAMPS) $(ECO_RESULTS)/1_2_yosys.v "$(ECO_RTL) flow/config.mk flow/synth.tcl" "" -- \
-		$(ORFS) FLOW_VARIANT=$(ECO_NAME) VERILOG_FILES="$(ECO_RTL)" do-yosys-canonicalize do-yosys
-
-eco-route: final eco-netlist
-	$(STAGE) eco_route $(FLOW_STAMPS) $(ECO_RESULTS)/5_route.odb "$(COUNTER_CLEAR_INPUTS)" "final" -- \
-		sh -c 'mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS) && \
-		cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/5_0_start.odb && \
-		cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_0_start.sdc && \
-		cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_route.sdc && \
-		cp $(FLOW_RESULTS)/scan_chains.txt $(FLOW_RESULTS)/sliced_registers.csv $(ECO_RESULTS)/ && \
-		$(ORFS) FLOW_VARIANT=$(ECO_NAME) NUM_CORES=$(ROUTE_CORES) RUN_SCRIPT=$(CURDIR)/eco/counter_clear.tcl \
-			RUN_LOG_NAME_STEM=5_4_counter_clear run && \
-		grep -q "^eco: edits done" $(ECO_LOGS)/5_4_counter_clear.log && \
-		RESULTS_DIR=$(ECO_RESULTS) REPORTS_DIR=$(ECO_REPORTS) ECO_LOGS=$(ECO_LOGS) NUM_CORES=$(ROUTE_CORES) \
-			openroad -python -exit eco/counter_clear_route.py > $(ECO_LOGS)/5_4_counter_clear_route.log 2>&1 && \
-		grep -q "^eco: done" $(ECO_LOGS)/5_4_counter_clear_route.log'
-
-eco-final: eco-route
-	$(STAGE) eco_final $(FLOW_STAMPS) $(ECO_RESULTS)/6_final.gds "$(FINAL_INPUTS)" "eco_route" -- \
-		$(ORFS) FLOW_VARIANT=$(ECO_NAME) do-final do-gds
-
-# The hand-off views are those of release 1.2. Release 1.1's come from
-# make views VIEWS_RESULTS=$(FLOW_RESULTS) VIEWS_STAGE=final VIEWS_DIR=FOLDER.
-VIEWS_RESULTS ?= $(ECO_RESULTS)
-VIEWS_STAGE ?= eco-final
+# HAND-OFF VIEWS
+VIEWS_RESULTS ?= $(FLOW_RESULTS)
+VIEWS_STAGE ?= final
 include $(PROJECT_ROOT)flow/views.mk
-
-# Picture of the ECO's area: cells, new cells, the open nets' wires and the routing rounds'
-# obstructions (runs/eco_counter_clear_layout.png is a copy).
-eco-picture: eco-route
-	openroad -python -exit eco/picture_shapes.py $(ECO_RESULTS) $(ECO_REPORTS)/eco_area_shapes.json
-	python3 eco/picture.py $(ECO_REPORTS)/eco_area_shapes.json $(ECO_REPORTS)/eco_area.png
-
-# The ECO configuration's function checks on the patched copy; CI runs the first.
-eco-bench: eco-source
-	signoff run $(ECO_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/eco_bench
-
-# The function checks, the patched bench at eight lanes, and every mutant of the new logic at both
-# lane counts, each of which some bench run must fail.
-eco-function: eco-source
-	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
-		--out $(SIGNOFF_OUT)/eco_function
-	$(MAKE) --no-print-directory -C $(ECO_SOURCE) -f $(PROJECT_ROOT)Makefile bench-lanes8
-	$(ECO_SOURCE)/tests/counter_clear_mutants.sh
-	LANES=8 $(ECO_SOURCE)/tests/counter_clear_mutants.sh

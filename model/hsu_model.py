@@ -21,6 +21,14 @@ HOLD_EDGES = 41    # requests are held from R_0 to R_0 + 40
 MARKER_LIMIT = 255    # markers of dropped events that the store keeps
 COUNTER_MAX = 0xFFFF
 
+# COUNTER TIMING
+STRAY_DELAY = 2       # stray words sampled at t reach STRAY at t + 2
+DROP_DELAY = 3        # a framing drop on words sampled at t reaches DROPPED at t + 3
+LOST_DELAY = 13       # maxima lost in step s reach SEEDS_LOST at R_0 + s + 13
+ACCESS_DELAY = 5      # core edges from the second cfg edge that samples reg_req to the access
+RESET_ACTS = 2        # a core reset sampled from edge e1 holds the core from e1 + 2
+RESET_ACCESS = 45     # a request pending across a core reset is carried out at a + 45
+
 # LANE SCHEDULE
 LANE_COUNTS = (6, 8)
 DEFAULT_LANES = 8
@@ -34,6 +42,8 @@ ADDR_DROPPED = 0x0101
 ADDR_STRAY = 0x0102
 ADDR_SEEDS_LOST = 0x0103
 ADDR_CONFIG = 0x0104
+COUNTER_NAMES = {ADDR_EVENTS: "events", ADDR_DROPPED: "dropped", ADDR_STRAY: "stray",
+                 ADDR_SEEDS_LOST: "seeds_lost"}
 
 WIDTH_RESET = 2
 THRESHOLD_RESET = 256
@@ -110,6 +120,9 @@ class Counters:
     def add(self, name, amount=1):
         setattr(self, name, min(COUNTER_MAX, getattr(self, name) + amount))
 
+    def clear(self, name):
+        setattr(self, name, 0)
+
 
 def table_entry(addr):
     if ADDR_WIDTH <= addr < ADDR_WIDTH + ROWS:
@@ -144,7 +157,44 @@ def register_write(tables, counters, addr, data, lanes=8):
         tables.norm[index] = data & 0xFFF
     elif name == "threshold":
         tables.threshold[index] = data & 0xFFFF
+    elif addr in COUNTER_NAMES:
+        counters.clear(COUNTER_NAMES[addr])
     return register_read(tables, counters, addr, lanes)
+
+
+# COUNTER CLEARS
+
+def access_edge(edge, read_starts=(), resets=()):
+    """Edge at which the core carries out a request whose access would otherwise come at edge.
+
+    A core reset that acts before the access holds the request until a + 45, and an access
+    that would fall from R_0 to R_0 + 40 is held to R_0 + 41.
+    """
+    for e1, a in resets:
+        if e1 + RESET_ACTS <= edge < a + RESET_ACCESS:
+            edge = a + RESET_ACCESS
+    for r0 in read_starts:
+        if r0 <= edge < r0 + HOLD_EDGES:
+            edge = r0 + HOLD_EDGES
+    return edge
+
+
+def counter_value(counts, name, edge, clears=(), resets=()):
+    """A counter after an edge, from (edge, name, amount) counts and (name, edge) clears.
+
+    Only counts after the last clear or core reset remain, so a clear at edge A takes the place
+    of A's own count. Every count is positive, so the saturating sum is the capped total.
+    """
+    starts = [at for cleared, at in clears if cleared == name and at <= edge]
+    starts += [a + 1 for e1, a in resets if e1 + RESET_ACTS <= edge]
+    start = max(starts, default=0)
+    return min(COUNTER_MAX, sum(amount for at, counted, amount in counts
+                                if counted == name and start < at <= edge))
+
+
+def lost_counts(r0, result):
+    """(edge, amount) of the maxima that one event loses at a full queue."""
+    return [(r0 + step + LOST_DELAY, amount) for step, amount in sorted(result.losses.items())]
 
 
 # KERNEL
@@ -215,13 +265,19 @@ class Beat:
 
 def queue_beats(maxima, lanes=DEFAULT_LANES):
     """Beats of one event: each step pops up to two records, then pushes its maxima."""
+    beats, losses = queue_steps(maxima, lanes)
+    return beats, sum(losses.values())
+
+
+def queue_steps(maxima, lanes=DEFAULT_LANES):
+    """Beats of one event and the maxima lost in each step."""
     steps = event_beats(lanes)
     by_step = collections.defaultdict(list)
     for step, row, phi, energy in maxima:
         by_step[step].append((row, phi, energy))
     queue = collections.deque()
     beats = []
-    lost = 0
+    losses = collections.Counter()
     step = 0
     while True:
         out = [queue.popleft() for _ in range(min(SEED_SLOTS, len(queue)))]
@@ -230,12 +286,12 @@ def queue_beats(maxima, lanes=DEFAULT_LANES):
                 if len(queue) < QUEUE_DEPTH:
                     queue.append(record)
                 else:
-                    lost += 1
+                    losses[step] += 1
         last = step >= steps - 1 and not queue
         if out or last:
             beats.append(Beat(step, out, last))
         if last:
-            return beats, lost
+            return beats, dict(losses)
         step += 1
 
 
@@ -246,6 +302,7 @@ class EventResult:
     maxima: list
     beats: list
     lost: int
+    losses: dict = dataclasses.field(default_factory=dict)    # step -> maxima lost
 
     @property
     def finish_step(self):
@@ -259,8 +316,8 @@ def smooth_and_search(hist, tables, lanes=DEFAULT_LANES):
     f = phi_smooth(hist, tables)
     g = rz_smooth(f)
     maxima = find_maxima(g, tables.threshold, lanes)
-    beats, lost = queue_beats(maxima, lanes)
-    return EventResult(f, g, maxima, beats, lost)
+    beats, losses = queue_steps(maxima, lanes)
+    return EventResult(f, g, maxima, beats, sum(losses.values()), losses)
 
 
 # LINK WORDS
@@ -374,6 +431,7 @@ class Timeline:
         self.resets = []            # (assert edge e1, release edge a)
         self.strays = []            # (edge, link)
         self.reader_beats = []      # (edge, kind, event)
+        self.counts = []            # (edge, counter, amount), at the edge the count reaches it
         self.run()
 
     # helpers
@@ -414,6 +472,9 @@ class Timeline:
             if event.t431 is None and min(event.count) == EVENT_WORDS:
                 event.t431 = edge
                 self.scheduled[edge + WRITE_DELAY].append(("complete", event))
+                # an overrun counts when its word 431 would have been written
+                if event.reason == "overrun":
+                    self.counts.append((edge + WRITE_DELAY + 1, "dropped", 1))
 
     def drop(self, event, edge, reason):
         if event.status != "open":
@@ -422,6 +483,8 @@ class Timeline:
         event.reason = reason
         event.drop_edge = edge
         event.known_edge = edge + (0 if reason == "overrun" else WRITE_DELAY) + self.variant.drop_delay
+        if reason != "overrun":
+            self.counts.append((edge + DROP_DELAY, "dropped", 1))
         if event.holds_buffer:
             self.release_at[edge + WRITE_DELAY] += 1
             event.holds_buffer = False
@@ -462,6 +525,7 @@ class Timeline:
             else:
                 self.strays.append((edge, link))            # rule 3
                 self.counters.add("stray")
+                self.counts.append((edge + STRAY_DELAY, "stray", 1))
         skew = max(self.delivered) - min(self.delivered) >= 4    # rule 4
         if not (early_first or skew):
             self.merge(edge)
@@ -566,6 +630,7 @@ class Timeline:
             self.release_at[free_edge(edge, self.lanes)] += 1
             head.holds_buffer = False
             self.counters.add("events")
+            self.counts.append((edge, "events", 1))
             self.reader_beats.append((edge, "read", head))
 
     def reset(self, edge):

@@ -42,11 +42,21 @@ def first_cfg_after(time):
 
 # REGISTER PROGRAM
 
-OP_END, OP_WRITE, OP_READ, OP_NEAR, OP_CORE_TRIAL, OP_CFG_READ, OP_CFG_HELD, OP_WAIT, OP_LANES = range(9)
+OP_END, OP_WRITE, OP_READ, OP_NEAR, OP_CORE_TRIAL, OP_CFG_READ, OP_CFG_HELD, OP_WAIT, OP_LANES, OP_CLEAR, \
+    OP_CFG_CLEAR = range(11)
 FLAG_CHECK = 1
 FLAG_POST = 2
 FLAG_TRIAL_WRITE = 4
 FLAG_IMMEDIATE = 8
+FLAG_EITHER = 32            # a read may return expect or expect2
+
+# counter clears
+CLEAR_BEFORE_RESET = 1      # reset class of the access that the bench must see
+CLEAR_AFTER_RESET = 2
+CLEAR_EITHER = 4            # raised after a core reset, access at normal timing or at a + 45
+CFG_RESET_FIRST = 0         # OP_CFG_CLEAR: configuration reset, then the clear as its first access
+CFG_RESET_LOST = 1          # OP_CFG_CLEAR: configuration reset while the clear is in flight
+SETUP_MARGIN = 0.15         # ns from the second sampling cfg edge to the next core edge, at least
 
 
 @dataclasses.dataclass
@@ -248,6 +258,8 @@ class Case:
     results: dict = dataclasses.field(default_factory=dict)
     notes: list = dataclasses.field(default_factory=list)
     compact: bool = False       # link words in runs, for the long cases
+    compact_from: int = 1 << 30     # link words in runs from this edge on
+    clears: list = dataclasses.field(default_factory=list)     # (counter, access edge)
 
     @property
     def lanes(self):
@@ -330,7 +342,7 @@ def write_case(case):
 
     # A run line (type 5) stands for its own words and then count - 1 edges in which every
     # one of those links sends the next word of the same content, with first and tag low.
-    run = None      # (line index, count, words of the last edge)
+    run = None      # (line index, count, words of the last edge, first edge)
 
     def continues(before, words, edge):
         for link, (old, new) in enumerate(zip(before, words)):
@@ -353,11 +365,12 @@ def write_case(case):
             run = None
             continue
         flush()
-        if case.compact and run is not None and continues(run[2], words, edge):
-            index, count, _ = run
+        compact = case.compact or (run is not None and run[3] >= case.compact_from)
+        if compact and run is not None and continues(run[2], words, edge):
+            index, count, _, begin = run
             value = int(lines[index], 16) & ((1 << 96) - 1)
             lines[index] = f"{(5 << 120) | ((count + 1) << 96) | value:032x}"
-            run = (index, count + 1, words)
+            run = (index, count + 1, words, begin)
             continue
         value = 1 << 120
         for link, word in enumerate(words):
@@ -367,7 +380,7 @@ def write_case(case):
             field |= (word.content << 9) | word.index
             value |= field << (24 * link)
         lines.append(f"{value:032x}")
-        run = (len(lines) - 1, 1, words)
+        run = (len(lines) - 1, 1, words, edge)
     flush()
     if level == 0:
         raise ValueError(f"{case.name}: stimulus ends in reset")
@@ -1348,16 +1361,385 @@ def build_kernel(lanes, rng):
     return case
 
 
+# COUNTER CLEARS
+
+def first_core_after(time):
+    edge = max(1, math.floor((time - CORE_FIRST_EDGE) / CORE_PERIOD) + 1)
+    while core_time(edge) <= time + 1e-6:
+        edge += 1
+    return edge
+
+
+def request_access(cfg_index):
+    """Access edge of a request raised before configuration edge cfg_index, at normal timing,
+    and the time from the second edge that samples it to the next core edge."""
+    second = cfg_time(cfg_index + 1)
+    edge = first_core_after(second)
+    return edge + hm.ACCESS_DELAY - 1, core_time(edge) - second
+
+
+def clear_raise(target):
+    """First configuration edge whose request comes to the core at target or later, clear of the
+    request synchronizer's setup window."""
+    index = max(1, first_cfg_after(core_time(target)) - 4)
+    while True:
+        normal, margin = request_access(index)
+        if normal >= target and margin >= SETUP_MARGIN:
+            return index, normal
+        index += 1
+
+
+def raise_edge(cfg_index):
+    """Last core edge before the bench raises a request for configuration edge cfg_index."""
+    return first_core_after(cfg_time(cfg_index) - CFG_PERIOD / 2 - 1.0) - 1
+
+
+def count_log(case):
+    """Every count of the case at the edge it reaches its counter, lost maxima included."""
+    timeline = finish(case)
+    counts = list(timeline.counts)
+    asserted = [e1 for e1, _ in timeline.resets]
+    for event in timeline.processed():
+        end = min([e1 for e1 in asserted if e1 > event.r0], default=math.inf)
+        tables, _ = tables_at(case, event)
+        counts += [(edge, "seeds_lost", amount) for edge, amount
+                   in hm.lost_counts(event.r0, evaluate(case, event, tables)) if edge < end]
+    return counts
+
+
+def counter_at(case, name, edge, clears=None):
+    clears = case.clears if clears is None else clears
+    return hm.counter_value(count_log(case), name, edge, clears, finish(case).resets)
+
+
+def clear_data(program):
+    """Write data of the next clear, which must not matter."""
+    return (0, 0xFFFFFFFF, 0x00010000, 0x5A5A)[len(program.ops) % 4]
+
+
+def plan_clear(case, addr, target, cls=0, either=False, access=None):
+    """A write to a counter raised so that the access would come at target or just after.
+
+    The access after the hold and reset rules is recorded as the counter's clear, unless the
+    caller gives it. Returns the op and the access at normal timing.
+    """
+    program = case.program
+    timeline = finish(case)
+    index, normal = clear_raise(target)
+    if access is None:
+        access = hm.access_edge(normal, [e.r0 for e in timeline.processed()], timeline.resets)
+    trigger = raise_edge(index)
+    if program.latest_end + CFG_EDGES > trigger:
+        raise ValueError(f"{case.name}: clear of {addr:#x} for edge {target} comes before the last access ends")
+    op = RegOp(OP_CLEAR, addr, clear_data(program), 0, 0, trigger, cfg_edge=index, deadline=access,
+               param=cls | (CLEAR_EITHER if either else 0), flags=FLAG_CHECK)
+    program.add(op, span=access - trigger + OP_SPAN)
+    if not either:
+        case.clears.append((hm.COUNTER_NAMES[addr], access))
+    return op, normal
+
+
+def read_counters(case, trigger, addrs=tuple(hm.COUNTER_NAMES), expect2=None):
+    """Reads that the counters must answer the same anywhere in the op's window."""
+    for addr in addrs:
+        name = hm.COUNTER_NAMES[addr]
+        program = case.program
+        value = counter_at(case, name, max(trigger, program.earliest_next))
+        other = value if expect2 is None else expect2.get(name, value)
+        flags = FLAG_CHECK | (FLAG_EITHER if other != value else 0)
+        op = program.add(RegOp(OP_READ, addr, 0, value, other, trigger, flags=flags))
+        if counter_at(case, name, op.end_late) != value or counter_at(case, name, op.start_early) != value:
+            raise ValueError(f"{case.name}: {name} changes while it is read after edge {trigger}")
+        trigger = 0
+
+
+def settle_edge(case, after):
+    """An edge after which no count reaches a counter."""
+    last = max((edge for edge, _, _ in count_log(case)), default=0)
+    return max(after, last) + 20
+
+
+def stray_words(stimulus, first, last, content=0, skip=()):
+    """Stray words on every link at every edge from first to last."""
+    for edge in range(first, last + 1):
+        if edge in skip:
+            continue
+        for link in range(4):
+            stimulus.place(edge, link, hm.LinkWord(False, content, edge % hm.EVENT_WORDS))
+
+
+def phase_start(case, margin=40):
+    edge = max(case.stimulus.edges, case.program.latest_end) + margin
+    case.stimulus.idle(edge - 1 - case.stimulus.edges)
+    return edge
+
+
+def clear_saturated(case):
+    """Strays at every edge, STRAY saturated, then cleared in an edge that also counts four."""
+    stimulus, program = case.stimulus, case.program
+    start = phase_start(case)
+    current = counter_at(case, "stray", start)
+    burst = 0 if current == hm.COUNTER_MAX else (hm.COUNTER_MAX - current) // 4 + 16
+    stop = start + burst + 420
+    case.compact_from = start
+    stray_words(stimulus, start, stop)
+    stimulus.idle(40)
+    case.timeline = None
+    saturated = start + burst + 8
+    if counter_at(case, "stray", saturated) != hm.COUNTER_MAX:
+        raise ValueError(f"{case.name}: STRAY does not saturate")
+    read_counters(case, saturated, (hm.ADDR_STRAY,))
+    _, normal = plan_clear(case, hm.ADDR_STRAY, program.latest_end + 40)
+    if not normal + 100 < stop:
+        raise ValueError(f"{case.name}: strays stop before the clear")
+    read_counters(case, settle_edge(case, stop), (hm.ADDR_STRAY,))
+    plan_clear(case, hm.ADDR_STRAY, program.latest_end + 40)
+    read_counters(case, program.latest_end + 20, (hm.ADDR_STRAY,))
+    case.notes.append(f"STRAY saturated after {burst} edges of strays, cleared at {normal}")
+
+
+def clear_held(case):
+    """Clears whose access would fall in the hold after a read start."""
+    stimulus, program = case.stimulus, case.program
+    start = phase_start(case, 60)
+    spacing = hm.event_beats(case.lanes)
+    send(stimulus, 0, aligned(start))
+    stray_words(stimulus, start + hm.EVENT_WORDS, start + hm.EVENT_WORDS + 160)
+    second = start + hm.EVENT_WORDS + 400
+    send(stimulus, 1, aligned(second))
+    third = second + spacing + 400
+    send(stimulus, 2, aligned(third))
+    stimulus.idle(60)
+    case.timeline = None
+    events = finish(case).processed()[-3:]
+    notes = []
+    for event, addr, offset in ((events[0], hm.ADDR_STRAY, 3), (events[1], hm.ADDR_EVENTS, 30)):
+        op, normal = plan_clear(case, addr, event.r0 + offset)
+        if not event.r0 <= normal < event.r0 + hm.HOLD_EDGES or op.deadline != event.r0 + hm.HOLD_EDGES:
+            raise ValueError(f"{case.name}: clear at {normal} is not held by read start {event.r0}")
+        notes.append(normal - event.r0)
+    read_counters(case, settle_edge(case, quiet_edge(case)))
+    if counter_at(case, "events", program.latest_end) != 1:
+        raise ValueError(f"{case.name}: EVENTS after the held clear")
+    case.notes.append(f"clears held from read start offsets {notes}")
+
+
+def clear_busy(case):
+    """Each counter cleared while it counts: events read, maxima lost, drops and strays."""
+    stimulus, program = case.stimulus, case.program
+    lanes = case.lanes
+    spacing = hm.event_beats(lanes)
+    start = phase_start(case, 60)
+    send(stimulus, 0, aligned(start))
+    send(stimulus, 1, aligned(start + spacing))
+    stimulus.idle(40)
+    case.timeline = None
+    first, second = finish(case).processed()[-2:]
+    plan_clear(case, hm.ADDR_EVENTS, first.r0 + 60)
+    losses = [edge for edge, _ in hm.lost_counts(first.r0, evaluate(case, first, tables_at(case, first)[0]))]
+    gaps = [(b - a, a, b) for a, b in zip(losses, losses[1:])]
+    width, low, high = max(gaps)
+    if width < 150:
+        raise ValueError(f"{case.name}: no gap between lost maxima for a clear")
+    _, lost_normal = plan_clear(case, hm.ADDR_SEEDS_LOST, max(low + 20, program.latest_end + 40))
+    if not low < lost_normal < high:
+        raise ValueError(f"{case.name}: SEEDS_LOST clear at {lost_normal} outside the gap {low}..{high}")
+
+    # one-word events on link 0 drop one after another, the last first word opens the next event
+    burst = max(second.t431 + 10, program.latest_end + 10)
+    length = 60
+    for k in range(length - 1):
+        stimulus.place(burst + k, 0, hm.LinkWord(True, 2, 0))
+    third = burst + length - 1
+    send(stimulus, 0, aligned(third))
+    stimulus.idle(spacing + 100)
+    case.timeline = None
+    _, drop_normal = plan_clear(case, hm.ADDR_DROPPED, burst + length // 2)
+    if not burst + 10 < drop_normal < third:
+        raise ValueError(f"{case.name}: DROPPED clear at {drop_normal} outside the drops")
+
+    # a SEEDS_LOST clear in an edge that loses maxima, with losses after it
+    last = finish(case).processed()[-1]
+    losses = [edge for edge, _ in hm.lost_counts(last.r0, evaluate(case, last, tables_at(case, last)[0]))]
+    tail = [edge for edge in losses if edge > program.latest_end + 40]
+    lost_edge = next(normal for normal in (clear_raise(edge)[1] for edge in tail) if normal in tail[:-1])
+    plan_clear(case, hm.ADDR_SEEDS_LOST, lost_edge)
+    strays = max(third + hm.EVENT_WORDS, program.latest_end)
+    stray_words(stimulus, strays, strays + 300)
+    stimulus.idle(spacing + 100)
+    case.timeline = None
+    plan_clear(case, hm.ADDR_STRAY, strays + 150)
+    read_counters(case, settle_edge(case, quiet_edge(case)))
+    values = [counter_at(case, name, program.latest_end) for name in hm.COUNTER_NAMES.values()]
+    if 0 in values:
+        raise ValueError(f"{case.name}: a counter reads 0 after the busy clears {values}")
+    case.notes.append(f"busy clears leave {values}, SEEDS_LOST cleared at loss edge {lost_edge}")
+
+
+def clear_core_resets(case):
+    """Clears pending across a core reset, raised just after one, and acknowledged just before one."""
+    stimulus, program = case.stimulus, case.program
+    notes = []
+    for kind in ("pending", "after", "repeated", "late reset"):
+        start = phase_start(case, 60)
+        target = start + 80
+        index, normal = clear_raise(target)
+        raised = cfg_time(index) - CFG_PERIOD / 2
+        if kind == "pending":
+            assert_edge = normal - 10
+        elif kind == "after":
+            assert_edge = start + 40
+        elif kind == "repeated":
+            assert_edge = normal + 3
+        else:
+            # The reset begins about 12 ns before reg_ack rises, which is at the sixth configuration
+            # edge after the first one that samples the request.
+            assert_edge = first_core_after(cfg_time(index + 6) - 12.0)
+        length = 12
+        stop = assert_edge + length + 200
+        stray_words(stimulus, start, stop, skip=range(assert_edge, assert_edge + length))
+        stimulus.idle(60)
+        for edge in range(assert_edge, assert_edge + length):
+            stimulus.reset_level[edge - 1] = 0
+        case.timeline = None
+        timeline = finish(case)
+        e1, a = timeline.resets[-1]
+        if e1 != assert_edge:
+            raise ValueError(f"{case.name}: reset at {e1}, planned {assert_edge}")
+        if kind == "after":
+            # raised once the reset input is high again
+            index = first_cfg_after(core_time(a + 1) + CFG_PERIOD / 2 + 0.2)
+            while request_access(index)[1] < SETUP_MARGIN:
+                index += 1
+            normal = request_access(index)[0]
+            late = a + hm.RESET_ACCESS
+            plan_clear(case, hm.ADDR_STRAY, normal, either=True, access=normal)
+            settle = settle_edge(case, stop)
+            late_value = counter_at(case, "stray", settle, case.clears + [("stray", late)])
+            case.clears.append(("stray", normal))
+            read_counters(case, settle, (hm.ADDR_STRAY,), expect2={"stray": late_value})
+            notes.append(f"{kind}: normal access {normal - a} after a, late {late - a}")
+
+            # a clear in a quiet time settles the outcome
+            plan_clear(case, hm.ADDR_STRAY, program.latest_end + 40)
+            continue
+        if kind == "pending":
+            cls, access = CLEAR_AFTER_RESET, None
+        elif kind == "repeated":
+            cls, access = CLEAR_AFTER_RESET, a + hm.RESET_ACCESS
+        else:
+            cls, access = CLEAR_BEFORE_RESET, normal
+        if raised >= core_time(assert_edge) - 0.5:
+            raise ValueError(f"{case.name}, {kind}: clear raised after the reset begins")
+        op, normal = plan_clear(case, hm.ADDR_STRAY, target, cls=cls, access=access)
+        if kind == "pending" and op.deadline != a + hm.RESET_ACCESS:
+            raise ValueError(f"{case.name}: pending clear at {op.deadline}")
+        read_counters(case, settle_edge(case, stop), (hm.ADDR_STRAY,))
+        notes.append(f"{kind}: access {normal - e1} after e1, counted {program.ops[-1].expect}")
+    case.notes.append("; ".join(notes))
+
+
+def clear_cfg_resets(case):
+    """A clear as the first access after a configuration reset, and clears lost to one."""
+    stimulus, program = case.stimulus, case.program
+    notes = []
+    for kind, delay in (("first", 0), ("lost", 1), ("lost", 3)):
+        start = phase_start(case, 60)
+        stop = start + 300
+        stray_words(stimulus, start, stop)
+        stimulus.idle(60)
+        case.timeline = None
+        target = start + 120
+        if kind == "first":
+            # reset asserted before configuration edge c and released before c + 3, so the
+            # request is raised before edge a + 2 = c + 5
+            index = max(1, first_cfg_after(core_time(target)) - 8)
+            while True:
+                normal, margin = request_access(index + 5)
+                if normal >= target and margin >= SETUP_MARGIN:
+                    break
+                index += 1
+            trigger = raise_edge(index)
+            if program.latest_end + CFG_EDGES > trigger:
+                raise ValueError(f"{case.name}: configuration reset comes before the last access ends")
+            op = RegOp(OP_CFG_CLEAR, hm.ADDR_STRAY, clear_data(program), 0, 0, trigger, cfg_edge=index,
+                       deadline=normal, param=CFG_RESET_FIRST << 8, flags=FLAG_CHECK)
+            program.add(op, span=normal - trigger + OP_SPAN)
+            case.clears.append(("stray", normal))
+            read_counters(case, settle_edge(case, stop), (hm.ADDR_STRAY,))
+            notes.append(f"first access clear at {normal}")
+            continue
+        # strays stop soon after the access, so the read after the reset sees a settled counter
+        index, normal = clear_raise(target)
+        trigger = raise_edge(index)
+        if program.latest_end + CFG_EDGES > trigger:
+            raise ValueError(f"{case.name}: lost clear comes before the last access ends")
+        for edge in range(normal + 20, stop + 1):
+            stimulus.links[edge - 1] = [None] * 4
+        case.timeline = None
+        kept = counter_at(case, "stray", normal + 200)
+        cleared = counter_at(case, "stray", normal + 200, case.clears + [("stray", normal)])
+        op = RegOp(OP_CFG_CLEAR, hm.ADDR_STRAY, clear_data(program), cleared, kept, trigger,
+                   cfg_edge=index, deadline=normal, param=(CFG_RESET_LOST << 8) | delay, flags=FLAG_CHECK)
+        program.add(op, span=OP_SPAN + 200)
+        if counter_at(case, "stray", op.end_late) != kept or counter_at(case, "stray", normal + 40) != kept:
+            raise ValueError(f"{case.name}: STRAY still counts when read after the lost clear")
+        # a clear in a quiet time settles the outcome
+        plan_clear(case, hm.ADDR_STRAY, program.latest_end + 40)
+        read_counters(case, program.latest_end + 20, (hm.ADDR_STRAY,))
+        notes.append(f"lost clear after {delay} edges, cleared {cleared} or kept {kept}")
+
+    # A held clear that the configuration reset withdraws before R_0 + 41 is never carried out.
+    for addr in (hm.ADDR_STRAY, hm.ADDR_EVENTS):
+        name = hm.COUNTER_NAMES[addr]
+        start = phase_start(case, 60)
+
+        # move the event until a request phase lets the access fall just after the read start
+        read_delay = hm.EVENT_WORDS + hm.WRITE_DELAY
+        start += next(shift for shift in range(24)
+                      if clear_raise(start + shift + read_delay)[1] <= start + shift + read_delay + 8)
+        send(stimulus, 0, aligned(start))
+        stray_words(stimulus, start + hm.EVENT_WORDS, start + hm.EVENT_WORDS + 20)
+        stimulus.idle(60)
+        case.timeline = None
+        event = finish(case).processed()[-1]
+        index, normal = clear_raise(event.r0)
+        delay = 1
+        withdrawn = first_core_after(cfg_time(index + delay + 2)) + 2
+        if not event.r0 <= normal < withdrawn < event.r0 + hm.HOLD_EDGES - 5:
+            raise ValueError(f"{case.name}: held clear at {normal}, withdrawn at {withdrawn}, read start {event.r0}")
+        trigger = raise_edge(index)
+        if program.latest_end + CFG_EDGES > trigger:
+            raise ValueError(f"{case.name}: held clear comes before the last access ends")
+        kept = counter_at(case, name, event.r0 + 200)
+        op = RegOp(OP_CFG_CLEAR, addr, clear_data(program), kept, kept, trigger, cfg_edge=index, deadline=normal,
+                   param=(CFG_RESET_LOST << 8) | delay, flags=FLAG_CHECK)
+        program.add(op, span=OP_SPAN + 200)
+        if counter_at(case, name, op.end_late) != kept or counter_at(case, name, withdrawn) != kept:
+            raise ValueError(f"{case.name}: {name} still counts when read after the held clear")
+        notes.append(f"{name} clear held from {normal - event.r0} after the read start, withdrawn, kept {kept}")
+    read_counters(case, settle_edge(case, quiet_edge(case)))
+    case.notes.append("; ".join(notes))
+
+
+def with_phase(build, phase):
+    def builder(lanes, rng):
+        case = build(lanes, rng)
+        phase(case)
+        return case
+    return builder
+
+
 BUILDERS = {
     "workload": build_workload,
-    "core_reset": build_core_reset,
-    "cfg_reset": build_cfg_reset,
+    "core_reset": with_phase(build_core_reset, clear_core_resets),
+    "cfg_reset": with_phase(build_cfg_reset, clear_cfg_resets),
     "skew": build_skew,
-    "framing": build_framing,
+    "framing": with_phase(build_framing, clear_saturated),
     "overrun": build_overrun,
     "drops": build_drops,
-    "tables": build_tables,
-    "dense": build_dense,
+    "tables": with_phase(build_tables, clear_held),
+    "dense": with_phase(build_dense, clear_busy),
     "kernel": build_kernel,
     "train": build_train,
     "pending": build_pending,

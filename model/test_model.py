@@ -1,3 +1,4 @@
+import dataclasses
 import sys
 import unittest
 from pathlib import Path
@@ -145,6 +146,110 @@ class Registers(unittest.TestCase):
         self.assertEqual(hm.register_read(table, counters, 0x0105), 0)
         counters.add("stray", 70000)
         self.assertEqual(hm.register_read(table, counters, hm.ADDR_STRAY), 0xFFFF)
+
+
+class CounterClear(unittest.TestCase):
+
+    def test_write_clears_and_reads_zero(self):
+        table = hm.Tables.defaults()
+        counters = hm.Counters(events=5, dropped=6, stray=7, seeds_lost=8)
+        self.assertEqual(hm.register_write(table, counters, hm.ADDR_DROPPED, 0x1234), 0)
+        self.assertEqual(hm.register_write(table, counters, hm.ADDR_CONFIG, 0), 8)
+        self.assertEqual(dataclasses.astuple(counters), (5, 0, 7, 8))
+        for addr in (hm.ADDR_EVENTS, hm.ADDR_STRAY, hm.ADDR_SEEDS_LOST):
+            self.assertEqual(hm.register_write(table, counters, addr, 0xFFFFFFFF), 0)
+        self.assertEqual(dataclasses.astuple(counters), (0, 0, 0, 0))
+        self.assertEqual(table.key(), hm.Tables.defaults().key())
+
+    def test_clear_takes_the_place_of_its_edge_count(self):
+        counts = [(edge, "stray", 4) for edge in range(100, 120)]
+        self.assertEqual(hm.counter_value(counts, "stray", 119), 80)
+        clears = [("stray", 110)]
+        self.assertEqual(hm.counter_value(counts, "stray", 110, clears), 0)
+        self.assertEqual(hm.counter_value(counts, "stray", 111, clears), 4)
+        self.assertEqual(hm.counter_value(counts, "stray", 130, clears), 36)
+        # a read before the clear, and other counters, are not affected
+        self.assertEqual(hm.counter_value(counts, "stray", 109, clears), 40)
+        self.assertEqual(hm.counter_value(counts + [(105, "dropped", 1)], "dropped", 130, clears), 1)
+
+    def test_saturated_counter_clears(self):
+        counts = [(edge, "stray", 4) for edge in range(1, 16500)]
+        self.assertEqual(hm.counter_value(counts, "stray", 16400), hm.COUNTER_MAX)
+        clears = [("stray", 16450)]
+        self.assertEqual(hm.counter_value(counts, "stray", 16450, clears), 0)
+        self.assertEqual(hm.counter_value(counts, "stray", 16451, clears), 4)
+        self.assertEqual(hm.counter_value(counts, "stray", 20000, clears), 4 * 49)
+
+    def test_held_back_access(self):
+        starts = (1000, 1576)
+        self.assertEqual(hm.access_edge(999, starts), 999)
+        for edge in (1000, 1020, 1040):
+            self.assertEqual(hm.access_edge(edge, starts), 1041)
+        self.assertEqual(hm.access_edge(1041, starts), 1041)
+        self.assertEqual(hm.access_edge(1600, starts), 1617)
+
+    def test_pending_across_core_reset(self):
+        # reset sampled low from edge 200, released at a = 212
+        resets = [(200, 212)]
+        self.assertEqual(hm.access_edge(201, (), resets), 201)
+        self.assertEqual(hm.access_edge(202, (), resets), 257)
+        self.assertEqual(hm.access_edge(240, (), resets), 257)
+        self.assertEqual(hm.access_edge(257, (), resets), 257)
+        counts = [(edge, "stray", 4) for edge in range(150, 300)]
+        # counts from a + 2 on survive the reset, and the clear at a + 45 takes them
+        self.assertEqual(hm.counter_value(counts, "stray", 201, (), resets), 4 * 52)
+        self.assertEqual(hm.counter_value(counts, "stray", 212, (), resets), 0)
+        self.assertEqual(hm.counter_value(counts, "stray", 257, (), resets), 4 * 44)
+        clears = [("stray", 257)]
+        self.assertEqual(hm.counter_value(counts, "stray", 299, clears, resets), 4 * 42)
+
+    def stimulus(self):
+        stimulus = hm.Stimulus()
+        stimulus.idle(16, level=0)
+        content = stimulus.add_content(np.full((4, hm.EVENT_WORDS, hm.WORD_BINS), 100, dtype=np.int64))
+        return stimulus, content
+
+    def test_count_edges(self):
+        # A from edge 20, strays at 460 and 461, B cut at 500 by C's first words
+        stimulus, content = self.stimulus()
+        for start, count in ((20, hm.EVENT_WORDS), (490, 10), (500, hm.EVENT_WORDS)):
+            for link in range(4):
+                for k in range(count):
+                    stimulus.place(start + k, link, hm.LinkWord(k == 0, content, k))
+        stimulus.place(460, 2, hm.LinkWord(False, content, 7))
+        for link in (0, 3):
+            stimulus.place(461, link, hm.LinkWord(False, content, 8))
+        stimulus.idle(100)
+        timeline = hm.check_variants(stimulus)
+        a, b, c = timeline.events
+        self.assertEqual(sorted(timeline.counts), [(a.r0, "events", 1), (462, "stray", 1), (463, "stray", 1),
+                                                   (463, "stray", 1), (503, "dropped", 1), (c.r0, "events", 1)])
+        self.assertEqual(hm.counter_value(timeline.counts, "stray", 463, [("stray", 463)]), 0)
+        self.assertEqual(hm.counter_value(timeline.counts, "stray", 463, [("stray", 462)]), 2)
+
+    def test_overrun_counts_at_word_431(self):
+        # three events 432 edges apart at six lanes: the third is an overrun
+        stimulus, content = self.stimulus()
+        for index in range(3):
+            for link in range(4):
+                for k in range(hm.EVENT_WORDS):
+                    stimulus.place(20 + 432 * index + k, link, hm.LinkWord(k == 0, content, k))
+        stimulus.idle(1500)
+        timeline = hm.check_variants(stimulus, 6)
+        third = timeline.events[2]
+        self.assertEqual(third.reason, "overrun")
+        self.assertEqual([c for c in timeline.counts if c[1] == "dropped"], [(third.t431 + 5, "dropped", 1)])
+
+    def test_lost_maxima_count_edges(self):
+        # eight maxima in each of steps 420, 421 and 422: 2 are lost in 421 and 6 in 422
+        maxima = []
+        for step in (420, 421, 422):
+            for phi in range(0, 16, 2):
+                maxima.append((step, 33, 8 * (step - 420) + phi // 2, 1000))
+        beats, losses = hm.queue_steps(maxima)
+        self.assertEqual(losses, {421: 2, 422: 6})
+        result = hm.EventResult(None, None, maxima, beats, 8, losses)
+        self.assertEqual(hm.lost_counts(1000, result), [(1434, 2), (1435, 6)])
 
 
 class Links(unittest.TestCase):

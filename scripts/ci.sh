@@ -49,10 +49,6 @@ step early make --no-print-directory early
 step floorplan make --no-print-directory check-floorplan
 step floorplan-fails make --no-print-directory check-floorplan-fails
 
-# COUNTER CLEAR ECO
-# The patched copy's lock, design and bench checks under the ECO's own configuration.
-step eco-bench make --no-print-directory eco-bench
-
 wait "$function_job"
 function_status=$?
 record function $function_status "$(cat build/ci/function.seconds 2>/dev/null || echo unknown)"

@@ -29,6 +29,16 @@ module albion_hsu_tb;
   localparam int OP_CFG_HELD = 6;
   localparam int OP_WAIT = 7;
   localparam int OP_LANES = 8;
+  localparam int OP_CLEAR = 9;
+  localparam int OP_CFG_CLEAR = 10;
+
+  // counter clears
+  localparam int CLEAR_EITHER = 4;        // raised after a core reset, either access edge
+  localparam int CFG_RESET_FIRST = 0;
+  localparam int CFG_RESET_LOST = 1;
+  localparam int ACCESS_DELAY = 5;        // core edges after the second cfg edge that samples reg_req
+  localparam int RESET_ACCESS = 45;       // access of a request pending across a core reset, from edge a
+  localparam real SETUP_WINDOW = 0.1;     // ns after a cfg edge in which a core edge may miss the request
 
   // expected stream items
   localparam int ITEM_END = 0;
@@ -157,6 +167,8 @@ module albion_hsu_tb;
   int post_offsets_hit [41];
   int holds_checked = 0;
   int near_kinds [3] = '{0, 0, 0};
+  int clears_checked = 0;
+  int clear_outcomes [2] = '{0, 0};      // reads that allow two values, by the value read
 
   // HELPERS
   function automatic real core_time(input int edge_number);
@@ -248,7 +260,7 @@ module albion_hsu_tb;
     end
     index = 0;
     while (reg_program[index][255:248] != OP_END) begin
-      if (reg_program[index][255:248] > OP_LANES || index >= REG_LINES - 1) begin
+      if (reg_program[index][255:248] > OP_CFG_CLEAR || index >= REG_LINES - 1) begin
         error($sformatf("register program line %0d unreadable", index));
         return;
       end
@@ -704,6 +716,19 @@ module albion_hsu_tb;
     if (got !== want) error($sformatf("%s: read %h, expected %h", what, got, want));
   endtask
 
+  task automatic check_either(input string what, input logic [31:0] got, input logic [31:0] first,
+                              input logic [31:0] second);
+    if (got === first) begin
+      clear_outcomes[0]++;
+      $display("%s reads %0d, the first of the two allowed values", what, got);
+    end else if (got === second) begin
+      clear_outcomes[1]++;
+      $display("%s reads %0d, the second of the two allowed values", what, got);
+    end else begin
+      error($sformatf("%s: read %h, expected %h or %h", what, got, first, second));
+    end
+  endtask
+
   task automatic wait_trigger(input logic [255:0] op);
     int trigger;
     int cfg_index;
@@ -737,7 +762,8 @@ module albion_hsu_tb;
     overlap = reset_overlap(raised, acked);
     if (overlap == 3) error($sformatf("access to %h acknowledged during a core reset", addr));
     want = overlap == 2 ? op[159:128] : op[191:160];
-    if (op[240]) check_value($sformatf("register %h", addr), rdata, want);
+    if (op[240] && op[245]) check_either($sformatf("register %h", addr), rdata, op[191:160], op[159:128]);
+    else if (op[240]) check_value($sformatf("register %h", addr), rdata, want);
     if (int'(op[63:32]) > 0 && acked >= core_time(int'(op[63:32])))
       error($sformatf("access to %h acknowledged after core edge %0d, later than the case allows",
                       addr, int'(op[63:32])));
@@ -899,6 +925,139 @@ module albion_hsu_tb;
     after_cfg_reset(op[239:224], op[191:160], "held write cancelled by the configuration reset");
   endtask
 
+  // COUNTER CLEARS
+  function automatic int first_core_after(input real time_ns);
+    int edge_number;
+    edge_number = int'($floor((time_ns - core_time(1)) / (period_ps / 1000.0))) + 1;
+    if (edge_number < 1) edge_number = 1;
+    while (core_time(edge_number) <= time_ns) edge_number++;
+    return edge_number;
+  endfunction
+
+  // The access comes at the fifth core edge after the second configuration edge that samples the
+  // request. A core edge just after that configuration edge may miss it, so such a phase is refused.
+  function automatic int normal_access(input real raised, output bit clear_phase);
+    real second;
+    int next_edge;
+    second = cfg_time(cfg_after(raised)) + CFG_PERIOD;
+    next_edge = first_core_after(second);
+    clear_phase = core_time(next_edge) - second >= SETUP_WINDOW;
+    return next_edge + ACCESS_DELAY - 1;
+  endfunction
+
+  // Pending across a core reset or repeated after it, then held back by a read start
+  function automatic int rule_access(input int access_edge, input int reset_class);
+    if (core_release_edge > core_assert_edge && core_assert_edge + 2 <= access_edge &&
+        access_edge < core_release_edge + RESET_ACCESS)
+      access_edge = core_release_edge + RESET_ACCESS;
+    else if (reset_class == 2)
+      access_edge = core_release_edge + RESET_ACCESS;
+    for (int index = 0; index < events_known; index++) begin
+      int r0;
+      r0 = event_read_start(index);
+      if (r0 <= access_edge && access_edge < r0 + HOLD_EDGES) access_edge = r0 + HOLD_EDGES;
+    end
+    return access_edge;
+  endfunction
+
+  task automatic check_on_time(input int cfg_index, input logic [15:0] addr);
+    if ($realtime > cfg_time(cfg_index) - CFG_PERIOD / 2.0)
+      error($sformatf("request to %h planned for configuration edge %0d raised late, at %0t", addr, cfg_index,
+                      $realtime));
+  endtask
+
+  task automatic check_access(input logic [255:0] op, input real raised, input real acked, input int reset_class,
+                              input bit either);
+    int access_edge;
+    int planned;
+    bit clear_phase;
+    planned = int'(op[63:32]);
+    access_edge = normal_access(raised, clear_phase);
+    if (!clear_phase)
+      error($sformatf("clear of %h raised at %0t reaches the core in the synchronizer setup window", op[239:224],
+                      raised));
+    if (!either) access_edge = rule_access(access_edge, reset_class);
+    clears_checked++;
+    if (verbose)
+      $display("clear of %h raised at %0t, acknowledged at %0t, access at core edge %0d, reset class %0d",
+               op[239:224], raised, acked, access_edge, reset_class);
+    if (access_edge != planned)
+      error($sformatf("clear of %h: the interface note puts the access at core edge %0d, the case at %0d",
+                      op[239:224], access_edge, planned));
+  endtask
+
+  task automatic counter_clear(input logic [255:0] op);
+    logic [15:0] addr;
+    logic [31:0] rdata;
+    real raised;
+    real acked;
+    bit ok;
+    int reset_class;
+    addr = op[239:224];
+    check_on_time(int'(op[95:64]), addr);
+    wait_trigger(op);
+    access(1'b1, addr, op[223:192], raised, acked, rdata, ok);
+    if (!ok) return;
+    check_value($sformatf("clear of %h", addr), rdata, op[191:160]);
+    reset_class = reset_overlap(raised, acked);
+    if (reset_class != int'(op[1:0]))
+      error($sformatf("clear of %h raised at %0t, acknowledged at %0t: reset class %0d, the case plans %0d", addr,
+                      raised, acked, reset_class, op[1:0]));
+    check_access(op, raised, acked, reset_class, op[2]);
+  endtask
+
+  // Either the clear is the first access after a configuration reset, or the reset comes while
+  // the clear is in flight and the counter may or may not have been cleared.
+  task automatic cfg_clear(input logic [255:0] op);
+    logic [15:0] addr;
+    logic [31:0] rdata;
+    real raised;
+    real acked;
+    real released;
+    bit ok;
+    int mode;
+    int delay;
+    int cfg_index;
+    addr = op[239:224];
+    mode = int'(op[15:8]);
+    delay = int'(op[7:0]);
+    cfg_index = int'(op[95:64]);
+    check_on_time(cfg_index, addr);
+    wait_trigger(op);
+    if (mode == CFG_RESET_FIRST) begin
+      cfg_window = 1'b1;
+      cfg_rst_n = 1'b0;
+      wait_time(cfg_time(cfg_index + 3) - CFG_PERIOD / 2.0);
+      cfg_rst_n = 1'b1;
+      wait_time(cfg_time(cfg_index + 5) - CFG_PERIOD / 2.0);
+      cfg_window = 1'b0;
+      access(1'b1, addr, op[223:192], raised, acked, rdata, ok);
+      if (!ok) return;
+      check_value($sformatf("clear of %h after a configuration reset", addr), rdata, '0);
+      check_access(op, raised, acked, reset_overlap(raised, acked), 1'b0);
+      return;
+    end
+    raise(1'b1, addr, op[223:192], raised);
+    wait_time(cfg_time(cfg_index + delay) - CFG_PERIOD / 2.0);
+    if (reg_ack || ack_rise_time > raised) begin
+      error($sformatf("clear of %h acknowledged before the configuration reset %0d edges after it", addr, delay));
+      return;
+    end
+    cfg_window = 1'b1;
+    reg_req = 1'b0;
+    cfg_rst_n = 1'b0;
+    wait_time(cfg_time(cfg_index + delay + 3) - CFG_PERIOD / 2.0);
+    cfg_rst_n = 1'b1;
+    released = $realtime;
+    wait_time(cfg_time(cfg_index + delay + 5) - CFG_PERIOD / 2.0);
+    if (reg_ack || ack_rise_time > raised)
+      error($sformatf("reg_ack rose for the clear of %h abandoned by the configuration reset", addr));
+    cfg_window = 1'b0;
+    access(1'b0, addr, '0, raised, acked, rdata, ok);
+    if (ok) check_either($sformatf("%h after a clear lost to a configuration reset %0d edges after it", addr, delay),
+                         rdata, op[191:160], op[159:128]);
+  endtask
+
   task automatic run_registers();
     int pc;
     logic [255:0] op;
@@ -924,6 +1083,8 @@ module albion_hsu_tb;
         OP_CFG_READ: cfg_read(op);
         OP_CFG_HELD: cfg_held(op);
         OP_WAIT: wait_trigger(op);
+        OP_CLEAR: counter_clear(op);
+        OP_CFG_CLEAR: cfg_clear(op);
         default: begin
           error($sformatf("register program line %0d unreadable", pc - 1));
           return;
@@ -1001,6 +1162,9 @@ module albion_hsu_tb;
     end
     hit = 0;
     for (int index = 0; index < 41; index++) if (post_offsets_hit[index] > 0) hit++;
+    if (clears_checked > 0 || clear_outcomes[0] + clear_outcomes[1] > 0)
+      $display("counter clears: %0d access edges checked, %0d reads of the first allowed value, %0d of the second",
+               clears_checked, clear_outcomes[0], clear_outcomes[1]);
     if (near_kinds[0] + near_kinds[1] + near_kinds[2] > 0)
       $display("table writes near a read start: %0d after it, %0d acknowledged before it, %0d either; %0d of the 41 offsets, %0d hold checks",
                near_kinds[1], near_kinds[2], near_kinds[0], hit, holds_checked);
