@@ -94,7 +94,10 @@ module hsu_regs
     end
   end
 
-  assign accept = (cfg_state_q == CFG_IDLE) && port_request_q && !acknowledge_s;
+  // The fields are taken from the bus at accept, so the request must still be high at that
+  // edge. A configuration reset lets two edges run after its input falls, and the controller
+  // may change the bus as soon as it lowers reg_req.
+  assign accept = (cfg_state_q == CFG_IDLE) && port_request_q && reg_req && !acknowledge_s;
   assign capture_read = (cfg_state_q == CFG_WAIT) && acknowledge_s && !reset_flag_s;
 
   // Handshake
@@ -129,6 +132,10 @@ module hsu_regs
         CFG_CONFIRM: begin
           if (reset_flag_s) begin
             cfg_state_q <= CFG_WAIT;
+          end else if (!reg_req) begin
+            // abandoned by a configuration reset whose reset edge has not come yet
+            cfg_state_q <= CFG_IDLE;
+            request_q <= 1'b0;
           end else begin
             cfg_state_q <= CFG_DONE;
             request_q <= 1'b0;

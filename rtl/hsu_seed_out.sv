@@ -84,8 +84,15 @@ module hsu_seed_out
     end
   end
 
-  always_ff @(posedge clk)
-    queue_q <= queue_next;
+  // A reset pulse of one period gives a single reset edge, after which the restart marker
+  // copies the first two slots to the port.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      queue_q <= '0;
+    end else begin
+      queue_q <= queue_next;
+    end
+  end
 
   // EVENT MARKERS
   // An event closes at its last step. Its seed_last goes with the last of its records still
