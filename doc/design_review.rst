@@ -324,7 +324,7 @@ Release 1.2 clears a counter on a write to it. Before the patch was written, the
    * - E3
      - A clear pending across a core reset, with strays from a + 2, had no stated access edge, and a clear acknowledged just before a reset could be repeated or not, with different counts.
      - minor
-     - The note gives the access at a + 45 for a pending or repeated clear, and the other outcome inside the 23 ns window. The design keeps its reset flag, so the edge is stated rather than moved to a + 2.
+     - The note gives the access at a + 45 for a pending or repeated clear, and the other outcome for a reset that begins less than 21 ns before ``reg_ack``. The design keeps its reset flag, so the edge is stated rather than moved to a + 2.
      - bench ``test=core_reset``: with strays at every edge, a clear pending across the reset, one raised just after it ends and one acknowledged just before it are each made at a + 45, and a reset about 12 ns before ``reg_ack`` keeps the counts from a + 2. Pass
    * - E4
      - A clear whose request rose before R_0 but whose access would fall at R_0 is held back, while the note spoke of a clear requested between R_0 and R_0 + 40.

@@ -139,7 +139,7 @@ The budgets hold in the sign-off modes only with the chip's clocks balanced as a
 Resets
 ------
 
-``core_rst_n`` and ``cfg_rst_n`` are asynchronous and active low. Each enters a two-flop synchronizer on its own clock (``u_core_reset`` and ``u_cfg_reset``), which samples it like data, so both assertion and release take effect within two edges of that clock. A reset pulse must last at least one period of its own clock, and the two resets need no order. The SDC bounds the path from each reset pin to its first stage to one ``core_clk`` period (889 ps) and has no hold check on it. The chip needs no reset synchronizer of its own for the block, and the reset behaviour at the ports is in the interface note, section Resets.
+``core_rst_n`` and ``cfg_rst_n`` are asynchronous and active low. Each enters a two-flop synchronizer on its own clock (``u_core_reset`` and ``u_cfg_reset``), which samples it like data. The domain is held in reset from the third edge after the reset input falls and runs normally at the two edges before, and it runs normally again from the third edge after the input rises. A reset pulse must be longer than one period of its own clock by at least the setup and hold time of the synchronizer's first stage, and the two resets need no order. The SDC bounds the path from each reset pin to its first stage to one ``core_clk`` period (889 ps) and has no hold check on it. The chip needs no reset synchronizer of its own for the block, and the reset behaviour at the ports is in the interface note, section Resets.
 
 Scan
 ----

@@ -57,10 +57,10 @@ Rules, applied to the valid words sampled at one edge:
 1. A first word on a link with no open event opens one.
 2. A first word on a link whose event is open (fewer than 432 words delivered) drops the event.
 3. A word without the first marker on a link with no open event is a stray word. It is discarded and counted.
-4. Let u be the number of words, strays excluded, that a link has delivered since the last drop or core reset. The open event is dropped when, after any edge, the counts u of the four links differ by four or more. The counts run on across event boundaries, so a link that has started the next event still counts against one that is finishing the last.
+4. Let u be the number of words, strays excluded, that a link has delivered since the last drop or core reset. The open event is dropped when, after any edge, the counts u of the four links differ by four or more. The counts run on across event boundaries, so a link that has started the next event still counts against one that is finishing the last. A first word kept at the edge of a drop counts in its link's u.
 5. Merged word k is the bin-by-bin sum of word k of the four links, saturated at 65535.
 
-A drop closes every link and discards every word that is not yet merged, including words of a following event that a leading link has already started. A first word sampled at the edge of the drop is kept and opens the next event on its link, so the rest of the dropped event's words on the other links arrive as stray words. Words sampled at the edge of the drop, other than first words, are discarded too. An event whose word 431 was sampled on all four links before that edge is complete and is kept. Words sampled while the core is in reset are ignored and not counted.
+A drop closes every link and discards every word that is not yet merged, including words of a following event that a leading link has already started. That following event is not counted by the drop. A first word sampled at the edge of the drop is kept and opens the next event on its link, so the rest of the dropped event's words on the other links arrive as stray words. Words sampled at the edge of the drop, other than first words, are discarded too. An event whose word 431 was sampled on all four links before that edge is complete and is kept. Words sampled while the core is in reset are ignored and not counted.
 
 An event is complete when its 432nd merged word is written, and it goes to the reader at once.
 
@@ -72,8 +72,8 @@ The store holds two buffers. The schedule below fixes when each word is read, wh
 - Let t_k be the edge at which the last of the four links' word k is sampled. Merged word k is written at edge W_k = t_k + 4.
 - An event is read in E beats from its read start R_0, beat b at edge R_0 + b. Beat b covers row floor(b / B) and lane cycle c = b mod B, which is bins L c to L c + L - 1 of that row.
 - Word k is read at edge R_0 + g(k). At eight lanes g(k) = k. At six lanes g(k) = 4 floor(k / 3) + (k mod 3), so three reads are followed by a beat without one, and a row of 12 words takes its 16 beats.
-- A buffer is free from the edge after the read of its word 431, R_0 + g(431) + 1 (R_0 + 432 at eight lanes, R_0 + 575 at six). Word 0 of an event takes a free buffer at W_0. With no free buffer, the event is an overrun: it is dropped and counted, and its later words are discarded.
-- The read start of a processed event is R_0 = max(W_431 + 1, R_0' + E) + d, where R_0' is the read start of the previous processed event and d is the number of dropped-event markers that are due before it (see the seed port). Events are read in the order in which they completed.
+- A buffer is free from the edge after the read of its word 431, R_0 + g(431) + 1 (R_0 + 432 at eight lanes, R_0 + 575 at six). A dropped event's buffer is free for the word 0 of any later event. Word 0 of an event takes a free buffer at W_0. With no free buffer, the event is an overrun: it is dropped and counted, and its later words are discarded.
+- The read start of a processed event is R_0 = max(W_431 + 1, R_0' + E + d), where R_0' is the read start of the previous processed event and d is the number of dropped-event markers before it in event order that are still unsent at R_0' + E (see the seed port). Events are read in the order in which they completed.
 
 Events at the full rate, with first words E edges apart on every link, are read back to back and none is lost. At eight lanes a dropped event's marker can hold the next read start by one edge (the term d), and events that then follow at the full rate never make that edge up, so the third of them is an overrun. At six lanes the links deliver an event in 432 edges while its read takes 576, so at the full rate a buffer has been free for 145 edges when the next word 0 takes it. Reads at the full rate never make up a held edge at six lanes either, so these 145 edges are shared by every held read start and are not renewed for each one. An event is an overrun once the read start of the event two before it has been held by more than 145 edges in total. With one dropped event between each pair of events of a full-rate train, each read start is held one edge more than the last, and the 149th event is the first overrun. Events closer than E back the reads up instead, and with first words 432 edges apart the third event is an overrun.
 
@@ -83,11 +83,11 @@ Seed port
 Seed records
 ~~~~~~~~~~~~
 
-For each processed event, every bin that is a maximum and at least the threshold of its row gives one seed record (row, phi, energy). The energy is the r/z-smoothed value of the bin. Up to two records leave per edge. ``seed_valid`` is ``2'b00``, ``2'b01`` or ``2'b11`` while records flow, with slot 0 filling first.
+For each processed event, every bin that is a maximum and at least the threshold of its row gives one seed record (row, phi, energy). The energy is the r/z-smoothed value of the bin. Up to two records leave per edge. ``seed_valid`` is ``2'b00``, ``2'b01`` or ``2'b11`` while records flow, with slot 0 filling first, and when two leave in one edge, slot 0 carries the earlier.
 
 The maxima of one event enter a twelve-record queue in the order of the step that decides them, then by row, then by phi. Step s of an event is its beat s. Peak row r is decided during the read of histogram row min(r + 2, 35), in step B min(r + 2, 35) + floor(phi / L). Rows 33 to 35 therefore interleave. In each step, up to two records leave the queue first, and then the step's maxima enter in order while there is room. A maximum that finds the queue full is dropped and counted.
 
-``seed_last`` is high in exactly one edge for each event, processed or dropped, within the marker limit below, and the events' markers leave in the order in which the events were opened. For a processed event it is high in the first edge, from the event's last step (E - 1) on, after which the queue holds none of the event's records. It comes with the records that leave in that edge, or alone (``seed_valid`` = ``2'b00``) when none leave then, as for an event without seeds. For a dropped event it is high alone. A dropped event's marker is sent after the markers and seeds of all earlier events and before any seed of a later one. The reader holds the next read start until the markers of dropped events that precede it in event order have been sent, one per edge (the term d above).
+``seed_last`` is high in exactly one edge for each event, processed or dropped, within the marker limit below, and the events' markers leave in the order in which the events were opened. For a processed event it is high in the first edge, from the event's last step (E - 1) on, after which the queue holds none of the event's records. It comes with the records that leave in that edge, or alone (``seed_valid`` = ``2'b00``) when none leave then, as for an event without seeds. For a dropped event it is high alone. A dropped event's marker is sent after the markers and seeds of all earlier events and before any seed of a later one. A dropped event's ``seed_last`` comes at most 15 edges after the latest of the edge at which DROPPED counts the drop, the end (R_0 + E) of a read under way at that edge, and the previous event's ``seed_last``. The reader holds the next read start until the markers of dropped events that precede it in event order have been sent, one per edge (the term d above).
 
 The store keeps at most 255 markers that are not yet due, which are those of events dropped since the last complete event while the reader is busy. Further drops in that time are counted in DROPPED but give no ``seed_last``, so the consumer's event count falls behind by their number and the difference shows only in DROPPED. It takes more than 255 drops during one read, for example first words on link 0 in 300 edges in a row, which drop 299 events, 44 of them without a marker. A wider count would only move the limit, because the reader sends no marker during a read and the links cannot be held off.
 
@@ -117,9 +117,9 @@ Registers
 Protocol
 ~~~~~~~~
 
-The port is four-phase on ``cfg_clk``. The controller holds ``reg_write``, ``reg_addr`` and ``reg_wdata`` and raises ``reg_req``. The block raises ``reg_ack`` once the access is done, with ``reg_rdata`` valid on a read. The controller then lowers ``reg_req``, and the block lowers ``reg_ack``. A new request may be raised after ``reg_ack`` is low. On a write, ``reg_rdata`` returns the register's content after the write.
+The port is four-phase on ``cfg_clk``. The controller holds ``reg_write``, ``reg_addr`` and ``reg_wdata`` and raises ``reg_req``. The block raises ``reg_ack`` once the access is done, with ``reg_rdata`` valid on a read. The controller then lowers ``reg_req``, and the block lowers ``reg_ack`` just after the second ``cfg_clk`` edge that samples ``reg_req`` low. A new request may be raised after ``reg_ack`` is low. On a write, ``reg_rdata`` returns the register's content after the write.
 
-The access is carried out in the core domain. When it is not held back or repeated, ``reg_ack`` changes just after the sixth ``cfg_clk`` edge that follows the first edge sampling ``reg_req`` high, or one edge later where an edge falls in a synchronizer's setup window.
+The access is carried out in the core domain. When it is not held back or repeated, ``reg_ack`` rises just after the sixth ``cfg_clk`` edge that follows the first edge sampling ``reg_req`` high, or one edge later where an edge falls in a synchronizer's setup window. When the access is held back or waits for the reset flag, ``reg_ack`` rises just after the fifth ``cfg_clk`` edge that follows ``core_clk`` edge A + 1, where A is the edge at which the core carries out the access, or one edge later where an edge falls in a synchronizer's setup window.
 
 Map
 ~~~
@@ -137,7 +137,7 @@ Address            Name          Bits  Content                                  
 0x0104             CONFIG        3:0   lane count L, read only                           L
 =================  ============  ====  ================================================  ===============
 
-A write of 7 to WIDTH is stored as 6. The reset values of NORM give unity gain, round(2^17 / sum of weights): 2048, 1024, 819, 745, 712, 697 and 690 for widths 0 to 6. Unused bits read 0. Reads of unmapped addresses return 0, and writes to them or to CONFIG are ignored. The four counters saturate at 65535. A write to a counter clears it, whatever the write data, and a core reset clears all four. Every request is acknowledged.
+A table write sets only the bits of its field, and a WIDTH field of 7 is stored as 6. The reset values of NORM give unity gain, round(2^17 / sum of weights): 2048, 1024, 819, 745, 712, 697 and 690 for widths 0 to 6. Unused bits read 0. Reads of unmapped addresses return 0, and writes to them or to CONFIG are ignored. The four counters saturate at 65535. A write to a counter clears it, whatever the write data, and a core reset clears all four. Every request is acknowledged.
 
 Table commit
 ~~~~~~~~~~~~
@@ -161,34 +161,34 @@ STRAY           stray words sampled at t                            t + 2
 SEEDS_LOST      maxima lost in step s of an event                   R_0 + s + 13
 ==============  ==================================================  ==================
 
-Here W_431 is the edge at which the overrun event's word 431 would have been written. The following cases have a fixed outcome:
+Here W_431 is the edge at which the overrun event's word 431 would have been written. An overrun event that the framing rules then drop is counted once, at t + 3. The following cases have a fixed outcome:
 
 - A clear takes precedence over a count in the same edge, and that edge's count is lost. No access is carried out at a read start, so a clear of EVENTS never meets its own count. DROPPED, STRAY and SEEDS_LOST can count in the edge of their clear.
 - Counts that reach a counter between a read's access and a later clear's access are in neither result. A controller that needs every count reads without clearing and takes the difference of successive reads, and clears only to leave saturation.
 - A saturated counter clears to 0 like any other and counts again from the next edge.
 - A clear whose access would fall between R_0 and R_0 + 40 is held back with every other request and made at R_0 + 41. It therefore also clears the count of the event read from R_0 and whatever the other counters gathered up to R_0 + 41.
-- The core takes no request until its reset flag drops after a core reset, so a clear that is pending across the reset, or whose access would otherwise fall before a + 45, is carried out at edge a + 45 (see Resets for edge a). The counter then loses what it gathered from a + 2 to a + 45. A clear whose core-side acknowledge was raised just before a core reset is repeated and carried out at a + 45 as well. If that reset began within the window of about 23 ns before ``reg_ack`` (see Core reset), the clear is not repeated and the counter keeps its counts from a + 2.
-- A clear that is the first access after a configuration reset follows the normal timing.
-- A configuration reset abandons a clear on its side, and ``reg_ack`` does not rise for it. The counter has been cleared if the core carried out the access before it saw the request fall, and is unchanged otherwise. A clear held back in the window and withdrawn so before R_0 + 41 is not carried out. The port does not tell the two apart, so a controller that must be sure writes the counter again after the reset.
+- The core takes no request until its reset flag drops after a core reset, so a clear that is pending across the reset, or whose access would otherwise fall before a + 45, is carried out at edge a + 45 (see Resets for edge a). The counter then loses what it gathered from a + 2 to a + 45. A clear whose core-side acknowledge was raised just before a core reset is repeated and carried out at a + 45 as well. If the reset counts as following the access (see Core reset), the clear is not repeated and the counter keeps its counts from a + 2.
+- A clear that is the first access after a configuration reset follows the normal timing, delayed by as many edges as its ``reg_ack`` (see Configuration reset).
+- A configuration reset abandons a clear on its side, and ``reg_ack`` does not rise for it. The counter is cleared if the access is carried out (see Configuration reset, with the access of a held-back clear at R_0 + 41) and is unchanged otherwise. The port does not tell the two apart, so a controller that must be sure writes the counter again after the reset.
 
 Release 1.1 ignored writes to the counters, which cleared only on a core reset.
 
 Resets
 ------
 
-Each reset input is asynchronous and goes through a two-flop synchronizer on its own clock. Let edge a be the first edge of the clock after the reset input rises. Edge a + 1 is the last edge at which the domain is held in reset, and the domain accepts a transfer from edge a + 2 on. Assertion takes effect within two edges.
+Each reset input is asynchronous and goes through a two-flop synchronizer on its own clock, which samples it like data. The domain is held in reset from the third edge after the reset input falls and runs normally at the two edges before. Let edge a be the first edge of the clock after the reset input rises. Edge a + 1 is the last edge at which the domain is held in reset, and the domain accepts a transfer from edge a + 2 on. A reset input pulse must be longer than one period of its own clock by at least the setup and hold time of the synchronizer's first stage. A pulse shorter than two periods can give the domain a single reset edge, edge a + 1.
 
 Core reset
 ~~~~~~~~~~
 
-A core reset empties both buffers, clears the pipeline, the seed queue, the counters and the pending drop markers, and restores the table defaults. Link words are ignored during it, so a link word is accepted from edge a + 2. The seed port shows the restart marker at edge a + 2.
+A core reset empties both buffers, clears the pipeline, the seed queue, the counters and the pending drop markers, and restores the table defaults. Link words are ignored during it, so a link word is accepted from edge a + 2. While the core is held in reset, the seed port shows ``seed_valid`` = ``2'b00``, ``seed_last`` = 0 and ``seed_data`` = 0, and it shows the restart marker at edge a + 2.
 
-A register request that is pending across a core reset is carried out after the reset ends, and ``reg_ack`` does not rise before. A request whose core-side acknowledge was raised just before a core reset is repeated after the reset, and ``reg_ack`` rises only after the repeat. A core reset that begins after ``reg_ack`` has risen follows the access, so a table write is then lost to the reset defaults. The configuration side learns of a core reset through a synchronizer, so a reset that begins less than about 23 ns (two ``cfg_clk`` periods and three ``core_clk`` periods) before ``reg_ack`` rises counts as following the access too. A reset input pulse must last at least one period of its own clock.
+A register request that is pending across a core reset is carried out after the reset ends, and ``reg_ack`` does not rise before. A request whose core-side acknowledge was raised just before a core reset is repeated after the reset, and ``reg_ack`` rises only after the repeat. A core reset that begins after ``reg_ack`` has risen follows the access, so a table write is then lost to the reset defaults. The configuration side learns of a core reset through a synchronizer, so a reset that begins less than 21 ns before ``reg_ack`` rises also counts as following the access. The access is repeated when the reset begins more than 24 ns before ``reg_ack`` would rise, and either outcome can occur between the two.
 
 Configuration reset
 ~~~~~~~~~~~~~~~~~~~
 
-A configuration reset lowers ``reg_ack`` and abandons the request on its side. The core cancels a request that it has not yet carried out as soon as it sees the request fall. After the reset, the port takes a new request only once any acknowledge still returning from the core has cleared. The read-data register has no reset and keeps its last value. Address and write data are held unchanged for one ``cfg_clk`` cycle after the internal request falls, so the core never samples them while they change.
+A configuration reset lowers ``reg_ack`` and abandons the request on its side. The port takes a request only at an edge that samples ``reg_req`` high for the second time in a row or later, so a request that falls before such an edge is never carried out. Of the requests taken, one whose access would come more than 32 ns after the configuration reset begins is cancelled, one whose access comes less than 20 ns after it is carried out, and between the two either can happen. After the reset, the port takes a new request only once any acknowledge still returning from the core has cleared, which delays that request's ``reg_ack`` by at most one ``cfg_clk`` edge, or two where an edge falls in a synchronizer's setup window. The read-data register has no reset and keeps its last value. Address and write data are held unchanged for one ``cfg_clk`` cycle after the internal request falls, so the core never samples them while they change.
 
 Scan
 ----

@@ -14,7 +14,8 @@ Run             Content                                                         
                 47 resets timed around register reads and writes, 21 resets of one to
                 three edges near the acknowledge of a write
 ``cfg_reset``   configuration resets in mid-traffic and during a held-back write,             S2
-                access at edge a + 2
+                access at edge a + 2, 19 resets in the cycle after a request is first
+                sampled, 29 resets of one to 1.4 periods just before ``reg_ack``
 ``skew``        link skew 0 to 3 with independent gaps, and 4, also reached by a leading      R4
                 link's fifth word while every link holds a word
 ``framing``     stray words, an early first marker, a long idle gap after an event            R2
@@ -24,7 +25,8 @@ Run             Content                                                         
 ``tables``      width, normalization and threshold writes at every offset 0 to 40 around      R3
                 read starts, each event checked against the old and the new tables
 ``dense``       dense maxima in rows 33 to 35, a full queue, odd losses in one edge, ties,    R9, S5
-                every queue slot taken by each of rows 33 to 35
+                every queue slot taken by each of rows 33 to 35, seven core resets of one
+                to two periods while a full queue sends two records an edge
 ``kernel``      w = 0 with N = 2048, w = 6, N = 4095, full-scale bins, odd and even widths    R11
 ``train``       152 events at the full rate with a stray first word on link 0 in each gap,    L5
                 so that every read start after the first carries one marker
@@ -35,9 +37,17 @@ In ``train`` each stray first word opens a one-word event that the next event's 
 
 In ``pending`` first words on link 0 in 256 and then in 300 edges in a row drop 255 and then 299 one-word events while an event is read. The last first word of each burst opens the next event on every link. Both bursts must leave exactly 255 markers ahead of that event's seeds, and DROPPED must read 554, so 44 drops of the second burst show only in the counter.
 
-The 21 short resets in ``core_reset`` begin from about 29 ns before the write's ``reg_ack`` to 7 ns after it. Where a reset begins less than 23 ns before ``reg_ack`` rises, the access counts as done before the reset, and the written value must be lost to the defaults even though the request is still up when the reset ends.
+The 21 short resets in ``core_reset`` begin from about 29 ns before the write's ``reg_ack`` to 7 ns after it. Where a reset begins less than 21 ns before ``reg_ack`` rises, the access counts as done before the reset, and the written value must be lost to the defaults even though the request is still up when the reset ends.
 
 ``train`` and ``pending`` give their link words as run lines (a first word and a count of consecutive words), which keeps the link program of ``train`` at 25 kB. The bench now has the twelve runs that sign-off allows, so a further case must join an existing run.
+
+Three reset checks therefore join ``cfg_reset`` and ``dense``. Each fails on release 1.2's RTL at both lane counts.
+
+- Turned bus. A configuration reset falls 0.3 to 9.7 ns after edge e0, the first edge that samples a request, and lasts one to three periods. The controller lowers ``reg_req`` as the reset begins and drives another address and data (a table entry in 13 trials, EVENTS or STRAY in 3, and in 3 more the request is a read that turns into a write). The abandoned address must read back its old value or the written one, the other address must keep its value, and ``reg_ack`` must be low at every edge up to a + 2.
+- Short configuration reset. Write A is first sampled at e0, and a reset falls 0.5 to 9.3 ns after e0 + 4 and lasts 10.2 to 14 ns, so edge a is e0 + 6, where A's acknowledge was due. The controller raises write B just after a. ``reg_ack`` must be low at every edge up to a + 8, B's acknowledge must not come before a + 8, and B must read back.
+- Short core reset. Row 35 holds a maximum in every other bin, and a core reset of 1.0, 1.1, 1.2, 1.3, 1.4, 1.45 or 2 periods is first sampled at an edge where the port sends two records in that edge and the next. The restart marker at a + 2 must carry ``seed_data`` = 0. The bench fails if the port does not send two records in those two edges, so the reset cannot drift out of the drain.
+
+The port takes a request only if ``reg_req`` is still high at edge e0 + 1. The held write and the two held clears of ``cfg_reset`` therefore keep the request up past that edge, so that the core holds each of them when the configuration reset cancels it.
 
 Results
 -------
@@ -129,7 +139,7 @@ Surviving mutants
 - Store SRAM 0 ``we_in`` stuck at 1. The extra writes go to the address that is being read in that edge, and the macro returns the old word. That word is read once per event and is written again before the next read of the buffer, so the mutant is equivalent.
 - ``phi_first`` held for every beat of row 0 (``column_q == 0`` stuck at 1). ``peak_start`` then repeats for B beats and reloads the threshold copy from R_0 + 11 to R_0 + 10 + B. Requests are held from R_0 to R_0 + 40, so the staging table cannot change in that time and the copy is the same. The mutant is equivalent at both lane counts.
 - Answered by new stimulus and seen failing on the second draw's mutant netlist: the skew comparison that finds a fifth word against a lagging link at one word (``skew``, the stray count read back), and a row 34 record in queue slot 5 (``dense``, a seed energy).
-- The reset flag in the register block's take condition stuck open (second draw, number 107) was first taken as equivalent, because a request pending across a long core reset is repeated and acknowledged as the interface note requires either way. A reset of one to three edges that begins less than 23 ns before ``reg_ack`` rises shows the difference. The access then counts as done before the reset, so the write must be lost to the defaults, but the mutant repeats it as soon as the reset ends because the request is still up. The short resets in ``core_reset`` catch it, where the read-back shows the written value instead of 256.
+- The reset flag in the register block's take condition stuck open (second draw, number 107) was first taken as equivalent, because a request pending across a long core reset is repeated and acknowledged as the interface note requires either way. A reset of one to three edges that begins less than 21 ns before ``reg_ack`` rises shows the difference. The access then counts as done before the reset, so the write must be lost to the defaults, but the mutant repeats it as soon as the reset ends because the request is still up. The short resets in ``core_reset`` catch it, where the read-back shows the written value instead of 256.
 
 Own checks
 ----------

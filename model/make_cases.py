@@ -43,7 +43,7 @@ def first_cfg_after(time):
 # REGISTER PROGRAM
 
 OP_END, OP_WRITE, OP_READ, OP_NEAR, OP_CORE_TRIAL, OP_CFG_READ, OP_CFG_HELD, OP_WAIT, OP_LANES, OP_CLEAR, \
-    OP_CFG_CLEAR = range(11)
+    OP_CFG_CLEAR, OP_CFG_TURN, OP_CFG_SHORT = range(13)
 FLAG_CHECK = 1
 FLAG_POST = 2
 FLAG_TRIAL_WRITE = 4
@@ -57,6 +57,10 @@ CLEAR_EITHER = 4            # raised after a core reset, access at normal timing
 CFG_RESET_FIRST = 0         # OP_CFG_CLEAR: configuration reset, then the clear as its first access
 CFG_RESET_LOST = 1          # OP_CFG_CLEAR: configuration reset while the clear is in flight
 SETUP_MARGIN = 0.15         # ns from the second sampling cfg edge to the next core edge, at least
+
+# short resets
+SEED_DELAY = 12             # core edges from the queue step of a record to the edge that loads it into the port
+DRAIN_CHECK = 1 << 32       # link program reset line: the port must send two records at edges e and e + 1
 
 
 @dataclasses.dataclass
@@ -260,6 +264,7 @@ class Case:
     compact: bool = False       # link words in runs, for the long cases
     compact_from: int = 1 << 30     # link words in runs from this edge on
     clears: list = dataclasses.field(default_factory=list)     # (counter, access edge)
+    reset_lines: dict = dataclasses.field(default_factory=dict)     # edge -> low bits of its reset line
 
     @property
     def lanes(self):
@@ -358,7 +363,7 @@ def write_case(case):
             flush()
             run = None
             level = stimulus.reset_level[edge - 1]
-            lines.append(f"{(4 if level else 3) << 120:032x}")
+            lines.append(f"{((4 if level else 3) << 120) | case.reset_lines.get(edge, 0):032x}")
         words = stimulus.links[edge - 1]
         if all(w is None for w in words):
             idle += 1
@@ -570,7 +575,7 @@ def build_core_reset(lanes, rng):
                     span=900)
         trials += 1
 
-    # Short resets near the acknowledge of a write. A reset that begins less than about 23 ns
+    # Short resets near the acknowledge of a write. A reset that begins less than 21 ns
     # before reg_ack rises follows the access, so the write must be lost even though the reset
     # has already ended while the request is still up.
     for index, delay in enumerate(range(40, 82, 2)):
@@ -1694,18 +1699,27 @@ def clear_cfg_resets(case):
         name = hm.COUNTER_NAMES[addr]
         start = phase_start(case, 60)
 
-        # move the event until a request phase lets the access fall just after the read start
+        # The reset falls after edge e0 + 1, which takes the request, so the core holds the clear.
+        # Move the event until a request phase lets the access fall just after the read start and
+        # the core see the request fall before R_0 + 36.
+        delay = 2
         read_delay = hm.EVENT_WORDS + hm.WRITE_DELAY
-        start += next(shift for shift in range(24)
-                      if clear_raise(start + shift + read_delay)[1] <= start + shift + read_delay + 8)
+
+        def withdrawn_edge(index):
+            return first_core_after(cfg_time(index + delay + 2)) + 2
+
+        def fits(r0):
+            index, normal = clear_raise(r0)
+            return normal < withdrawn_edge(index) < r0 + hm.HOLD_EDGES - 5
+
+        start += next(shift for shift in range(24) if fits(start + shift + read_delay))
         send(stimulus, 0, aligned(start))
         stray_words(stimulus, start + hm.EVENT_WORDS, start + hm.EVENT_WORDS + 20)
         stimulus.idle(60)
         case.timeline = None
         event = finish(case).processed()[-1]
         index, normal = clear_raise(event.r0)
-        delay = 1
-        withdrawn = first_core_after(cfg_time(index + delay + 2)) + 2
+        withdrawn = withdrawn_edge(index)
         if not event.r0 <= normal < withdrawn < event.r0 + hm.HOLD_EDGES - 5:
             raise ValueError(f"{case.name}: held clear at {normal}, withdrawn at {withdrawn}, read start {event.r0}")
         trigger = raise_edge(index)
@@ -1722,6 +1736,162 @@ def clear_cfg_resets(case):
     case.notes.append("; ".join(notes))
 
 
+# ABANDONED REQUESTS AND SHORT RESETS
+
+TRIAL_SPAN = 2 * OP_SPAN + 100      # core edges, a trial with its own read-back
+
+
+def trial_edge(program):
+    """First configuration edge that can sample a trial's request after the last access, clear of the
+    request synchronizer's setup window."""
+    target = program.latest_end + 3 * CFG_EDGES
+    while True:
+        index, _ = clear_raise(target)
+        if raise_edge(index) >= program.latest_end + CFG_EDGES:
+            return index
+        target += CFG_EDGES
+
+
+def reset_timing(fall, length, edges):
+    """Param of a trial from the fall after configuration edge e and the length, both in tenths of ns.
+
+    The length is stored above one period. The rise must keep 0.2 ns from the edges given in tenths
+    of ns after e.
+    """
+    rise = fall + length
+    if not (0 < fall < 100 and 100 <= length <= 355) or min(abs(rise - edge) for edge in edges) < 2:
+        raise ValueError(f"configuration reset at {fall / 10} ns for {length / 10} ns")
+    return fall | (length - 100) << 8
+
+
+def abandoned_requests(case):
+    """Configuration resets that abandon a request before their reset edge.
+
+    A reset that falls in the cycle after edge e0, the first that samples a request, lowers
+    reg_req and turns the bus to another address and data. A reset of less than two periods
+    that falls between e0 + 4 and e0 + 5 has its edge a at e0 + 6, where the acknowledge was
+    due, and the controller raises a write B just after a.
+    """
+    program = case.program
+    lanes = case.lanes
+    settled = program.latest_end
+    counters = hm.Counters(**{name: counter_at(case, name, settled) for name in hm.COUNTER_NAMES.values()})
+    if counters != hm.Counters(**{name: counter_at(case, name, settled + 100000)
+                                  for name in hm.COUNTER_NAMES.values()}):
+        raise ValueError(f"{case.name}: counters still count at the abandoned requests")
+    abandoned = hm.ADDR_THRESHOLD + 10
+    notes = []
+
+    def turn(trial, turned, data, fall, length, write=True):
+        old = 0x0400 + trial
+        program.write(abandoned, old)
+        new = 0x0100 + trial if write else old
+        current = hm.register_read(program.tables, counters, turned, lanes)
+        if turned in (abandoned, hm.ADDR_CONFIG):
+            raise ValueError(f"{case.name}: bus turned to {turned:#x}")
+
+        # data that the turned address would show, which for a width takes a few tries
+        while hm.register_write(program.tables.copy(), dataclasses.replace(counters), turned, data, lanes) == current:
+            data += 1
+        index = trial_edge(program)
+        flags = FLAG_CHECK | (FLAG_TRIAL_WRITE if write else 0)
+        program.add(RegOp(OP_CFG_TURN, abandoned, new, old, new, raise_edge(index), cfg_edge=index, deadline=data,
+                          event=turned, param=reset_timing(fall, length, (100, 200, 300, 400)), flags=flags),
+                    span=TRIAL_SPAN)
+        program.read(turned, current)
+
+    # bus turned to a table entry, fall swept across the cycle after e0, one to three periods long
+    falls = (3, 11, 19, 27, 35, 43, 51, 59, 67, 75, 83, 91, 97)
+    for trial, fall in enumerate(falls):
+        row = (11 + 7 * trial) % hm.ROWS
+        turned = (hm.ADDR_THRESHOLD + row, hm.ADDR_WIDTH + row, hm.ADDR_NORM + trial % (hm.MAX_WIDTH + 1))[trial % 3]
+        turn(trial, turned, 0x2CE7 + 0x0101 * trial, fall, 100 + trial * 131 % 201)
+
+    # bus turned to a counter, and a read turned into a write
+    kept = [addr for addr, name in hm.COUNTER_NAMES.items() if getattr(counters, name)]
+    if not kept:
+        raise ValueError(f"{case.name}: every counter reads 0 at the abandoned requests")
+    for trial, fall in enumerate((7, 49, 93), len(falls)):
+        turn(trial, kept[trial % len(kept)], 0x2CE7, fall, 150 + 35 * (trial % 3))
+    for trial, (fall, row) in enumerate(((15, 11), (55, 20), (87, 31)), len(falls) + 3):
+        turn(trial, hm.ADDR_THRESHOLD + row, 0x1A5 + trial, fall, 120, write=False)
+    notes.append(f"{len(falls) + 6} requests abandoned in the cycle after e0, counters {[hex(a) for a in kept]}")
+
+    # reset from e0 + 4 to before e0 + 6, write B raised after edge a
+    first = hm.ADDR_THRESHOLD + 12
+    trials = 0
+    for fall in (5, 13, 21, 29, 37, 45, 53, 61, 69, 77, 85, 93):
+        for extra in (2, 21, 40):
+            if fall + 100 + extra > 198:
+                continue
+            old = 0x0500 + trials
+            program.write(first, old)
+            row = (13 + 5 * trials) % hm.ROWS
+            row += 1 if row in (10, 12) else 0
+            second, data = hm.ADDR_THRESHOLD + row, 0x3100 + 0x11 * trials
+            if program.tables.threshold[row] == data:
+                raise ValueError(f"{case.name}: write B to row {row} would not show")
+            index = trial_edge(program)
+            program.add(RegOp(OP_CFG_SHORT, first, 0x0200 + trials, old, 0x0200 + trials, raise_edge(index),
+                              cfg_edge=index, deadline=data, event=second,
+                              param=reset_timing(fall, 100 + extra, (100, 200)), flags=FLAG_CHECK),
+                        span=TRIAL_SPAN + OP_SPAN)
+            hm.register_write(program.tables, counters, second, data, lanes)
+            program.read(second, data)
+            trials += 1
+    notes.append(f"{trials} short resets before reg_ack")
+    case.notes.append("; ".join(notes))
+
+
+def short_core_resets(case):
+    """Core resets of one to one and a half periods, and one of two, while a full seed queue drains
+    two records an edge.
+
+    Row 35 holds a maximum in every other bin, so the queue fills in the last row and drains after
+    it. Each reset has an event of its own and is sampled first at an edge e at which the model
+    sends two records in every edge from e - 2 to e + 5. The reset input moves within the half
+    period before the edges that sample it, which changes the pulse but not those edges.
+    """
+    stimulus, program = case.stimulus, case.program
+    lanes = case.lanes
+    hist = np.zeros((hm.ROWS, hm.PHI_BINS), dtype=np.int64)
+    for phi in range(0, hm.PHI_BINS, 2):
+        hist[hm.ROWS - 1, phi] = 20000 + phi * 797 % 4000
+    content = content_from_parts(stimulus, [hist // 4 + (hist % 4 if link == 0 else 0) for link in range(4)])
+
+    # fall and rise in ps after the falling clock edge, and edges sampled low
+    pulses = ((0, 0, 1), (0, 89, 1), (100, 278, 1), (0, 267, 1), (40, 396, 1), (0, 400, 1), (0, 0, 2))
+    places = []
+    for trial, (fall, rise, low) in enumerate(pulses):
+        start = phase_start(case, 20)
+        send(stimulus, content, aligned(start))
+        stimulus.idle(hm.event_beats(lanes) + 60)
+        case.timeline = None
+        event = finish(case).processed()[-1]
+        result = evaluate(case, event, tables_at(case, event)[0])
+        pairs = {beat.step for beat in result.beats if len(beat.records) == 2}
+        steps = sorted(step for step in pairs if all(step + offset in pairs for offset in range(-2, 6)))
+        if not steps:
+            raise ValueError(f"{case.name}: no drain of two records an edge for a short reset")
+        step = steps[3 * trial % len(steps)]
+        edge = event.r0 + SEED_DELAY + step
+        for low_edge in range(edge, edge + low):
+            stimulus.reset_level[low_edge - 1] = 0
+        case.reset_lines[edge] = fall | DRAIN_CHECK
+        case.reset_lines[edge + low] = rise
+        places.append(step)
+    case.timeline = None
+    if len(finish(case).resets) < len(pulses) + 1:
+        raise ValueError(f"{case.name}: short resets merged")
+
+    # counters and tables are back at reset
+    program.tables = hm.Tables.defaults()
+    read_counters(case, settle_edge(case, quiet_edge(case)))
+    program.read_table(hm.ADDR_WIDTH)
+    program.read_table(hm.ADDR_THRESHOLD + 1)
+    case.notes.append(f"short resets at steps {places}")
+
+
 def with_phase(build, phase):
     def builder(lanes, rng):
         case = build(lanes, rng)
@@ -1733,13 +1903,13 @@ def with_phase(build, phase):
 BUILDERS = {
     "workload": build_workload,
     "core_reset": with_phase(build_core_reset, clear_core_resets),
-    "cfg_reset": with_phase(build_cfg_reset, clear_cfg_resets),
+    "cfg_reset": with_phase(with_phase(build_cfg_reset, clear_cfg_resets), abandoned_requests),
     "skew": build_skew,
     "framing": with_phase(build_framing, clear_saturated),
     "overrun": build_overrun,
     "drops": build_drops,
     "tables": with_phase(build_tables, clear_held),
-    "dense": with_phase(build_dense, clear_busy),
+    "dense": with_phase(with_phase(build_dense, clear_busy), short_core_resets),
     "kernel": build_kernel,
     "train": build_train,
     "pending": build_pending,

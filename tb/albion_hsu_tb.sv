@@ -31,6 +31,8 @@ module albion_hsu_tb;
   localparam int OP_LANES = 8;
   localparam int OP_CLEAR = 9;
   localparam int OP_CFG_CLEAR = 10;
+  localparam int OP_CFG_TURN = 11;
+  localparam int OP_CFG_SHORT = 12;
 
   // counter clears
   localparam int CLEAR_EITHER = 4;        // raised after a core reset, either access edge
@@ -169,6 +171,12 @@ module albion_hsu_tb;
   int near_kinds [3] = '{0, 0, 0};
   int clears_checked = 0;
   int clear_outcomes [2] = '{0, 0};      // reads that allow two values, by the value read
+  int abandoned_outcomes [2] = '{0, 0};  // abandoned requests read back unchanged, written
+  real watch_from = 0.0;                 // reg_ack must stay low at the edges in this window
+  real watch_until = 0.0;
+
+  // short core resets
+  int drain_edge = -10;                  // first edge that samples the reset, with two records an edge
 
   // HELPERS
   function automatic real core_time(input int edge_number);
@@ -260,7 +268,7 @@ module albion_hsu_tb;
     end
     index = 0;
     while (reg_program[index][255:248] != OP_END) begin
-      if (reg_program[index][255:248] > OP_CFG_CLEAR || index >= REG_LINES - 1) begin
+      if (reg_program[index][255:248] > OP_CFG_SHORT || index >= REG_LINES - 1) begin
         error($sformatf("register program line %0d unreadable", index));
         return;
       end
@@ -321,6 +329,9 @@ module albion_hsu_tb;
     end
 
     if (!finished) check_seed_port(loaded);
+    if (!finished && (loaded == drain_edge || loaded == drain_edge + 1) && seed_valid != 2'b11)
+      error($sformatf("core reset sampled from edge %0d: seed_valid %b at edge %0d, not two records",
+                      drain_edge, seed_valid, loaded));
 
     if (core_edge > watchdog_edge) begin
       error($sformatf("watchdog at core edge %0d", core_edge));
@@ -394,8 +405,8 @@ module albion_hsu_tb;
 
   task automatic check_restart(input int loaded);
     if (seed_valid != 2'b10 || seed_last || seed_data != '0)
-      error($sformatf("edge %0d: restart marker missing after the core reset (valid %b last %b)",
-                      loaded, seed_valid, seed_last));
+      error($sformatf("edge %0d: restart marker missing after the core reset (valid %b last %b data %h)",
+                      loaded, seed_valid, seed_last, seed_data));
     restarts_seen++;
     // everything still expected before this restart must be optional
     while (expected[item][127:124] != ITEM_RESTART) begin
@@ -571,6 +582,26 @@ module albion_hsu_tb;
     end
   endtask
 
+  // A reset line may move the input by up to half a period after the falling clock edge, which
+  // changes the pulse length but not the edges that sample it.
+  task automatic drive_core_reset(input logic level, input logic [127:0] line);
+    int delay_ps;
+    real delay;
+    delay_ps = int'(line[31:0]);
+    delay = delay_ps / 1000.0;
+    if (line[32]) drain_edge = core_edge + 1;
+    if (delay == 0.0) begin
+      core_rst_n = level;
+      return;
+    end
+    fork
+      begin
+        #(delay);
+        core_rst_n = level;
+      end
+    join_none
+  endtask
+
   task automatic run_links();
     int pc;
     int idle;
@@ -606,11 +637,11 @@ module albion_hsu_tb;
             idle = int'(line[31:0]) - 1;
           end
           3: begin
-            core_rst_n = 1'b0;
+            drive_core_reset(1'b0, line);
             continue;
           end
           4: begin
-            core_rst_n = 1'b1;
+            drive_core_reset(1'b1, line);
             continue;
           end
           default: begin
@@ -637,6 +668,9 @@ module albion_hsu_tb;
     if (cfg_assert_edge > 1 && loaded >= cfg_assert_edge + 2 &&
         (cfg_release_edge < cfg_assert_edge || loaded <= cfg_release_edge + 1) && reg_ack)
       error($sformatf("reg_ack high at configuration edge %0d during a configuration reset", loaded));
+    if ($realtime > watch_from && $realtime <= watch_until && reg_ack)
+      error($sformatf("reg_ack high at configuration edge %0d for a request abandoned by a configuration reset",
+                      cfg_edge));
   end
 
   // REGISTER PORT PROTOCOL
@@ -916,7 +950,10 @@ module albion_hsu_tb;
     wait_time(cfg_time(cfg_index) - 1.0);
     cfg_window = 1'b1;
     cfg_rst_n = 1'b0;
-    wait_time(cfg_time(cfg_index) + 1.0);
+
+    // The port takes a request only with reg_req still high in the edge after the first that samples
+    // it, so the request stays up past that edge for the core to hold the write.
+    wait_time(cfg_time(cfg_index + 1) + 1.0);
     reg_req = 1'b0;
     repeat (3) @(negedge cfg_clk);
     cfg_rst_n = 1'b1;
@@ -1058,6 +1095,108 @@ module albion_hsu_tb;
                          rdata, op[191:160], op[159:128]);
   endtask
 
+  // ABANDONED REQUESTS
+  // The controller is reset with the block, so it lowers reg_req as the reset input falls. The trial
+  // then reads back the abandoned request's address, which must hold the old value or the written one.
+  task automatic abandoned_read(input logic [255:0] op, input string what);
+    logic [31:0] rdata;
+    real raised;
+    real acked;
+    bit ok;
+    access(1'b0, op[239:224], '0, raised, acked, rdata, ok);
+    if (!ok) return;
+    if (rdata === op[191:160]) abandoned_outcomes[0]++;
+    else if (rdata === op[159:128]) abandoned_outcomes[1]++;
+    else error($sformatf("%s: %h reads %h, expected %h or %h", what, op[239:224], rdata, op[191:160], op[159:128]));
+  endtask
+
+  function automatic real tenths_to_ns(input logic [7:0] tenths);
+    return tenths / 10.0;
+  endfunction
+
+  // Reset in the cycle after edge e0, the first that samples the request. The bus turns to another
+  // address and data as reg_req falls, and must not be taken as a request.
+  task automatic cfg_turn(input logic [255:0] op);
+    int first;
+    real fall;
+    real rise;
+    real raised;
+    string what;
+    first = int'(op[95:64]);
+    check_on_time(first, op[239:224]);
+    wait_trigger(op);
+    raise(op[242], op[239:224], op[223:192], raised);
+    fall = cfg_time(first) + tenths_to_ns(op[7:0]);
+    rise = fall + CFG_PERIOD + tenths_to_ns(op[15:8]);
+    what = $sformatf("%s of %h abandoned %0.1f ns after edge e0, reset for %0.1f ns", op[242] ? "write" : "read",
+                     op[239:224], fall - cfg_time(first), rise - fall);
+    wait_time(fall);
+    watch_from = fall;
+    watch_until = cfg_time(cfg_after(rise) + 2) + 1.0;
+    cfg_window = 1'b1;
+    cfg_rst_n = 1'b0;
+    reg_req = 1'b0;
+    reg_write = 1'b1;
+    reg_addr = op[31:16];
+    reg_wdata = op[63:32];
+    wait_time(rise);
+    cfg_rst_n = 1'b1;
+
+    // read back from edge a + 2
+    @(posedge cfg_clk);
+    @(posedge cfg_clk);
+    @(negedge cfg_clk);
+    cfg_window = 1'b0;
+    if (verbose) $display("%s", what);
+    abandoned_read(op, what);
+  endtask
+
+  // Reset from between edges e0 + 4 and e0 + 5 to before e0 + 6, which is then edge a, so write A is
+  // abandoned just before its acknowledge. The controller samples reg_ack low at edge a and raises
+  // write B, whose acknowledge must come from its own access, first sampled at a + 2.
+  task automatic cfg_short(input logic [255:0] op);
+    int first;
+    int edge_a;
+    real fall;
+    real rise;
+    real raised;
+    real acked;
+    logic [31:0] rdata;
+    bit ok;
+    string what;
+    first = int'(op[95:64]);
+    check_on_time(first, op[239:224]);
+    wait_trigger(op);
+    raise(1'b1, op[239:224], op[223:192], raised);
+    fall = cfg_time(first + 4) + tenths_to_ns(op[7:0]);
+    rise = fall + CFG_PERIOD + tenths_to_ns(op[15:8]);
+    edge_a = cfg_after(rise);
+    what = $sformatf("write A to %h abandoned %0.1f ns after edge e0 + 4, reset for %0.1f ns", op[239:224],
+                     fall - cfg_time(first + 4), rise - fall);
+    if (edge_a != first + 6) begin
+      error($sformatf("%s: edge a is e0 + %0d, the case plans e0 + 6", what, edge_a - first));
+      return;
+    end
+    wait_time(fall);
+    watch_from = fall;
+    watch_until = cfg_time(edge_a + 8) + 1.0;
+    cfg_window = 1'b1;
+    cfg_rst_n = 1'b0;
+    reg_req = 1'b0;
+    wait_time(rise);
+    cfg_rst_n = 1'b1;
+
+    wait_time(cfg_time(edge_a) + CFG_PERIOD / 2.0);
+    cfg_window = 1'b0;
+    if (verbose) $display("%s", what);
+    access(1'b1, op[31:16], op[63:32], raised, acked, rdata, ok);
+    if (!ok) return;
+    if (acked < cfg_time(edge_a + 8) - 1.0)
+      error($sformatf("%s: write B to %h acknowledged at %0t, before its own access", what, op[31:16], acked));
+    check_value($sformatf("%s: write B to %h", what, op[31:16]), rdata, op[63:32]);
+    abandoned_read(op, what);
+  endtask
+
   task automatic run_registers();
     int pc;
     logic [255:0] op;
@@ -1085,6 +1224,8 @@ module albion_hsu_tb;
         OP_WAIT: wait_trigger(op);
         OP_CLEAR: counter_clear(op);
         OP_CFG_CLEAR: cfg_clear(op);
+        OP_CFG_TURN: cfg_turn(op);
+        OP_CFG_SHORT: cfg_short(op);
         default: begin
           error($sformatf("register program line %0d unreadable", pc - 1));
           return;
@@ -1165,6 +1306,9 @@ module albion_hsu_tb;
     if (clears_checked > 0 || clear_outcomes[0] + clear_outcomes[1] > 0)
       $display("counter clears: %0d access edges checked, %0d reads of the first allowed value, %0d of the second",
                clears_checked, clear_outcomes[0], clear_outcomes[1]);
+    if (abandoned_outcomes[0] + abandoned_outcomes[1] > 0)
+      $display("requests abandoned by a configuration reset: %0d read back unchanged, %0d written",
+               abandoned_outcomes[0], abandoned_outcomes[1]);
     if (near_kinds[0] + near_kinds[1] + near_kinds[2] > 0)
       $display("table writes near a read start: %0d after it, %0d acknowledged before it, %0d either; %0d of the 41 offsets, %0d hold checks",
                near_kinds[1], near_kinds[2], near_kinds[0], hit, holds_checked);
