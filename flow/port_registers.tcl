@@ -30,10 +30,21 @@ proc ::is_core_leaf {net} {
     return [expr {[regexp {^clknet_.*_core_clk(_regs)?$} [$net getName]] && [$net getFirstOutput] ne "NULL"}]
 }
 
+# A tree buffer or inverter, not a dummy load, which drives nothing
+proc ::drives_tree {inst} {
+    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} { return 0 }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} { return 1 }
+    }
+    return 0
+}
+
 # Moves each core_clk port register that lies more than LIMIT_PS off the mean arrival at some
-# corner to the ungated tree net, a leaf or one nearer the root, that passes within 30 um of it
-# and whose driver brings its arrival nearest the mean. Its own wire is assumed to stay as it is.
-# A net takes at most four moved registers, so that its slew and delay stay near what was measured.
+# corner to the ungated leaf net that passes within 30 um of it and whose driver brings its arrival
+# nearest the mean. Its own wire is assumed to stay as it is. A net takes at most four moved
+# registers, so that its slew and delay stay near what was measured.
+# A net that drives tree buffers is no candidate, because its far end carries a branch's slew, over
+# sign-off's 60 ps for a register's clock pin at TT.
 # REGISTER_PINS and MEANS come from ::clock_arrival::measure. Returns the number moved.
 proc ::move_port_registers {register_pins means limit_ps tag} {
     set taken {}
@@ -45,11 +56,14 @@ proc ::move_port_registers {register_pins means limit_ps tag} {
         if {![is_core_leaf $net]} continue
         set xs {}
         set ys {}
+        set branch 0
         foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [drives_tree [$iterm getInst]]} { set branch 1 }
             lassign [[$iterm getInst] getLocation] x y
             lappend xs $x
             lappend ys $y
         }
+        if {$branch} continue
         lappend leaves [list $net [dict get [clock_net_arrival $net] core_clk] \
             [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
             [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
