@@ -95,7 +95,7 @@ CTS_INPUTS = flow/cts.mk flow/cts_prepare.tcl flow/cts.tcl flow/port_registers.t
 ROUTE_INPUTS = flow/route.mk flow/route_layers.tcl flow/route_timing.tcl
 FINAL_INPUTS = flow/route.mk flow/final_layers.tcl flow/final_timing.tcl
 
-.PHONY: cts route eco final gds final-picture
+.PHONY: cts route eco final gds final-picture routing-picture
 
 cts: place
 	$(STAGE) cts $(FLOW_STAMPS) $(FLOW_RESULTS)/4_cts.odb "$(CTS_INPUTS)" "place" -- \
@@ -133,6 +133,11 @@ final-picture: final
 	openroad -python -exit flow/picture_shapes.py $(FLOW_RESULTS)/6_final.odb \
 		$(FLOW_RESULTS)/sliced_registers.csv $(FLOW_REPORTS)/6_final_shapes.json
 	python3 flow/picture.py $(FLOW_REPORTS)/6_final_shapes.json $(FLOW_REPORTS)/6_final.png
+
+# The router's view of the final database, drawn by OpenROAD's GUI without a display.
+routing-picture: final
+	QT_QPA_PLATFORM=offscreen PICTURE_ODB=$(FLOW_RESULTS)/6_final.odb PICTURE_PNG=$(FLOW_REPORTS)/6_final_routing.png \
+		openroad -no_init -exit flow/routing_picture.tcl
 
 
 # FUNCTION AND SIGN-OFF
