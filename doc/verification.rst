@@ -52,17 +52,17 @@ The port takes a request only if ``reg_req`` is still high at edge e0 + 1. The h
 Results
 -------
 
-The figures at six lanes come from ``signoff run signoff/albion_hsu.toml --only lock,design,bench,coverage,mutants -j 4``, and the second draw from the same command with ``--seed 2``.
+The figures at six lanes come from ``make function`` at commit bc2cf7f, which runs ``signoff run signoff/albion_hsu.toml --only lock,design,bench,coverage,mutants``. The second draw comes from the same command with ``--seed 2`` on release 1.1's sources and has not been repeated since.
 
 ==========================  ===================================================
 Figure, six lanes           Result
 ==========================  ===================================================
-Bench runs                  12 of 12 pass, 4.1 s of simulation
+Bench runs                  12 of 12 pass
 ``event_cycles``            576 (goal max(432, 3456 / LANES) = 576, limit 675)
 Worst seed latency          19 edges (``dense``), 15 (``kernel``), 14 or less elsewhere
 Post-offsets covered        41 of 41 in ``tables``, 54 hold checks
-Line coverage               99.2% (718 of 724)
-Branch coverage             98.4% (242 of 246)
+Line coverage               99.2% (733 of 739)
+Branch coverage             98.8% (252 of 255)
 Mutants, all modules        29 of 30 caught (default draw)
 Mutants, control logic      20 of 20 caught (default draw)
 Second draw (``--seed 2``)  28 of 30 and 19 of 20
@@ -97,10 +97,10 @@ The coverage and mutant figures at eight lanes were taken while eight lanes were
 
 One survivor of that eight-lane draw, a line-buffer read clock-gate enable stuck at 1, was argued from reads that run without a gap from row 1 to the end of the row-35 stream. It has not been drawn at six lanes.
 
-Counter clear (release 1.2)
----------------------------
+Counter clear
+-------------
 
-Release 1.2 clears a counter on a write to it. Its RTL, model, cases and bench changes are one patch (``eco/counter_clear.patch``), which ``make eco-source`` applies to a copy of the sources under ``build/eco/src``. The bench of that copy was written from the Counter clear section of the interface note. The twelve runs stay as they are, and five of them gain a phase after their own checks:
+A write to a counter clears it (interface note, Counter clear). The bench's checks of the clear were written from that section. The twelve runs stay as they are, and five of them gain a phase after their own checks:
 
 ==============  ==========================================================================================
 Run             Counter clear phase
@@ -114,23 +114,11 @@ Run             Counter clear phase
 
 The bench computes the access edge of every clear from the note and fails when a case plans another one. Every clear's write returns 0, with write data of 0, all ones, 0x00010000 or 0x5A5A. The model has eight tests of the clear (class ``CounterClear`` in ``model/test_model.py``).
 
-``tests/counter_clear_mutants.sh`` in the patched copy builds the bench once for each of 18 mutants of the new RTL lines (a clear ignored, the count kept, the wrong counter, a read clearing, a clear one edge late, a clear not held back, a clear that needs nonzero data, and others) and fails unless some run fails on each. A mutant that changes nothing, one that changes only a comment, and one that does not compile each make the script fail.
+``make counter-clear-mutants`` runs ``tests/counter_clear_mutants.sh`` at both lane counts. It builds the bench once for each of 18 mutants of the new RTL lines (a clear ignored, the count kept, the wrong counter, a read clearing, a clear one edge late, a clear not held back, a clear that needs nonzero data, and others) and fails unless some run fails on each. A mutant that changes nothing, one that changes only a comment, and one that does not compile each make the script fail.
 
-The figures below come from ``make eco-function``, which runs ``signoff run signoff/albion_hsu_eco.toml --only lock,design,bench,coverage,mutants -j 3``, the patched bench at eight lanes and the mutant script at both lane counts.
+At commit bc2cf7f all 18 mutants are caught at six lanes and at eight.
 
-============================  ===================================================
-Figure, patched copy          Result
-============================  ===================================================
-Bench runs, six lanes         12 of 12 pass, 4.9 s of simulation
-Bench runs, eight lanes       12 of 12 pass
-Line coverage                 99.2%
-Branch coverage               98.8%
-Mutants, all modules          29 of 30 caught (the survivor is ``booth_negative``, below)
-Mutants, control logic        20 of 20 caught
-Counter clear mutants         18 of 18 caught at six lanes and at eight
-============================  ===================================================
-
-The release 1.1 bench still passes on the release 1.1 sources (``make bench``). No run has a clear that meets an overrun's count at W_431 + 1, and the EVENTS count at R_0 is checked only through the held-back clear. The note's statement of the access edge holds only where no ``core_clk`` edge falls in the request synchronizer's setup window, so the cases keep at least 0.15 ns between them.
+No run has a clear that meets an overrun's count at W_431 + 1, and the EVENTS count at R_0 is checked only through the held-back clear. The note's statement of the access edge holds only where no ``core_clk`` edge falls in the request synchronizer's setup window, so the cases keep at least 0.15 ns between them.
 
 Surviving mutants
 -----------------
