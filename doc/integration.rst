@@ -3,12 +3,12 @@ Albion-HSU integration
 
 Albion-HSU is one flat ASAP7 hard macro with an L-shaped outline. The chip places three instances, one for each endcap sector, and puts a cluster builder in the notch of each, where it takes the seed port over the inner edge of the L. Every instance is the same layout and uses the same views. This note gives what the chip needs from the block and what the block assumes of the chip.
 
-One run gives the figures below: the closure run of runs/signoff_closure.rst. The views, the pin coordinates and the clock insertion delays come from ``make views`` on its final database (the views run), and the timing, drop and power figures from its whole sign-off (the sign-off run). Figures that involve the SRAM macros rest on their abstract, typical-only views and are estimates.
+One run gives the figures below: the release run of runs/signoff_reset_mend.rst, at commit 9bde9ed. The views, the pin coordinates and the clock insertion delays come from ``make views`` on its final database (the views run), and the timing, drop and power figures from its whole sign-off (the sign-off run). Figures that involve the SRAM macros rest on their abstract, typical-only views and are estimates.
 
-Release 1.2
+Release 1.3
 -----------
 
-Release 1.2 changes the register map only. A write to EVENTS, DROPPED, STRAY or SEEDS_LOST clears that counter (interface note, Counter clear), where release 1.1 ignored such writes. The pins, their places and order, the outline, the clocks, the port budgets, the resets and the scan chains are those of release 1.1. The change was made as an ECO on release 1.1's final database, with 12 cells added on fill sites and 25 nets routed again, so the views differ from release 1.1's in those cells and nets and in the timing that rests on them. ``make views`` builds every view of release 1.2 from the ECO's final database, and ``make views-check`` read them back and passed in the run of record's clone at 053e395 (LEF, text with 685 ports, and the netlist with each mode's SDC in OpenSTA at TT). ``make views-fails`` was not run on the release 1.2 views. The figures in the rest of this note are release 1.1's, from the runs named below. Release 1.2's timing at sign-off is in runs/eco_counter_clear.rst.
+Release 1.3 is laid out afresh from RTL that holds the counter clear (interface note, Counter clear) and the repair of three reset faults (interface note, Resets, Protocol and Restart marker). Its abstract has the outline of releases 1.1 and 1.2 and the same pins, on the same layers, in the same places and order, and its chain file has the same eight scan chains with the same clocks and lengths. The clocks and port budgets are unchanged, because the constraints are those of release 1.1. Every view differs from release 1.2's, because the layout is new.
 
 Outline
 -------
@@ -27,7 +27,7 @@ core                                1.08 um inside the die on the outer edges
 
 The abstract describes the L in two ways. An ``OVERLAP`` polygon gives the outline with its six corners, and the obstructions on M1 to M7 cover exactly the L and stop at the notch's edges. The kit's technology LEF defines no ``OVERLAP`` layer, so OpenROAD skips the polygon with the warning ODB-0176 and keeps the rest. The obstructions alone then keep the notch free. Placement checks in OpenROAD see only the bounding box and report a cell in the notch as an overlap, so the notch must be cleared by the chip's own rule.
 
-The block's shapes come close to the notch's edges. Standard cells reach both edges, the M1 and M2 rails end 18 nm short of the notch's west edge (x = 174.240 um), and the rails below the notch end 0.261 um under its south edge. The M9 supply straps east of x = 174.258 um stop at y = 107.81 um. No pin, wire, strap or cell of the block lies in the notch.
+The block's shapes come close to the notch's edges. Standard cells reach the notch's west edge and end 0.27 um under its south edge. The M1 and M2 rails end 18 nm short of the west edge (x = 174.240 um), and the rails below the notch end 0.261 um under its south edge. The M9 supply straps east of x = 174.258 um stop at y = 107.81 um. No pin, wire, strap or cell of the block lies in the notch.
 
 Pins
 ----
@@ -99,16 +99,16 @@ Each clock has its own buffered tree inside the block, and the ten SRAM clock pi
 ===========  =========  ======  =================  =================  =================
 Clock        Registers  Figure  SS                 TT                 FF
 ===========  =========  ======  =================  =================  =================
-core_clk     9,257      mean    311.0 ps           239.2 ps           197.9 ps
-\                       range   266.6 to 347.8 ps  205.5 to 271.9 ps  170.0 to 229.8 ps
-cfg_clk      61         mean    68.1 ps            52.7 ps            43.8 ps
-\                       range   66.4 to 70.1 ps    51.1 to 54.6 ps    42.1 to 45.7 ps
-SRAM taps    10         range   252.2 to 304.1 ps  191.0 to 228.7 ps  155.7 to 185.1 ps
+core_clk     9,257      mean    311.7 ps           240.5 ps           199.5 ps
+\                       range   272.7 to 365.7 ps  209.7 to 289.0 ps  173.4 to 245.2 ps
+cfg_clk      61         mean    68.0 ps            52.8 ps            43.9 ps
+\                       range   66.3 to 70.0 ps    51.1 to 54.7 ps    42.3 to 45.8 ps
+SRAM taps    10         range   254.3 to 307.8 ps  191.4 to 234.0 ps  155.2 to 191.7 ps
 ===========  =========  ======  =================  =================  =================
 
 The chip should balance each instance's clock pin to its neighbours with the mean insertion, because the port budgets count from the mean clock arrival at the block's registers. The timing models already contain the insertion in every arc, with the SDC's derates. They carry no source latency.
 
-At sign-off in the closure run, every register on a port path lies within 44.45 ps (5% of the period) of the mean arrival at every corner; the tree stage moved 31 of them to a nearer leaf so that this holds without a later move. Every SRAM clock leads the earliest register that drives it by 53.9 ps or more at FF after the tree stage's repair (its own report), and the taps are described in runs/clock_tree_sram_taps.rst. The lead is an estimate, since it rests on the SRAMs' typical views.
+At sign-off in the release run, every register on a port path lies within 44.45 ps (5% of the period) of the mean arrival at every corner, and the farthest, ``u_store.read_done_q``, lies 38.0 ps from it at SS, 31.2 ps at TT and 27.4 ps at FF. The tree stage moved 6 of these registers to a nearer leaf so that this holds, and the timing ECO moved none. Every SRAM clock leads the earliest register that drives it by 52.5 ps or more at FF after the tree stage's repair (its own report), and the taps are described in runs/clock_tree_sram_taps.rst. The lead is an estimate, since it rests on the SRAMs' typical views.
 
 Port budgets
 ------------
@@ -159,7 +159,7 @@ Chain  Clock     Input            Output            Flops   At the output
 7      cfg_clk   ``scan_in[7]``   ``scan_out[7]``   61      inverted
 =====  ========  ===============  ================  ======  =========================
 
-A bit shifted in at edge k leaves after edge k + length - 1. The chain lengths are from the flow's chain order, and the scan shift simulation of the final netlist passes every chain (runs/signoff_closure.rst).
+A bit shifted in at edge k leaves after edge k + length - 1. The chain lengths are from the flow's chain order, and the scan shift simulation of the final netlist passes every chain (runs/signoff_reset_mend.rst).
 
 The chains shift at 100 MHz, with both clocks at 10 ns. In functional operation ``scan_en`` must be held low, and the functional SDC holds it at 0 by case analysis.
 
@@ -170,12 +170,12 @@ Supplies
 
 ``VDD`` and ``VSS`` are pins on M9, 27 straps each, 1.6 um wide, running north and south over the core from y = 1.071 um to 180.369 um at a pitch of 10.8 um per net, the two nets interleaved. The 11 straps of each net east of the notch's x stop at y = 107.81 um. The chip joins them from above, or with its own M9 where its grid meets them. Inside, an M8 mesh at the same pitch and M7, M6 and M5 straps take the supply down to the rails on M1 and M2.
 
-The block's share of the chip's static drop is 2.5% per rail (the sign-off limit). The sign-off run reads 1.49% on VDD, worst at (139.8, 128.8) um, and 1.83% on VSS, worst at (139.6, 119.3) um, both at the east edge of the lane array beside the ``u_peak`` line buffers, with each rail fed at its 27 M9 pin shapes as ideal sources (runs/ir_drop_closure.png). The chip's own drop to those pins adds to it. These are estimates, because they rest on the SRAMs' abstract views and the limits' fixed SRAM power.
+The block's share of the chip's static drop is 2.5% per rail (the sign-off limit). The sign-off run reads 1.55% on VDD, worst at (139.4, 65.1) um, and 1.37% on VSS, worst at (139.6, 52.9) um, both at the east edge of the lane array beside the southern ``u_peak`` line buffer, with each rail fed at its 27 M9 pin shapes as ideal sources. The chip's own drop to those pins adds to it. These are estimates, because they rest on the SRAMs' abstract views and the limits' fixed SRAM power.
 
 Power
 -----
 
-The sign-off run estimates 84.4 mW for one instance at TT on the bench's workload run. Three instances need about 253 mW at TT on that workload. These are estimates, since the SRAM figures come from their abstract views.
+The sign-off run estimates 84.3 mW for one instance at TT on the bench's workload run. Three instances need about 253 mW at TT on that workload. These are estimates, since the SRAM figures come from their abstract views.
 
 Three instances
 ---------------
@@ -183,7 +183,7 @@ Three instances
 - The block is signed off in R0, with the notch at the north-east. Mirrored about its vertical axis (MY) it keeps every pin on a track if its lower-left corner sits 12 nm above a multiple of 48 nm in x, because the south pins on M5 then move by the width, 290.412 um. The abstract allows this mirror (``SYMMETRY Y``).
 - MX and R180 are not allowed. The west and seed pins would need a y offset of 24 nm modulo 48 nm for M4 and 32 nm modulo 64 nm for M6, and no offset gives both.
 - In R0 the pins stay on the chip's tracks when the lower-left corner sits on a multiple of 48 nm in x and of 192 nm in y, with the chip's track grids laid out from the same origin as the block's.
-- The cluster builder goes in the notch, at most 116.154 um by 72.63 um, and may abut the notch's edges. Its own shapes must keep their layers' spacing from the edges, since the block's cells and rails reach them. Its seed inputs face the seed pins on M6 at x = 174.258 um.
+- The cluster builder goes in the notch, at most 116.154 um by 72.63 um, and may abut the notch's edges. Its own shapes must keep their layers' spacing from the edges, since the block's cells and rails come close to them. Its seed inputs face the seed pins on M6 at x = 174.258 um.
 - Each instance needs routing room in front of its west edge for 520 link wires on M4 and in front of its south edge for 104 wires on M5.
 - The clock pins of the three instances should be balanced to each other and to their neighbours with the mean insertion of the Clocks section. The three instances share the same views.
 
@@ -196,7 +196,7 @@ The window, lane pipeline and line-buffer read registers are placed before globa
 - Output in ``SLICES_OUT`` (``build/slices`` by default): ``sliced_registers.csv``, one row per register with its lane, its site (x and y in database units) and its orientation, and ``sliced.odb`` with the registers placed and FIRM.
 - ``make slices-check`` compares that site list with the one that the floorplan stage wrote, byte for byte.
 
-On the floorplan database of the release run (commit 0a0dac7), ``make slices-check`` placed 2,544 registers in six columns of 14.62 um and its site list equalled the floorplan stage's. Given the finished floorplan database, whose registers are already placed and FIRM, the step stops with ODB-0359 and ``make`` fails.
+In the release run the floorplan stage placed 2,544 registers in six columns of 14.62 um, and the floorplan check passed on the final database. ``make slices-check`` on that run's floorplan database placed the same 2,544 registers in six columns, and its site list equalled the floorplan stage's. Given the finished floorplan database, whose registers are already placed and FIRM, the step stops with ODB-0359 and ``make`` fails.
 
 ``make check-floorplan`` (``scripts/check_floorplan.py``) reads the placed database against the floorplan stage's site list: every listed register must stand on its listed site and orientation and be FIRM or LOCKED, every lane of the netlist must have a column, each lane's registers must run from south to north in the listed order, and each lane's column must lie east of the one before.
 
@@ -239,7 +239,7 @@ The models are written from an SDC without ``set_driving_cell``, because ``write
 What was run
 ~~~~~~~~~~~~
 
-``make views`` and ``make views-check`` ran on the final database of the closure run, at commit b863d9a, and ``make views-fails`` after them. Every check passed, and the check failed on each of the six broken copies with its own message.
+``make views`` and ``make views-check`` ran on the final database of the release run, at commit 9bde9ed, and ``make views-fails`` after them. Every check passed, and the check failed on each of the five broken copies with its own message (the SDC copy fails both the text check and OpenSTA).
 
 ==============================  ==============================================================================
 Check                           Result on the views run
@@ -248,11 +248,11 @@ abstract in OpenROAD            685 signal pins on the L's edges, 736 obstructio
                                 nothing in the notch, with a dummy cell placed in the notch at (174.258, 108.81)
 text                            685 ports in the netlists, the abstract and every model, 1,214 budgeted arcs
                                 in each model, SPEF ports equal, GDS top ``albion_hsu`` with empty SRAM cells
-OpenSTA, func at TT             no unmatched name, 1,075 drivers without parasitics and none with a load;
-                                setup +259.4 ps, hold +12.3 ps
-OpenSTA, shift at TT            no unmatched name; setup +720.5 ps, hold +12.3 ps
+OpenSTA, func at TT             no unmatched name, 1,086 drivers without parasitics and none with a load;
+                                setup +272.1 ps, hold +12.3 ps
+OpenSTA, shift at TT            no unmatched name; setup +720.3 ps, hold +6.9 ps
 ==============================  ==============================================================================
 
-The 1,075 drivers without parasitics drive nothing: load cells of the clock tree, unused line-buffer outputs and the unread ``reg_wdata`` bits. The slacks are read with the views' SDC, which has no driving cell, so they are not sign-off figures.
+The 1,086 drivers without parasitics drive nothing: 686 load cells of the clock tree, 384 unused line-buffer outputs and the 16 unread ``reg_wdata`` bits. The slacks are read with the views' SDC, which has no driving cell, so they are not sign-off figures.
 
 Not run: a chip-level placement or route with the abstract, timing of the models at the chip, and a stream merge with real SRAM layouts.

@@ -77,7 +77,7 @@ There is no `signoff/pending`: every applicable check passes. Open without a sig
 
 ## Hand-off views
 
-`make views` builds the views that chip integration receives from the final database into `build/flow/views` (`VIEWS_DIR` moves them); none of them is committed. `make views-check` reads every one back and fails on a missing pin or a mismatch, and `make views-fails` shows that check failing on six broken copies. doc/integration.rst describes each view, the outline, pins, clocks, budgets, resets, scan, supplies and how three instances go on the chip.
+`make views` builds the views that chip integration receives from the final database into `build/flow/views` (`VIEWS_DIR` moves them); none of them is committed. `make views-check` reads every one back and fails on a missing pin or a mismatch, and `make views-fails` shows that check failing on five broken copies. doc/integration.rst describes each view, the outline, pins, clocks, budgets, resets, scan, supplies and how three instances go on the chip.
 
 | View | Files |
 |---|---|
