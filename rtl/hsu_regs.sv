@@ -73,6 +73,7 @@ module hsu_regs
 
   cfg_state_t cfg_state_q;
   logic port_request_q;
+  logic request_kept_q;        // reg_req high at every edge since the request was taken
   logic reg_ack_q;
   logic write_q;
   logic [15:0] address_q;
@@ -91,6 +92,18 @@ module hsu_regs
       port_request_q <= 1'b0;
     end else begin
       port_request_q <= reg_req;
+    end
+  end
+
+  // A request that any edge has sampled low after it was taken is abandoned: a new request
+  // raised after that must not take its acknowledge.
+  always_ff @(posedge cfg_clk) begin
+    if (cfg_rst) begin
+      request_kept_q <= 1'b0;
+    end else if (accept) begin
+      request_kept_q <= 1'b1;
+    end else if (!reg_req) begin
+      request_kept_q <= 1'b0;
     end
   end
 
@@ -132,7 +145,7 @@ module hsu_regs
         CFG_CONFIRM: begin
           if (reset_flag_s) begin
             cfg_state_q <= CFG_WAIT;
-          end else if (!reg_req) begin
+          end else if (!reg_req || !request_kept_q) begin
             // abandoned by a configuration reset whose reset edge has not come yet
             cfg_state_q <= CFG_IDLE;
             request_q <= 1'b0;
