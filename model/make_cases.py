@@ -43,7 +43,7 @@ def first_cfg_after(time):
 # REGISTER PROGRAM
 
 OP_END, OP_WRITE, OP_READ, OP_NEAR, OP_CORE_TRIAL, OP_CFG_READ, OP_CFG_HELD, OP_WAIT, OP_LANES, OP_CLEAR, \
-    OP_CFG_CLEAR, OP_CFG_TURN, OP_CFG_SHORT = range(13)
+    OP_CFG_CLEAR, OP_CFG_TURN, OP_CFG_SHORT, OP_CFG_EARLY = range(14)
 FLAG_CHECK = 1
 FLAG_POST = 2
 FLAG_TRIAL_WRITE = 4
@@ -1764,13 +1764,24 @@ def reset_timing(fall, length, edges):
     return fall | (length - 100) << 8
 
 
+def early_timing(fall, halves):
+    """Param of a trial whose reset falls fall tenths of ns after configuration edge e0 + 4 and
+    lasts halves half-ns, at least two periods. The rise keeps 0.2 ns from every edge."""
+    rise = fall + 5 * halves
+    if not (0 < fall < 100 and 2 * CFG_PERIOD <= halves / 2 <= 127) or min(rise % 100, 100 - rise % 100) < 2:
+        raise ValueError(f"configuration reset at {fall / 10} ns for {halves / 2} ns")
+    return fall | halves << 8
+
+
 def abandoned_requests(case):
     """Configuration resets that abandon a request before their reset edge.
 
     A reset that falls in the cycle after edge e0, the first that samples a request, lowers
     reg_req and turns the bus to another address and data. A reset of less than two periods
     that falls between e0 + 4 and e0 + 5 has its edge a at e0 + 6, where the acknowledge was
-    due, and the controller raises a write B just after a.
+    due, and the controller raises a write B just after a. A reset of two periods or more that
+    falls there lets the controller raise write B just after e0 + 5, while the reset input is
+    still low; B's acknowledge must come from its own access.
     """
     program = case.program
     lanes = case.lanes
@@ -1840,6 +1851,32 @@ def abandoned_requests(case):
             program.read(second, data)
             trials += 1
     notes.append(f"{trials} short resets before reg_ack")
+
+    # reset falling between e0 + 4 and e0 + 5, two to eight periods long, write B raised 0.3 to 3 ns
+    # after e0 + 5 while the reset input is still low
+    lengths = (40, 49, 61, 83, 117, 160)       # half-ns: 2.0, 2.45, 3.05, 4.15, 5.85 and 8.0 periods
+    delays = (3, 30, 11, 22, 7, 17)             # tenths of ns after e0 + 5
+    trials = 0
+    for step, fall in enumerate((4, 12, 20, 28, 36, 44, 52, 60, 68, 76, 84, 92, 97)):
+        for pair in range(2):
+            halves = lengths[(step + 3 * pair) % len(lengths)]
+            delay = delays[(step + pair) % len(delays)]
+            old = 0x0600 + trials
+            program.write(first, old)
+            row = (17 + 7 * trials) % hm.ROWS
+            row += 1 if row in (10, 12) else 0
+            second, data = hm.ADDR_THRESHOLD + row, 0x3400 + 0x13 * trials
+            if program.tables.threshold[row] == data:
+                raise ValueError(f"{case.name}: write B to row {row} would not show")
+            index = trial_edge(program)
+            program.add(RegOp(OP_CFG_EARLY, first, 0x0300 + trials, old, 0x0300 + trials, raise_edge(index),
+                              cfg_edge=index, deadline=delay << 16 | data, event=second,
+                              param=early_timing(fall, halves), flags=FLAG_CHECK),
+                        span=TRIAL_SPAN + OP_SPAN + math.ceil(halves / 2 / CORE_PERIOD))
+            hm.register_write(program.tables, counters, second, data, lanes)
+            program.read(second, data)
+            trials += 1
+    notes.append(f"{trials} resets before reg_ack with write B raised during them")
     case.notes.append("; ".join(notes))
 
 

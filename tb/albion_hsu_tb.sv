@@ -33,6 +33,7 @@ module albion_hsu_tb;
   localparam int OP_CFG_CLEAR = 10;
   localparam int OP_CFG_TURN = 11;
   localparam int OP_CFG_SHORT = 12;
+  localparam int OP_CFG_EARLY = 13;
 
   // counter clears
   localparam int CLEAR_EITHER = 4;        // raised after a core reset, either access edge
@@ -268,7 +269,7 @@ module albion_hsu_tb;
     end
     index = 0;
     while (reg_program[index][255:248] != OP_END) begin
-      if (reg_program[index][255:248] > OP_CFG_SHORT || index >= REG_LINES - 1) begin
+      if (reg_program[index][255:248] > OP_CFG_EARLY || index >= REG_LINES - 1) begin
         error($sformatf("register program line %0d unreadable", index));
         return;
       end
@@ -1197,6 +1198,62 @@ module albion_hsu_tb;
     abandoned_read(op, what);
   endtask
 
+  // Reset falling between edges e0 + 4 and e0 + 5, two periods long or more, so write A is abandoned
+  // before its acknowledge, which was due after e0 + 6. The controller raises write B 0.3 to 3 ns
+  // after e0 + 5, with the reset input still low, and samples reg_ack at every edge. B's acknowledge
+  // must come from its own access, taken after the reset.
+  task automatic cfg_early(input logic [255:0] op);
+    int first;
+    int release_edge;
+    real fall;
+    real rise;
+    real raised;
+    real acked;
+    logic [31:0] rdata;
+    logic [31:0] data;
+    bit ok;
+    string what;
+    first = int'(op[95:64]);
+    check_on_time(first, op[239:224]);
+    wait_trigger(op);
+    raise(1'b1, op[239:224], op[223:192], raised);
+    fall = cfg_time(first + 4) + tenths_to_ns(op[7:0]);
+    rise = fall + op[15:8] / 2.0;
+    release_edge = cfg_after(rise);
+    data = {16'h0000, op[47:32]};
+    what = $sformatf("write A to %h abandoned %0.1f ns after edge e0 + 4, reset for %0.1f ns, write B raised %0.1f ns after e0 + 5",
+                     op[239:224], fall - cfg_time(first + 4), rise - fall, op[63:48] / 10.0);
+    if (fall >= cfg_time(first + 5) || rise <= cfg_time(first + 6)) begin
+      error($sformatf("%s: the reset misses the cycle before e0 + 5 or ends before e0 + 6", what));
+      return;
+    end
+    wait_time(fall);
+    watch_from = fall;
+    watch_until = cfg_time(release_edge + 8) + 1.0;
+    cfg_window = 1'b1;
+    cfg_rst_n = 1'b0;
+    reg_req = 1'b0;
+    fork
+      begin
+        wait_time(rise);
+        cfg_rst_n = 1'b1;
+        wait_time(cfg_time(release_edge) + CFG_PERIOD / 2.0);
+        cfg_window = 1'b0;
+      end
+    join_none
+    wait_time(cfg_time(first + 5) + op[63:48] / 10.0);
+    if (verbose) $display("%s", what);
+    raise(1'b1, op[31:16], data, raised);
+    wait_ack(raised, acked, rdata, ok);
+    if (!ok) return;
+    if (acked < cfg_time(release_edge + 8) - 1.0)
+      error($sformatf("%s: write B to %h acknowledged at %0t, before its own access", what, op[31:16], acked));
+    check_value($sformatf("%s: write B to %h", what, op[31:16]), rdata, data);
+    drop_request();
+    if ($realtime < cfg_time(release_edge) + CFG_PERIOD / 2.0) wait_time(cfg_time(release_edge) + CFG_PERIOD / 2.0);
+    abandoned_read(op, what);
+  endtask
+
   task automatic run_registers();
     int pc;
     logic [255:0] op;
@@ -1226,6 +1283,7 @@ module albion_hsu_tb;
         OP_CFG_CLEAR: cfg_clear(op);
         OP_CFG_TURN: cfg_turn(op);
         OP_CFG_SHORT: cfg_short(op);
+        OP_CFG_EARLY: cfg_early(op);
         default: begin
           error($sformatf("register program line %0d unreadable", pc - 1));
           return;
