@@ -188,7 +188,7 @@ A register request that is pending across a core reset is carried out after the 
 Configuration reset
 ~~~~~~~~~~~~~~~~~~~
 
-A configuration reset lowers ``reg_ack`` and abandons the request on its side. The port takes a request only at an edge that samples ``reg_req`` high for the second time in a row or later, so a request that falls before such an edge is never carried out. Of the requests taken, one whose access would come more than 32 ns after the configuration reset begins is cancelled, one whose access comes less than 20 ns after it is carried out, and between the two either can happen. After the reset, the port takes a new request only once any acknowledge still returning from the core has cleared, which delays that request's ``reg_ack`` by at most one ``cfg_clk`` edge, or two where an edge falls in a synchronizer's setup window. The read-data register has no reset and keeps its last value. Address and write data are held unchanged for one ``cfg_clk`` cycle after the internal request falls, so the core never samples them while they change.
+A configuration reset lowers ``reg_ack`` and abandons the request on its side. The port takes a request only at an edge that samples ``reg_req`` high for the second time in a row or later, so a request that falls before such an edge is never carried out. It raises ``reg_ack`` for a request only if every edge since it took the request has sampled ``reg_req`` high, so no acknowledge rises for an abandoned request, whenever the controller raises its next one. A request raised while ``cfg_rst_n`` is still low waits, is taken once the reset has ended, and is acknowledged after its own access. Of the requests taken, one whose access would come more than 32 ns after the configuration reset begins is cancelled, one whose access comes less than 20 ns after it is carried out, and between the two either can happen. After the reset, the port takes a new request only once any acknowledge still returning from the core has cleared, which delays that request's ``reg_ack`` by at most one ``cfg_clk`` edge, or two where an edge falls in a synchronizer's setup window. The read-data register has no reset and keeps its last value. Address and write data are held unchanged for one ``cfg_clk`` cycle after the internal request falls, so the core never samples them while they change.
 
 Scan
 ----

@@ -41,10 +41,11 @@ The 21 short resets in ``core_reset`` begin from about 29 ns before the write's 
 
 ``train`` and ``pending`` give their link words as run lines (a first word and a count of consecutive words), which keeps the link program of ``train`` at 25 kB. The bench now has the twelve runs that sign-off allows, so a further case must join an existing run.
 
-Three reset checks therefore join ``cfg_reset`` and ``dense``. Each fails on release 1.2's RTL at both lane counts.
+Four reset checks therefore join ``cfg_reset`` and ``dense``. The first three fail on release 1.2's RTL at both lane counts, and the fourth on release 1.3's.
 
 - Turned bus. A configuration reset falls 0.3 to 9.7 ns after edge e0, the first edge that samples a request, and lasts one to three periods. The controller lowers ``reg_req`` as the reset begins and drives another address and data (a table entry in 13 trials, EVENTS or STRAY in 3, and in 3 more the request is a read that turns into a write). The abandoned address must read back its old value or the written one, the other address must keep its value, and ``reg_ack`` must be low at every edge up to a + 2.
 - Short configuration reset. Write A is first sampled at e0, and a reset falls 0.5 to 9.3 ns after e0 + 4 and lasts 10.2 to 14 ns, so edge a is e0 + 6, where A's acknowledge was due. The controller raises write B just after a. ``reg_ack`` must be low at every edge up to a + 8, B's acknowledge must not come before a + 8, and B must read back.
+- Write B raised during the reset. Write A is first sampled at e0, and a reset falls 0.4 to 9.7 ns after e0 + 4, as ``reg_req`` falls, and lasts 20.0, 24.5, 30.5, 41.5, 58.5 or 80.0 ns (two to eight periods). The controller raises write B 0.3 to 3 ns after e0 + 5, with ``cfg_rst_n`` still low, and samples ``reg_ack`` at every edge. ``reg_ack`` must be low at every edge up to eight edges after the first edge that follows the reset's end, B's acknowledge must not come before that edge, B's write must return B's data and read back, and A's address must read its old value or A's. There are 26 trials, two for each of 13 fall times across the cycle before e0 + 5. Release 1.3's RTL fails all 26 at both lane counts, each with an acknowledge just after e0 + 6 taken as B's and B never carried out (104 errors in a run with ``+verbose``).
 - Short core reset. Row 35 holds a maximum in every other bin, and a core reset of 1.0, 1.1, 1.2, 1.3, 1.4, 1.45 or 2 periods is first sampled at an edge where the port sends two records in that edge and the next. The restart marker at a + 2 must carry ``seed_data`` = 0. The bench fails if the port does not send two records in those two edges, so the reset cannot drift out of the drain.
 
 The port takes a request only if ``reg_req`` is still high at edge e0 + 1. The held write and the two held clears of ``cfg_reset`` therefore keep the request up past that edge, so that the core holds each of them when the configuration reset cancels it.
@@ -52,7 +53,7 @@ The port takes a request only if ``reg_req`` is still high at edge e0 + 1. The h
 Results
 -------
 
-The figures at six lanes come from ``make function`` at commit bc2cf7f, which runs ``signoff run signoff/albion_hsu.toml --only lock,design,bench,coverage,mutants``. The second draw comes from the same command with ``--seed 2`` on release 1.1's sources and has not been repeated since.
+The figures at six lanes come from ``make function`` at commit 5025bcd, which runs ``signoff run signoff/albion_hsu.toml --only lock,design,bench,coverage,mutants``. The second draw comes from the same command with ``--seed 2`` on release 1.1's sources and has not been repeated since.
 
 ==========================  ===================================================
 Figure, six lanes           Result
@@ -61,8 +62,8 @@ Bench runs                  12 of 12 pass
 ``event_cycles``            576 (goal max(432, 3456 / LANES) = 576, limit 675)
 Worst seed latency          19 edges (``dense``), 15 (``kernel``), 14 or less elsewhere
 Post-offsets covered        41 of 41 in ``tables``, 54 hold checks
-Line coverage               99.2% (733 of 739)
-Branch coverage             98.8% (252 of 255)
+Line coverage               99.2% (740 of 746)
+Branch coverage             98.8% (256 of 259)
 Mutants, all modules        29 of 30 caught (default draw)
 Mutants, control logic      20 of 20 caught (default draw)
 Second draw (``--seed 2``)  28 of 30 and 19 of 20
@@ -116,7 +117,7 @@ The bench computes the access edge of every clear from the note and fails when a
 
 ``make counter-clear-mutants`` runs ``tests/counter_clear_mutants.sh`` at both lane counts. It builds the bench once for each of 18 mutants of the new RTL lines (a clear ignored, the count kept, the wrong counter, a read clearing, a clear one edge late, a clear not held back, a clear that needs nonzero data, and others) and fails unless some run fails on each. A mutant that changes nothing, one that changes only a comment, and one that does not compile each make the script fail.
 
-At commit bc2cf7f all 18 mutants are caught at six lanes and at eight.
+At commit 5025bcd all 18 mutants are caught at six lanes and at eight.
 
 No run has a clear that meets an overrun's count at W_431 + 1, and the EVENTS count at R_0 is checked only through the held-back clear. The note's statement of the access edge holds only where no ``core_clk`` edge falls in the request synchronizer's setup window, so the cases keep at least 0.15 ns between them.
 
