@@ -3,12 +3,12 @@ Albion-HSU integration
 
 Albion-HSU is one flat ASAP7 hard macro with an L-shaped outline. The chip places three instances, one for each endcap sector, and puts a cluster builder in the notch of each, where it takes the seed port over the inner edge of the L. Every instance is the same layout and uses the same views. This note gives what the chip needs from the block and what the block assumes of the chip.
 
-One run gives the figures below: the release run of runs/signoff_reset_mend.rst, at commit 9bde9ed. The views, the pin coordinates and the clock insertion delays come from ``make views`` on its final database (the views run), and the timing, drop and power figures from its whole sign-off (the sign-off run). Figures that involve the SRAM macros rest on their abstract, typical-only views and are estimates.
+One run gives the figures below: the release run of runs/signoff_ack_mend.rst, at commit 65e843b. The views, the pin coordinates and the clock insertion delays come from ``make views`` on its final database (the views run), and the timing, drop and power figures from its whole sign-off (the sign-off run). Figures that involve the SRAM macros rest on their abstract, typical-only views and are estimates.
 
-Release 1.3
+Release 1.4
 -----------
 
-Release 1.3 is laid out afresh from RTL that holds the counter clear (interface note, Counter clear) and the repair of three reset faults (interface note, Resets, Protocol and Restart marker). Its abstract has the outline of releases 1.1 and 1.2 and the same pins, on the same layers, in the same places and order, and its chain file has the same eight scan chains with the same clocks and lengths. The clocks and port budgets are unchanged, because the constraints are those of release 1.1. Every view differs from release 1.2's, because the layout is new.
+Release 1.4 is laid out afresh from RTL whose register port raises ``reg_ack`` only for a request that every edge since it was taken has sampled high (interface note, Configuration reset); release 1.3 held the counter clear and three other reset repairs. Its abstract has the outline of releases 1.1 to 1.3 and the same pins, on the same layers, in the same places and order, and its chain file has the same eight scan chains with the same clocks. Chain 7 has one flop more (62), the port's new register. The clocks and port budgets are unchanged, because the constraints are those of release 1.1. Every view differs from release 1.3's, because the layout is new.
 
 Outline
 -------
@@ -99,16 +99,16 @@ Each clock has its own buffered tree inside the block, and the ten SRAM clock pi
 ===========  =========  ======  =================  =================  =================
 Clock        Registers  Figure  SS                 TT                 FF
 ===========  =========  ======  =================  =================  =================
-core_clk     9,257      mean    311.7 ps           240.5 ps           199.5 ps
-\                       range   272.7 to 365.7 ps  209.7 to 289.0 ps  173.4 to 245.2 ps
-cfg_clk      61         mean    68.0 ps            52.8 ps            43.9 ps
-\                       range   66.3 to 70.0 ps    51.1 to 54.7 ps    42.3 to 45.8 ps
-SRAM taps    10         range   254.3 to 307.8 ps  191.4 to 234.0 ps  155.2 to 191.7 ps
+core_clk     9,257      mean    312.6 ps           241.4 ps           200.5 ps
+\                       range   270.7 to 365.5 ps  208.1 to 290.5 ps  172.3 to 247.9 ps
+cfg_clk      62         mean    86.9 ps            66.6 ps            55.0 ps
+\                       range   85.3 to 88.5 ps    65.4 to 68.2 ps    54.1 to 56.7 ps
+SRAM taps    10         range   248.0 to 288.2 ps  186.8 to 218.7 ps  152.0 to 178.3 ps
 ===========  =========  ======  =================  =================  =================
 
 The chip should balance each instance's clock pin to its neighbours with the mean insertion, because the port budgets count from the mean clock arrival at the block's registers. The timing models already contain the insertion in every arc, with the SDC's derates. They carry no source latency.
 
-At sign-off in the release run, every register on a port path lies within 44.45 ps (5% of the period) of the mean arrival at every corner, and the farthest, ``u_store.read_done_q``, lies 38.0 ps from it at SS, 31.2 ps at TT and 27.4 ps at FF. The tree stage moved 6 of these registers to a nearer leaf so that this holds, and the timing ECO moved none. Every SRAM clock leads the earliest register that drives it by 52.5 ps or more at FF after the tree stage's repair (its own report), and the taps are described in runs/clock_tree_sram_taps.rst. The lead is an estimate, since it rests on the SRAMs' typical views.
+At sign-off in the release run, every register on a port path lies within 44.45 ps (5% of the period) of the mean arrival at every corner, and the farthest, ``u_seed_out.seed_valid[1]``, lies 43.6 ps from it at SS, 39.3 ps at TT and 37.0 ps at FF. The tree stage moved 13 of these registers to a nearer leaf so that this holds, and the timing ECO moved none. Every SRAM clock leads the earliest register that drives it by 55.5 ps or more at FF after the tree stage's repair (its own report), and the taps are described in runs/clock_tree_sram_taps.rst. The lead is an estimate, since it rests on the SRAMs' typical views.
 
 Port budgets
 ------------
@@ -156,10 +156,10 @@ Chain  Clock     Input            Output            Flops   At the output
 4      core_clk  ``scan_in[4]``   ``scan_out[4]``   1,323   inverted
 5      core_clk  ``scan_in[5]``   ``scan_out[5]``   1,322   as shifted in
 6      core_clk  ``scan_in[6]``   ``scan_out[6]``   1,322   as shifted in
-7      cfg_clk   ``scan_in[7]``   ``scan_out[7]``   61      inverted
+7      cfg_clk   ``scan_in[7]``   ``scan_out[7]``   62      as shifted in
 =====  ========  ===============  ================  ======  =========================
 
-A bit shifted in at edge k leaves after edge k + length - 1. The chain lengths are from the flow's chain order, and the scan shift simulation of the final netlist passes every chain (runs/signoff_reset_mend.rst).
+A bit shifted in at edge k leaves after edge k + length - 1. The chain lengths are from the flow's chain order, and the scan shift simulation of the final netlist passes every chain (runs/signoff_ack_mend.rst).
 
 The chains shift at 100 MHz, with both clocks at 10 ns. In functional operation ``scan_en`` must be held low, and the functional SDC holds it at 0 by case analysis.
 
@@ -170,7 +170,7 @@ Supplies
 
 ``VDD`` and ``VSS`` are pins on M9, 27 straps each, 1.6 um wide, running north and south over the core from y = 1.071 um to 180.369 um at a pitch of 10.8 um per net, the two nets interleaved. The 11 straps of each net east of the notch's x stop at y = 107.81 um. The chip joins them from above, or with its own M9 where its grid meets them. Inside, an M8 mesh at the same pitch and M7, M6 and M5 straps take the supply down to the rails on M1 and M2.
 
-The block's share of the chip's static drop is 2.5% per rail (the sign-off limit). The sign-off run reads 1.55% on VDD, worst at (139.4, 65.1) um, and 1.37% on VSS, worst at (139.6, 52.9) um, both at the east edge of the lane array beside the southern ``u_peak`` line buffer, with each rail fed at its 27 M9 pin shapes as ideal sources. The chip's own drop to those pins adds to it. These are estimates, because they rest on the SRAMs' abstract views and the limits' fixed SRAM power.
+The block's share of the chip's static drop is 2.5% per rail (the sign-off limit). The sign-off run reads 1.65% on VDD, worst at (209.3, 81.8) um in the channel between the store SRAMs of the south-east arm, and 1.63% on VSS, worst at (139.4, 63.7) um at the east edge of the lane array beside the southern ``u_peak`` line buffer, with each rail fed at its 27 M9 pin shapes as ideal sources. The chip's own drop to those pins adds to it. These are estimates, because they rest on the SRAMs' abstract views and the limits' fixed SRAM power.
 
 Power
 -----
@@ -239,7 +239,7 @@ The models are written from an SDC without ``set_driving_cell``, because ``write
 What was run
 ~~~~~~~~~~~~
 
-``make views`` and ``make views-check`` ran on the final database of the release run, at commit 9bde9ed, and ``make views-fails`` after them. Every check passed, and the check failed on each of the five broken copies with its own message (the SDC copy fails both the text check and OpenSTA).
+``make views`` and ``make views-check`` ran on the final database of the release run, at commit 65e843b, and ``make views-fails`` after them. Every check passed, and the check failed on each of the five broken copies with its own message (the SDC copy fails both the text check and OpenSTA).
 
 ==============================  ==============================================================================
 Check                           Result on the views run
@@ -248,11 +248,11 @@ abstract in OpenROAD            685 signal pins on the L's edges, 736 obstructio
                                 nothing in the notch, with a dummy cell placed in the notch at (174.258, 108.81)
 text                            685 ports in the netlists, the abstract and every model, 1,214 budgeted arcs
                                 in each model, SPEF ports equal, GDS top ``albion_hsu`` with empty SRAM cells
-OpenSTA, func at TT             no unmatched name, 1,086 drivers without parasitics and none with a load;
-                                setup +272.1 ps, hold +12.3 ps
-OpenSTA, shift at TT            no unmatched name; setup +720.3 ps, hold +6.9 ps
+OpenSTA, func at TT             no unmatched name, 1,082 drivers without parasitics and none with a load;
+                                setup +245.4 ps, hold +14.9 ps
+OpenSTA, shift at TT            no unmatched name; setup +735.1 ps, hold +14.9 ps
 ==============================  ==============================================================================
 
-The 1,086 drivers without parasitics drive nothing: 686 load cells of the clock tree, 384 unused line-buffer outputs and the 16 unread ``reg_wdata`` bits. The slacks are read with the views' SDC, which has no driving cell, so they are not sign-off figures.
+The 1,082 drivers without parasitics drive nothing: 682 load cells of the clock tree, 384 unused line-buffer outputs and the 16 unread ``reg_wdata`` bits. The slacks are read with the views' SDC, which has no driving cell, so they are not sign-off figures.
 
 Not run: a chip-level placement or route with the abstract, timing of the models at the chip, and a stream merge with real SRAM layouts.

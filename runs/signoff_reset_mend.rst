@@ -77,7 +77,7 @@ The record was written (``--record``, runs/signoff.csv). Routing has 0 violation
 
 The own checks pass. The scan shift simulation passes all eight chains (1,322 or 1,323 flops on ``core_clk``, 61 on ``cfg_clk``, 64 bits each, 0 wrong). The four-state reset simulation passes with 0 control and 0 tied bits unknown. The SLVT share is 6.9% of 60,137 cells, and the floorplan check passes (52.9% of the L at start, 55.0% placed, 2,544 sliced registers).
 
-After the run, ``make views``, ``make views-check`` and ``make views-fails`` passed in the same clone on the final database. The check read back the abstract (685 signal pins, 736 obstruction shapes, VDD and VSS on M9), the three timing models (687 pins each), the GDS and the netlist (685 ports), and timed the netlist with each mode's SDC in OpenSTA at TT. Every one of the five broken copies failed it.
+After the run, ``make views``, ``make views-check`` and ``make views-fails`` passed in the same clone on the final database. The check read back the abstract (685 signal pins, 736 obstruction shapes, VDD and VSS on M9), the three timing models (687 pins each), the GDS and the netlist (685 ports), and timed the netlist with each mode's SDC in OpenSTA at TT. Every one of the five broken copies failed it. ``make routing-picture`` drew runs/release_1_3_layout.png from the same final database.
 
 Before and after
 ----------------

@@ -2,9 +2,9 @@
 
 Albion-HSU is the seed-finding histogram unit of the endcap calorimeter trigger ASIC, one for each 120-degree sector. It adds the four stage-1 partial histograms of its sector (36 r/z rows by 96 phi bins of 16-bit energy) with saturation, smooths the sum in phi over a per-row width and in r/z, and sends the 3x3 local maxima that pass a per-row threshold as seed records, up to two a cycle. It is one flat ASAP7 macro with an L-shaped outline, six phi lanes, ten SRAM macros and full scan, clocked at 1.125 GHz.
 
-<img src="runs/release_1_3_layout.png" width="480" alt="Routed layout of release 1.3: line buffers left and centre, the lane array between them, store SRAMs in the south-east arm, the notch empty">
+<img src="runs/release_1_4_layout.png" width="480" alt="Routed layout of release 1.4: line buffers left and centre, the lane array between them, store SRAMs in the south-east arm, the notch empty">
 
-**Release 1.3, `albion_hsu`: SIGNOFF PASS**, from `make signoff` in a clean clone whose build began empty (runs/signoff_reset_mend.rst). It is GDS at 889 ps with six lanes, full scan, clock trees and detailed routing run to zero violations, and all 28 applicable checks pass in both modes at SS, TT and FF. Setup is met by 14.0 ps at SS and hold by 6.1 ps at FF, the worst slew is 0.313 ns against 0.32 ns, routing, DRC and LVS are clean, and the static drop is 1.55% and 1.37% against 2.5% (estimate). The own checks pass. Release 1.3 is laid out from RTL that holds release 1.2's counter clear and the repair of three reset faults: the register port took a changed bus, and acknowledged an abandoned request, in the two edges that a configuration reset lets run, and a single core reset edge left a stale record in `seed_data` at the restart marker.
+**Release 1.4, `albion_hsu`: SIGNOFF PASS**, from `make signoff` in a clean clone whose build began empty (runs/signoff_ack_mend.rst). It is GDS at 889 ps with six lanes, full scan, clock trees and detailed routing run to zero violations, and all 28 applicable checks pass in both modes at SS, TT and FF. Setup is met by 8.2 ps at SS and hold by 3.1 ps at FF, the port registers lie within 43.6 ps of the mean clock arrival against 44.45 ps, the worst slew is 0.271 ns against 0.32 ns, routing, DRC and LVS are clean, and the static drop is 1.65% and 1.63% against 2.5% (estimate). The own checks pass. Release 1.4 is laid out from RTL whose register port raises `reg_ack` only for a request that every edge since it was taken has sampled high.
 
 ## Releases
 
@@ -16,12 +16,13 @@ Tags do not reach the repository, so each release is named by its commit.
 | 1.1 | 975f690 | slew repaired 25% inside the limit at global route (runs/slew_repair.rst) | SIGNOFF PASS from `make signoff` at b863d9a, 27 checks, and `signoff run --release` SIGNOFF PASS, 28 checks (runs/signoff_closure.rst) |
 | 1.2 | b38d92c | counters cleared by a register write, made as an ECO on release 1.1's final database (runs/eco_counter_clear.rst) | SIGNOFF PASS, 29 checks, from `make signoff` at b38d92c with an empty build |
 | 1.3 | 9bde9ed | the counter clear in the RTL, three reset faults repaired, a new layout from RTL (runs/signoff_reset_mend.rst) | SIGNOFF PASS, 28 checks, from `make signoff` at 9bde9ed in a clone begun empty at 31fe209 |
+| 1.4 | 65e843b | no acknowledge for a request abandoned by a configuration reset, a new layout from RTL (runs/signoff_ack_mend.rst) | SIGNOFF PASS, 28 checks, from `make signoff` in a clone begun empty at 0e27ac4, sign-off at 65e843b |
 
 Release 1.2's ECO no longer takes part in the build or in CI. Its patch, layout scripts and sign-off configuration stay in `eco/` as they ran at commit b38d92c, where `make signoff` rebuilds release 1.1 and applies them.
 
 ## RTL freeze
 
-The RTL is frozen at six lanes with the sum register in each lane (runs/kernel_sum_stage.rst). Later RTL changes need a reason from a report, a review or a failing test. Since the freeze the RTL has changed twice. The counter clear of release 1.2 is now part of `rtl/hsu_regs.sv`. Release 1.3 repairs three reset faults: the register port takes a request and raises `reg_ack` only at an edge where `reg_req` is still high, and the seed queue has a reset (interface note, Resets and Protocol). Synthesis maps register arrays to flip-flops before its memory passes, because the rtl check could not match their names (runs/register_names.rst), and keeps the state encoding as written, because a recoded state register failed the rtl check on the final netlist. The outline that 53% of the L gives is fixed with the RTL:
+The RTL is frozen at six lanes with the sum register in each lane (runs/kernel_sum_stage.rst). Later RTL changes need a reason from a report, a review or a failing test. Since the freeze the RTL has changed three times: the counter clear of release 1.2, now part of `rtl/hsu_regs.sv`, and the reset repairs of releases 1.3 and 1.4. The register port takes a request only at an edge where `reg_req` is still high, and raises `reg_ack` only for a request that every edge since it was taken has sampled high; the seed queue has a reset (interface note, Resets and Protocol). Synthesis maps register arrays to flip-flops before its memory passes, because the rtl check could not match their names (runs/register_names.rst), and keeps the state encoding as written, because a recoded state register failed the rtl check on the final netlist. The outline that 53% of the L gives is fixed with the RTL:
 
 | Outline figure | Value |
 |---|---|
@@ -33,31 +34,31 @@ The RTL is frozen at six lanes with the sum register in each lane (runs/kernel_s
 
 ## Targets and results
 
-The figures come from the release run of runs/signoff_reset_mend.rst (`make signoff`, sign-off at SS, TT and FF with extracted parasitics) unless the source says otherwise.
+The figures come from the release run of runs/signoff_ack_mend.rst (`make signoff`, sign-off at SS, TT and FF with extracted parasitics) unless the source says otherwise.
 
-| Target | Specification | Release 1.3 | Source |
+| Target | Specification | Release 1.4 | Source |
 |---|---|---|---|
-| Core clock, setup | 889 ps (1.125 GHz) | WNS +14.0 ps at SS, TNS 0, in func; +646.4 ps in shift | sign-off `slack` |
-| Hold | met at every corner | +6.9 ps at FF, +16.9 ps TT, +31.7 ps SS in func; +6.1 ps at FF in shift | sign-off `slack` |
-| Port registers against the mean arrival | within 44.45 ps | 38.0 ps at SS, 31.2 ps TT, 27.4 ps FF (`u_store.read_done_q`) | sign-off `clocks` |
-| Clock-pin slew | at most 60 ps at TT (sign-off's ASAP7 figure) | 39.5 ps (`u_regs.threshold_entry[8].stage_q[1]`) | sign-off `clocks` |
-| SRAM clock lead at FF | at least 45 ps | 52.5 ps or more for all ten macros after the tree (estimate) | `4_1_cts.log`, SRAM clock leads |
-| Slew | at most 0.32 ns | 0.313 ns at SS on `u_store.store_data[57]`'s data input, 0.269 ns TT, 0.280 ns FF | sign-off `electrical` |
-| Capacitance | Liberty's limits | met, 14.8 fF against 23.04 fF at worst (FF) | sign-off `electrical` |
+| Core clock, setup | 889 ps (1.125 GHz) | WNS +8.2 ps at SS, TNS 0, in func; +668.3 ps in shift | sign-off `slack` |
+| Hold | met at every corner | +3.1 ps at FF, +15.0 ps TT, +25.0 ps SS in func; +3.1 ps at FF in shift | sign-off `slack` |
+| Port registers against the mean arrival | within 44.45 ps | 43.6 ps at SS, 39.3 ps TT, 37.0 ps FF (`u_seed_out.seed_valid[1]`) | sign-off `clocks` |
+| Clock-pin slew | at most 60 ps at TT (sign-off's ASAP7 figure) | 56.1 ps (`u_seed_out.seed_data[0]`) | sign-off `clocks` |
+| SRAM clock lead at FF | at least 45 ps | 55.5 ps or more for all ten macros after the tree (estimate) | `4_1_cts.log`, SRAM clock leads |
+| Slew | at most 0.32 ns | 0.271 ns at SS on the test enable of `u_lanes.column[3].u_gate`, 0.254 ns TT, 0.256 ns FF | sign-off `electrical` |
+| Capacitance | Liberty's limits | met, 19.6 fF against 23.04 fF at worst (FF) | sign-off `electrical` |
 | Event rate | at most 675 cycles, max(432, 3456 / LANES) | 576 cycles at six lanes | sign-off `goals`, bench `workload` |
 | Seed latency | at most 22 cycles | 19 cycles worst | bench `dense` |
-| Starting utilization | 53% of the L | 52.9% of the L, 44.5% of the box; 55.0% of the L placed; 2,544 sliced registers in place | `scripts/check_floorplan.py` on the final database |
-| SLVT share | at most 28% of cells | 6.9% of 60,137 cells | `scripts/slvt_share.py` on the final database |
-| Placed cells | about 48,000 | 47,216 logic cells, buffers and ties aside; 50,748 synthesized; 60,137 placed, fill, taps and decaps aside | sign-off `size` |
+| Starting utilization | 53% of the L | 52.9% of the L, 44.4% of the box; 55.1% of the L placed; 2,544 sliced registers in place | `scripts/check_floorplan.py` on the final database |
+| SLVT share | at most 28% of cells | 5.5% of 60,487 cells | `scripts/slvt_share.py` on the final database |
+| Placed cells | about 48,000 | 47,142 logic cells, buffers and ties aside; 50,630 synthesized; 60,487 placed, fill, taps and decaps aside | sign-off `size` |
 | Coverage | 90% of lines and branches | 99.2% and 98.8% | sign-off `coverage` |
-| Mutants | 85% of all, 70% of control | 29 of 30 and 20 of 20; 18 of 18 counter clear mutants at both lane counts (`make counter-clear-mutants` at bc2cf7f) | sign-off `mutants` |
-| Signal layers | M1 to M7 | M2 to M7, 581,130 um of wire | sign-off `routing` |
-| Routing | clean | router 0 after eight passes; sign-off 0 violations, 0 shorts, 0 of 62,082 nets open | sign-off `routing` |
-| Static IR drop | at most 2.5% per rail | 1.55% VDD, 1.37% VSS (estimate) | sign-off `ir` |
+| Mutants | 85% of all, 70% of control | 29 of 30 and 20 of 20; 18 of 18 counter clear mutants at both lane counts (`make counter-clear-mutants` at 5025bcd) | sign-off `mutants` |
+| Signal layers | M1 to M7 | M2 to M7, 584,165 um of wire | sign-off `routing` |
+| Routing | clean | router 0 after seven passes; sign-off 0 violations, 0 shorts, 0 of 62,436 nets open | sign-off `routing` |
+| Static IR drop | at most 2.5% per rail | 1.65% VDD, 1.63% VSS (estimate) | sign-off `ir` |
 | Power | estimate | 84.3 mW at TT on the workload run (estimate) | sign-off `power` |
-| Scan | full scan, 7 + 1 chains | 7 chains of 1,322 or 1,323 flops on `core_clk` and 61 on `cfg_clk`; the shift simulation of the final netlist passes every chain | `scripts/scan_shift_sim` |
-| Reset | no control output unknown after reset | four-state simulation of the final netlist passes: no control or tied output unknown; `reg_rdata[15:0]` (no reset, no read made) and `seed_data[7]`, `seed_data[36]` (four-state pessimism, runs/reset_unknowns.rst) are data bits left unknown | `scripts/reset_sim` |
-| Gate-level bench and equivalence | pass | pass on the synthesized and final netlists, the three reset checks included | sign-off `gatesim`, `equiv` |
+| Scan | full scan, 7 + 1 chains | 7 chains of 1,322 or 1,323 flops on `core_clk` and 62 on `cfg_clk`; the shift simulation of the final netlist passes every chain | `scripts/scan_shift_sim` |
+| Reset | no control output unknown after reset | four-state simulation of the final netlist passes: no control or tied output unknown; `reg_rdata[15:0]` (no reset, no read made) and `seed_data[36]` (four-state pessimism, runs/reset_unknowns.rst) are data bits left unknown | `scripts/reset_sim` |
+| Gate-level bench and equivalence | pass | pass on the synthesized and final netlists, the four reset checks included | sign-off `gatesim`, `equiv` |
 | RTL against the final netlist | pass | pass | sign-off `rtl` |
 | DRC | no error beyond a stock block's | 0 on 114 of 570 windows (the check's own sample) | sign-off `drc` |
 | LVS | clean | clean (connectivity traced to the cells' pins; the kit has no LVS deck) | sign-off `lvs` |
@@ -68,12 +69,13 @@ Figures that rest on the SRAM macros' abstract, typical-only views (timing into 
 
 There is no `signoff/pending`: every applicable check passes. Open without a sign-off miss of its own:
 
-- The worst signal slew, 0.313 ns at SS on `u_store.store_data[57]`'s data input, meets the limit by 2.3% on this routing, and no repair step holds it below the limit. The same held for `net9019` in release 1.1 (runs/slew_repair.rst).
+- Three margins are thin: the port registers lie 43.6 ps from the mean clock arrival at SS against 44.45 ps (`u_seed_out.seed_valid[1]`), the worst clock-pin slew is 56.1 ps at TT against 60 ps (`u_seed_out.seed_data[0]`), and hold at FF is met by 3.1 ps. The tree stage gave the places on the two seed-port leaves nearest the mean to registers in list order, so four registers at 44.3 ps went to a leaf 41 ps off (runs/signoff_ack_mend.rst).
+- No repair step holds the worst signal slew below the limit: it is 0.271 ns here, where release 1.3 read 0.313 ns, and the margin rests on routing, as with `net9019` in release 1.1 (runs/slew_repair.rst).
 - The timing ECO stage repairs only by threshold-voltage swaps that keep every wire (`ECO_REWIRE=1` turns its rewiring on, which needs the whole router pass of runs/eco_stage.rst). The held-net routing rounds of release 1.2's ECO (runs/eco_counter_clear.rst) have not been tried there. In this run it had nothing to repair.
-- The router's first pass on the whole block counts 15,857 violations, and detailed routing took 49.2 minutes at 12 threads (runs/signoff_reset_mend.rst).
-- `seed_data[7]` and `seed_data[36]` turn unknown after the restart marker in the four-state reset simulation, through four-state pessimism (runs/reset_unknowns.rst). The seed queue's reset did not change them.
-- The three reset checks sweep the cycles that the faults need and no further: the configuration reset of the turned bus falls only between e0 and e0 + 1, the short configuration reset always makes edge a = e0 + 6, and the short core resets last 1 to 1.45 periods and 2 (doc/verification.rst).
-- `make signoff` does not run the counter clear mutants or the eight-lane bench. They pass at bc2cf7f (`make counter-clear-mutants`, and `make function` in CI).
+- The router's first pass on the whole block counts 15,771 violations, and detailed routing took 53.7 minutes at 12 threads (runs/signoff_ack_mend.rst).
+- `seed_data[36]` turns unknown after the restart marker in the four-state reset simulation, through four-state pessimism (runs/reset_unknowns.rst). `seed_data[7]` did so in release 1.3's layout and does not in release 1.4's.
+- The four reset checks sweep the cycles that the faults need and no further: the configuration reset of the turned bus falls only between e0 and e0 + 1, the short configuration reset always makes edge a = e0 + 6, the reset during which write B is raised falls only between e0 + 4 and e0 + 5 with B raised 0.3 to 3 ns after e0 + 5, and the short core resets last 1 to 1.45 periods and 2 (doc/verification.rst). No trial lowers `reg_req` at an edge before its configuration reset falls and then raises the next request, a case that the acknowledge rule covers in the RTL but no run checks.
+- `make signoff` does not run the counter clear mutants or the eight-lane bench. They pass at 5025bcd (`make counter-clear-mutants`, and `make function` in CI).
 
 ## Hand-off views
 
@@ -121,7 +123,7 @@ The project's sign-off is the installed `signoff` command (1.6d), which the proj
 | `make route`, `make eco`, `make final` | routing, the timing ECO on the routed database, and the final database with its GDS |
 | `make signoff` | every stage to GDS, the sign-off run and the own checks on the final database |
 | `make views`, `make views-check`, `make views-fails` | the hand-off views from the final database, their read-back check, and the check failing on broken copies |
-| `make final-picture` | the layout picture of the final database (runs/release_1_3_layout.png is a copy) |
+| `make final-picture`, `make routing-picture` | the floorplan picture of the final database, and the router's view of it drawn by OpenROAD (runs/release_1_4_layout.png is a copy of the second) |
 | `make slices`, `make slices-check` | the sliced-register placement alone on a floorplanned database, and its site list against the floorplan stage's |
 | `make cases` | regenerates `tests/cases/` from the model |
 
