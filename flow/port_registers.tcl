@@ -41,8 +41,8 @@ proc ::drives_tree {inst} {
 
 # Moves each core_clk port register that lies more than LIMIT_PS off the mean arrival at some
 # corner to the ungated leaf net that passes within 30 um of it and whose driver brings its arrival
-# nearest the mean. Its own wire is assumed to stay as it is. A net takes at most four moved
-# registers, so that its slew and delay stay near what was measured.
+# nearest the mean, farthest register first. Its own wire is assumed to stay as it is. A net takes
+# at most four moved registers, so that its slew and delay stay near what was measured.
 # A net that drives tree buffers is no candidate, because its far end carries a branch's slew, over
 # sign-off's 60 ps for a register's clock pin at TT.
 # REGISTER_PINS and MEANS come from ::clock_arrival::measure. Returns the number moved.
@@ -68,15 +68,21 @@ proc ::move_port_registers {register_pins means limit_ps tag} {
             [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
             [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
     }
-    set moved 0
+    # The registers farthest off the mean choose first, so that the few slots on the nets nearest
+    # the mean go to those that need them most.
+    set far {}
     dict for {pin corners} $register_pins {
-        set inst_name [get_full_name [$pin instance]]
-        if {![dict exists $on_port $inst_name]} continue
+        if {![dict exists $on_port [get_full_name [$pin instance]]]} continue
         set off 0.0
         dict for {corner latency} $corners {
             set off [expr {max($off, abs($latency - [dict get $means $corner]))}]
         }
-        if {$off <= $limit_ps * $ps} continue
+        if {$off > $limit_ps * $ps} { lappend far [list $off $pin $corners] }
+    }
+    set moved 0
+    foreach entry [lsort -real -decreasing -index 0 $far] {
+        lassign $entry off pin corners
+        set inst_name [get_full_name [$pin instance]]
         set inst [sta::sta_to_db_inst [$pin instance]]
         set clock_pin [$inst findITerm CLK]
         set old_net [$clock_pin getNet]
