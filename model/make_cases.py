@@ -1828,27 +1828,30 @@ def abandoned_requests(case):
         turn(trial, hm.ADDR_THRESHOLD + row, 0x1A5 + trial, fall, 120, write=False)
     notes.append(f"{len(falls) + 6} requests abandoned in the cycle after e0, counters {[hex(a) for a in kept]}")
 
-    # reset from e0 + 4 to before e0 + 6, write B raised after edge a
+    # Write A to THRESHOLD[12], abandoned by a reset after e0 + 4, then write B of data to another row,
+    # which the program reads back; delay is B's raise in tenths of ns where the trial gives it.
     first = hm.ADDR_THRESHOLD + 12
+
+    def write_b_trial(code, old, written, row, data, param, span, delay=0):
+        program.write(first, old)
+        row += 1 if row in (10, 12) else 0
+        second = hm.ADDR_THRESHOLD + row
+        if program.tables.threshold[row] == data:
+            raise ValueError(f"{case.name}: write B to row {row} would not show")
+        index = trial_edge(program)
+        program.add(RegOp(code, first, written, old, written, raise_edge(index), cfg_edge=index,
+                          deadline=delay << 16 | data, event=second, param=param, flags=FLAG_CHECK), span=span)
+        hm.register_write(program.tables, counters, second, data, lanes)
+        program.read(second, data)
+
+    # reset from e0 + 4 to before e0 + 6, write B raised after edge a
     trials = 0
     for fall in (5, 13, 21, 29, 37, 45, 53, 61, 69, 77, 85, 93):
         for extra in (2, 21, 40):
             if fall + 100 + extra > 198:
                 continue
-            old = 0x0500 + trials
-            program.write(first, old)
-            row = (13 + 5 * trials) % hm.ROWS
-            row += 1 if row in (10, 12) else 0
-            second, data = hm.ADDR_THRESHOLD + row, 0x3100 + 0x11 * trials
-            if program.tables.threshold[row] == data:
-                raise ValueError(f"{case.name}: write B to row {row} would not show")
-            index = trial_edge(program)
-            program.add(RegOp(OP_CFG_SHORT, first, 0x0200 + trials, old, 0x0200 + trials, raise_edge(index),
-                              cfg_edge=index, deadline=data, event=second,
-                              param=reset_timing(fall, 100 + extra, (100, 200)), flags=FLAG_CHECK),
-                        span=TRIAL_SPAN + OP_SPAN)
-            hm.register_write(program.tables, counters, second, data, lanes)
-            program.read(second, data)
+            write_b_trial(OP_CFG_SHORT, 0x0500 + trials, 0x0200 + trials, (13 + 5 * trials) % hm.ROWS,
+                          0x3100 + 0x11 * trials, reset_timing(fall, 100 + extra, (100, 200)), TRIAL_SPAN + OP_SPAN)
             trials += 1
     notes.append(f"{trials} short resets before reg_ack")
 
@@ -1861,20 +1864,9 @@ def abandoned_requests(case):
         for pair in range(2):
             halves = lengths[(step + 3 * pair) % len(lengths)]
             delay = delays[(step + pair) % len(delays)]
-            old = 0x0600 + trials
-            program.write(first, old)
-            row = (17 + 7 * trials) % hm.ROWS
-            row += 1 if row in (10, 12) else 0
-            second, data = hm.ADDR_THRESHOLD + row, 0x3400 + 0x13 * trials
-            if program.tables.threshold[row] == data:
-                raise ValueError(f"{case.name}: write B to row {row} would not show")
-            index = trial_edge(program)
-            program.add(RegOp(OP_CFG_EARLY, first, 0x0300 + trials, old, 0x0300 + trials, raise_edge(index),
-                              cfg_edge=index, deadline=delay << 16 | data, event=second,
-                              param=early_timing(fall, halves), flags=FLAG_CHECK),
-                        span=TRIAL_SPAN + OP_SPAN + math.ceil(halves / 2 / CORE_PERIOD))
-            hm.register_write(program.tables, counters, second, data, lanes)
-            program.read(second, data)
+            write_b_trial(OP_CFG_EARLY, 0x0600 + trials, 0x0300 + trials, (17 + 7 * trials) % hm.ROWS,
+                          0x3400 + 0x13 * trials, early_timing(fall, halves),
+                          TRIAL_SPAN + OP_SPAN + math.ceil(halves / 2 / CORE_PERIOD), delay)
             trials += 1
     notes.append(f"{trials} resets before reg_ack with write B raised during them")
     case.notes.append("; ".join(notes))

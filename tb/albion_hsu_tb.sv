@@ -1152,6 +1152,25 @@ module albion_hsu_tb;
     abandoned_read(op, what);
   endtask
 
+  // Write A, first sampled at edge e0, and the fall of a reset tenths of ns after e0 + 4 as op gives them
+  task automatic raise_write_a(input logic [255:0] op, output int first, output real fall, output real raised);
+    first = int'(op[95:64]);
+    check_on_time(first, op[239:224]);
+    wait_trigger(op);
+    raise(1'b1, op[239:224], op[223:192], raised);
+    fall = cfg_time(first + 4) + tenths_to_ns(op[7:0]);
+  endtask
+
+  // The reset falls and the controller lowers reg_req; reg_ack must then be low at every edge up to watch_end.
+  task automatic abandon_write_a(input real fall, input real watch_end);
+    wait_time(fall);
+    watch_from = fall;
+    watch_until = watch_end;
+    cfg_window = 1'b1;
+    cfg_rst_n = 1'b0;
+    reg_req = 1'b0;
+  endtask
+
   // Reset from between edges e0 + 4 and e0 + 5 to before e0 + 6, which is then edge a, so write A is
   // abandoned just before its acknowledge. The controller samples reg_ack low at edge a and raises
   // write B, whose acknowledge must come from its own access, first sampled at a + 2.
@@ -1165,11 +1184,7 @@ module albion_hsu_tb;
     logic [31:0] rdata;
     bit ok;
     string what;
-    first = int'(op[95:64]);
-    check_on_time(first, op[239:224]);
-    wait_trigger(op);
-    raise(1'b1, op[239:224], op[223:192], raised);
-    fall = cfg_time(first + 4) + tenths_to_ns(op[7:0]);
+    raise_write_a(op, first, fall, raised);
     rise = fall + CFG_PERIOD + tenths_to_ns(op[15:8]);
     edge_a = cfg_after(rise);
     what = $sformatf("write A to %h abandoned %0.1f ns after edge e0 + 4, reset for %0.1f ns", op[239:224],
@@ -1178,12 +1193,7 @@ module albion_hsu_tb;
       error($sformatf("%s: edge a is e0 + %0d, the case plans e0 + 6", what, edge_a - first));
       return;
     end
-    wait_time(fall);
-    watch_from = fall;
-    watch_until = cfg_time(edge_a + 8) + 1.0;
-    cfg_window = 1'b1;
-    cfg_rst_n = 1'b0;
-    reg_req = 1'b0;
+    abandon_write_a(fall, cfg_time(edge_a + 8) + 1.0);
     wait_time(rise);
     cfg_rst_n = 1'b1;
 
@@ -1213,11 +1223,7 @@ module albion_hsu_tb;
     logic [31:0] data;
     bit ok;
     string what;
-    first = int'(op[95:64]);
-    check_on_time(first, op[239:224]);
-    wait_trigger(op);
-    raise(1'b1, op[239:224], op[223:192], raised);
-    fall = cfg_time(first + 4) + tenths_to_ns(op[7:0]);
+    raise_write_a(op, first, fall, raised);
     rise = fall + op[15:8] / 2.0;
     release_edge = cfg_after(rise);
     data = {16'h0000, op[47:32]};
@@ -1227,12 +1233,7 @@ module albion_hsu_tb;
       error($sformatf("%s: the reset misses the cycle before e0 + 5 or ends before e0 + 6", what));
       return;
     end
-    wait_time(fall);
-    watch_from = fall;
-    watch_until = cfg_time(release_edge + 8) + 1.0;
-    cfg_window = 1'b1;
-    cfg_rst_n = 1'b0;
-    reg_req = 1'b0;
+    abandon_write_a(fall, cfg_time(release_edge + 8) + 1.0);
     fork
       begin
         wait_time(rise);
