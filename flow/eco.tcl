@@ -56,9 +56,10 @@ foreach inst [$block getInsts] {
     set ::before_master([$inst getName]) [[$inst getMaster] getName]
 }
 
-# The hold margin is the step between the flow's extraction and sign-off at FF (about 1 ps), with
-# some room. The stage margin of 15 ps asked for some 250 buffers here.
-set hold_margin 3
+# The hold margin is the step between the flow's extraction and sign-off at FF (about 1 ps), and
+# some 6 ps for the chip's flat timing, which reads hold inside a block a few ps worse than the
+# block alone. Swaps keep every wire; the stage margin of 15 ps asked for some 250 buffers here.
+set hold_margin 8
 # Threshold-voltage swaps come first, since they keep every wire: slower cells where hold misses,
 # faster ones where setup misses, then faster drivers where slew misses.
 set vt_swaps [hold_vt_swap $hold_margin 30 20]
