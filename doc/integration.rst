@@ -3,7 +3,7 @@ Albion-HSU integration
 
 Albion-HSU is one flat ASAP7 hard macro with an L-shaped outline. The chip places three instances, one for each endcap sector, and puts a cluster builder in the notch of each, where it takes the seed port over the inner edge of the L. Every instance is the same layout and uses the same views. This note gives what the chip needs from the block and what the block assumes of the chip.
 
-One run gives the figures below: the release run of runs/signoff_ack_mend.rst, at commit 65e843b. The views, the pin coordinates and the clock insertion delays come from ``make views`` on its final database (the views run), and the timing, drop and power figures from its whole sign-off (the sign-off run). Figures that involve the SRAM macros rest on their abstract, typical-only views and are estimates.
+One run gives the figures below: the release run of runs/signoff_ack_mend.rst, at commit 1a24c51. The views, the pin coordinates and the clock insertion delays come from ``make views`` on its final database (the views run), and the timing, drop and power figures from its whole sign-off (the sign-off run). Figures that involve the SRAM macros rest on their abstract, typical-only views and are estimates.
 
 Release 1.4
 -----------
@@ -99,16 +99,16 @@ Each clock has its own buffered tree inside the block, and the ten SRAM clock pi
 ===========  =========  ======  =================  =================  =================
 Clock        Registers  Figure  SS                 TT                 FF
 ===========  =========  ======  =================  =================  =================
-core_clk     9,257      mean    312.6 ps           241.4 ps           200.5 ps
-\                       range   270.7 to 365.5 ps  208.1 to 290.5 ps  172.3 to 247.9 ps
-cfg_clk      62         mean    86.9 ps            66.6 ps            55.0 ps
-\                       range   85.3 to 88.5 ps    65.4 to 68.2 ps    54.1 to 56.7 ps
-SRAM taps    10         range   248.0 to 288.2 ps  186.8 to 218.7 ps  152.0 to 178.3 ps
+core_clk     9,257      mean    309.9 ps           239.1 ps           198.5 ps
+\                       range   268.4 to 360.7 ps  206.0 to 286.3 ps  170.4 to 244.2 ps
+cfg_clk      62         mean    87.0 ps            66.7 ps            55.1 ps
+\                       range   85.5 to 88.6 ps    65.6 to 68.3 ps    54.2 to 56.7 ps
+SRAM taps    10         range   244.2 to 283.2 ps  183.6 to 213.7 ps  149.3 to 173.6 ps
 ===========  =========  ======  =================  =================  =================
 
 The chip should balance each instance's clock pin to its neighbours with the mean insertion, because the port budgets count from the mean clock arrival at the block's registers. The timing models already contain the insertion in every arc, with the SDC's derates. They carry no source latency.
 
-At sign-off in the release run, every register on a port path lies within 44.45 ps (5% of the period) of the mean arrival at every corner, and the farthest, ``u_seed_out.seed_valid[1]``, lies 43.6 ps from it at SS, 39.3 ps at TT and 37.0 ps at FF. The tree stage moved 13 of these registers to a nearer leaf so that this holds, and the timing ECO moved none. Every SRAM clock leads the earliest register that drives it by 55.5 ps or more at FF after the tree stage's repair (its own report), and the taps are described in runs/clock_tree_sram_taps.rst. The lead is an estimate, since it rests on the SRAMs' typical views.
+At sign-off in the release run, every register on a port path lies within 44.45 ps (5% of the period) of the mean arrival at every corner, and the farthest, ``u_seed_out.seed_data[0]``, lies 32.1 ps from it at SS, 27.9 ps at TT and 25.6 ps at FF. The tree stage moved 9 of these registers to a nearer leaf so that this holds, and the timing ECO moved none. Every SRAM clock leads the earliest register that drives it by 55.5 ps or more at FF after the tree stage's repair (its own report), and the taps are described in runs/clock_tree_sram_taps.rst. The lead is an estimate, since it rests on the SRAMs' typical views.
 
 Port budgets
 ------------
@@ -170,7 +170,7 @@ Supplies
 
 ``VDD`` and ``VSS`` are pins on M9, 27 straps each, 1.6 um wide, running north and south over the core from y = 1.071 um to 180.369 um at a pitch of 10.8 um per net, the two nets interleaved. The 11 straps of each net east of the notch's x stop at y = 107.81 um. The chip joins them from above, or with its own M9 where its grid meets them. Inside, an M8 mesh at the same pitch and M7, M6 and M5 straps take the supply down to the rails on M1 and M2.
 
-The block's share of the chip's static drop is 2.5% per rail (the sign-off limit). The sign-off run reads 1.65% on VDD, worst at (209.3, 81.8) um in the channel between the store SRAMs of the south-east arm, and 1.63% on VSS, worst at (139.4, 63.7) um at the east edge of the lane array beside the southern ``u_peak`` line buffer, with each rail fed at its 27 M9 pin shapes as ideal sources. The chip's own drop to those pins adds to it. These are estimates, because they rest on the SRAMs' abstract views and the limits' fixed SRAM power.
+The block's share of the chip's static drop is 2.5% per rail (the sign-off limit). The sign-off run reads 1.61% on VDD, worst at (209.3, 81.8) um in the channel between the store SRAMs of the south-east arm, and 1.63% on VSS, worst at (139.4, 63.7) um at the east edge of the lane array beside the southern ``u_peak`` line buffer, with each rail fed at its 27 M9 pin shapes as ideal sources. The chip's own drop to those pins adds to it. These are estimates, because they rest on the SRAMs' abstract views and the limits' fixed SRAM power.
 
 Power
 -----
@@ -239,7 +239,7 @@ The models are written from an SDC without ``set_driving_cell``, because ``write
 What was run
 ~~~~~~~~~~~~
 
-``make views`` and ``make views-check`` ran on the final database of the release run, at commit 65e843b, and ``make views-fails`` after them. Every check passed, and the check failed on each of the five broken copies with its own message (the SDC copy fails both the text check and OpenSTA).
+``make views`` and ``make views-check`` ran on the final database of the release run, at commit 1a24c51, and ``make views-fails`` after them. Every check passed, and the check failed on each of the five broken copies with its own message (the SDC copy fails both the text check and OpenSTA).
 
 ==============================  ==============================================================================
 Check                           Result on the views run
@@ -249,8 +249,8 @@ abstract in OpenROAD            685 signal pins on the L's edges, 736 obstructio
 text                            685 ports in the netlists, the abstract and every model, 1,214 budgeted arcs
                                 in each model, SPEF ports equal, GDS top ``albion_hsu`` with empty SRAM cells
 OpenSTA, func at TT             no unmatched name, 1,082 drivers without parasitics and none with a load;
-                                setup +245.4 ps, hold +14.9 ps
-OpenSTA, shift at TT            no unmatched name; setup +735.1 ps, hold +14.9 ps
+                                setup +240.7 ps, hold +15.7 ps
+OpenSTA, shift at TT            no unmatched name; setup +734.6 ps, hold +15.7 ps
 ==============================  ==============================================================================
 
 The 1,082 drivers without parasitics drive nothing: 682 load cells of the clock tree, 384 unused line-buffer outputs and the 16 unread ``reg_wdata`` bits. The slacks are read with the views' SDC, which has no driving cell, so they are not sign-off figures.

@@ -33,7 +33,8 @@ signoff_closure       GDS, sign-off       +6.7     0        +7.5       0 (4)    
 eco_counter_clear     ECO, sign-off       +6.7     0        +7.5                 0 (7)   59,832        release 1.2: SIGNOFF PASS, 12 cells added
 signoff_reset_mend    GDS, sign-off       +21.4    0        +7.0       0 (4)     0       47,216 logic  31fe209: SIGNOFF FAIL, clock-pin slew
 signoff_reset_mend    GDS, sign-off       +14.0    0        +6.1       0 (4)     0       47,216 logic  release 1.3: SIGNOFF PASS, 28 checks
-signoff_ack_mend      GDS, sign-off       +8.2     0        +3.1       0 (4)     0       47,142 logic  release 1.4: SIGNOFF PASS, 28 checks
+signoff_ack_mend      GDS, sign-off       +8.2     0        +3.1       0 (4)     0       47,142 logic  65e843b: SIGNOFF PASS, thin margins
+signoff_ack_mend      GDS, sign-off       +11.2    0        +5.7       0 (4)     0       47,142 logic  release 1.4: SIGNOFF PASS, 28 checks
 ====================  ==================  =======  =======  =========  ========  ======  ============  ======================================
 
 (1) before the clock tree, at the fast corner.

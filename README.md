@@ -4,7 +4,7 @@ Albion-HSU is the seed-finding histogram unit of the endcap calorimeter trigger 
 
 <img src="runs/release_1_4_layout.png" width="480" alt="Routed layout of release 1.4: line buffers left and centre, the lane array between them, store SRAMs in the south-east arm, the notch empty">
 
-**Release 1.4, `albion_hsu`: SIGNOFF PASS**, from `make signoff` in a clean clone whose build began empty (runs/signoff_ack_mend.rst). It is GDS at 889 ps with six lanes, full scan, clock trees and detailed routing run to zero violations, and all 28 applicable checks pass in both modes at SS, TT and FF. Setup is met by 8.2 ps at SS and hold by 3.1 ps at FF, the port registers lie within 43.6 ps of the mean clock arrival against 44.45 ps, the worst slew is 0.271 ns against 0.32 ns, routing, DRC and LVS are clean, and the static drop is 1.65% and 1.63% against 2.5% (estimate). The own checks pass. Release 1.4 is laid out from RTL whose register port raises `reg_ack` only for a request that every edge since it was taken has sampled high.
+**Release 1.4, `albion_hsu`: SIGNOFF PASS**, from `make signoff` in a clean clone in which every stage ran (runs/signoff_ack_mend.rst). It is GDS at 889 ps with six lanes, full scan, clock trees and detailed routing run to zero violations, and all 28 applicable checks pass in both modes at SS, TT and FF. Setup is met by 11.2 ps at SS and hold by 5.7 ps at FF, the port registers lie within 32.1 ps of the mean clock arrival against 44.45 ps, the worst slew is 0.257 ns against 0.32 ns, routing, DRC and LVS are clean, and the static drop is 1.61% and 1.63% against 2.5% (estimate). The own checks pass. Release 1.4 is laid out from RTL whose register port raises `reg_ack` only for a request that every edge since it was taken has sampled high.
 
 ## Releases
 
@@ -16,7 +16,7 @@ Tags do not reach the repository, so each release is named by its commit.
 | 1.1 | 975f690 | slew repaired 25% inside the limit at global route (runs/slew_repair.rst) | SIGNOFF PASS from `make signoff` at b863d9a, 27 checks, and `signoff run --release` SIGNOFF PASS, 28 checks (runs/signoff_closure.rst) |
 | 1.2 | b38d92c | counters cleared by a register write, made as an ECO on release 1.1's final database (runs/eco_counter_clear.rst) | SIGNOFF PASS, 29 checks, from `make signoff` at b38d92c with an empty build |
 | 1.3 | 9bde9ed | the counter clear in the RTL, three reset faults repaired, a new layout from RTL (runs/signoff_reset_mend.rst) | SIGNOFF PASS, 28 checks, from `make signoff` at 9bde9ed in a clone begun empty at 31fe209 |
-| 1.4 | 65e843b | no acknowledge for a request abandoned by a configuration reset, a new layout from RTL (runs/signoff_ack_mend.rst) | SIGNOFF PASS, 28 checks, from `make signoff` in a clone begun empty at 0e27ac4, sign-off at 65e843b |
+| 1.4 | 1a24c51 | no acknowledge for a request abandoned by a configuration reset, port registers moved farthest first, a new layout from RTL (runs/signoff_ack_mend.rst) | SIGNOFF PASS, 28 checks, from `make signoff` at 1a24c51 with every stage run in the clone; a first run begun empty at 0e27ac4 also passed, with thinner margins |
 
 Release 1.2's ECO no longer takes part in the build or in CI. Its patch, layout scripts and sign-off configuration stay in `eco/` as they ran at commit b38d92c, where `make signoff` rebuilds release 1.1 and applies them.
 
@@ -38,23 +38,23 @@ The figures come from the release run of runs/signoff_ack_mend.rst (`make signof
 
 | Target | Specification | Release 1.4 | Source |
 |---|---|---|---|
-| Core clock, setup | 889 ps (1.125 GHz) | WNS +8.2 ps at SS, TNS 0, in func; +668.3 ps in shift | sign-off `slack` |
-| Hold | met at every corner | +3.1 ps at FF, +15.0 ps TT, +25.0 ps SS in func; +3.1 ps at FF in shift | sign-off `slack` |
-| Port registers against the mean arrival | within 44.45 ps | 43.6 ps at SS, 39.3 ps TT, 37.0 ps FF (`u_seed_out.seed_valid[1]`) | sign-off `clocks` |
-| Clock-pin slew | at most 60 ps at TT (sign-off's ASAP7 figure) | 56.1 ps (`u_seed_out.seed_data[0]`) | sign-off `clocks` |
+| Core clock, setup | 889 ps (1.125 GHz) | WNS +11.2 ps at SS, TNS 0, in func; +667.6 ps in shift | sign-off `slack` |
+| Hold | met at every corner | +5.7 ps at FF, +16.4 ps TT, +25.4 ps SS in func; +5.7 ps at FF in shift | sign-off `slack` |
+| Port registers against the mean arrival | within 44.45 ps | 32.1 ps at SS, 27.9 ps TT, 25.6 ps FF (`u_seed_out.seed_data[0]`) | sign-off `clocks` |
+| Clock-pin slew | at most 60 ps at TT (sign-off's ASAP7 figure) | 56.7 ps (`u_seed_out.seed_data[31]`) | sign-off `clocks` |
 | SRAM clock lead at FF | at least 45 ps | 55.5 ps or more for all ten macros after the tree (estimate) | `4_1_cts.log`, SRAM clock leads |
-| Slew | at most 0.32 ns | 0.271 ns at SS on the test enable of `u_lanes.column[3].u_gate`, 0.254 ns TT, 0.256 ns FF | sign-off `electrical` |
-| Capacitance | Liberty's limits | met, 19.6 fF against 23.04 fF at worst (FF) | sign-off `electrical` |
+| Slew | at most 0.32 ns | 0.257 ns at SS on `u_store.store_data[57]`'s scan input, 0.248 ns TT, 0.257 ns FF | sign-off `electrical` |
+| Capacitance | Liberty's limits | met, 19.9 fF against 23.04 fF at worst (FF) | sign-off `electrical` |
 | Event rate | at most 675 cycles, max(432, 3456 / LANES) | 576 cycles at six lanes | sign-off `goals`, bench `workload` |
 | Seed latency | at most 22 cycles | 19 cycles worst | bench `dense` |
 | Starting utilization | 53% of the L | 52.9% of the L, 44.4% of the box; 55.1% of the L placed; 2,544 sliced registers in place | `scripts/check_floorplan.py` on the final database |
-| SLVT share | at most 28% of cells | 5.5% of 60,487 cells | `scripts/slvt_share.py` on the final database |
-| Placed cells | about 48,000 | 47,142 logic cells, buffers and ties aside; 50,630 synthesized; 60,487 placed, fill, taps and decaps aside | sign-off `size` |
+| SLVT share | at most 28% of cells | 5.5% of 60,450 cells | `scripts/slvt_share.py` on the final database |
+| Placed cells | about 48,000 | 47,142 logic cells, buffers and ties aside; 50,630 synthesized; 60,450 placed, fill, taps and decaps aside | sign-off `size` |
 | Coverage | 90% of lines and branches | 99.2% and 98.8% | sign-off `coverage` |
 | Mutants | 85% of all, 70% of control | 29 of 30 and 20 of 20; 18 of 18 counter clear mutants at both lane counts (`make counter-clear-mutants` at 5025bcd) | sign-off `mutants` |
-| Signal layers | M1 to M7 | M2 to M7, 584,165 um of wire | sign-off `routing` |
-| Routing | clean | router 0 after seven passes; sign-off 0 violations, 0 shorts, 0 of 62,436 nets open | sign-off `routing` |
-| Static IR drop | at most 2.5% per rail | 1.65% VDD, 1.63% VSS (estimate) | sign-off `ir` |
+| Signal layers | M1 to M7 | M2 to M7, 584,033 um of wire | sign-off `routing` |
+| Routing | clean | router 0 after six passes; sign-off 0 violations, 0 shorts, 0 of 62,399 nets open | sign-off `routing` |
+| Static IR drop | at most 2.5% per rail | 1.61% VDD, 1.63% VSS (estimate) | sign-off `ir` |
 | Power | estimate | 84.3 mW at TT on the workload run (estimate) | sign-off `power` |
 | Scan | full scan, 7 + 1 chains | 7 chains of 1,322 or 1,323 flops on `core_clk` and 62 on `cfg_clk`; the shift simulation of the final netlist passes every chain | `scripts/scan_shift_sim` |
 | Reset | no control output unknown after reset | four-state simulation of the final netlist passes: no control or tied output unknown; `reg_rdata[15:0]` (no reset, no read made) and `seed_data[36]` (four-state pessimism, runs/reset_unknowns.rst) are data bits left unknown | `scripts/reset_sim` |
@@ -69,10 +69,11 @@ Figures that rest on the SRAM macros' abstract, typical-only views (timing into 
 
 There is no `signoff/pending`: every applicable check passes. Open without a sign-off miss of its own:
 
-- Three margins are thin: the port registers lie 43.6 ps from the mean clock arrival at SS against 44.45 ps (`u_seed_out.seed_valid[1]`), the worst clock-pin slew is 56.1 ps at TT against 60 ps (`u_seed_out.seed_data[0]`), and hold at FF is met by 3.1 ps. The tree stage gave the places on the two seed-port leaves nearest the mean to registers in list order, so four registers at 44.3 ps went to a leaf 41 ps off (runs/signoff_ack_mend.rst).
-- No repair step holds the worst signal slew below the limit: it is 0.271 ns here, where release 1.3 read 0.313 ns, and the margin rests on routing, as with `net9019` in release 1.1 (runs/slew_repair.rst).
-- The timing ECO stage repairs only by threshold-voltage swaps that keep every wire (`ECO_REWIRE=1` turns its rewiring on, which needs the whole router pass of runs/eco_stage.rst). The held-net routing rounds of release 1.2's ECO (runs/eco_counter_clear.rst) have not been tried there. In this run it had nothing to repair.
-- The router's first pass on the whole block counts 15,771 violations, and detailed routing took 53.7 minutes at 12 threads (runs/signoff_ack_mend.rst).
+- The worst clock-pin slew is 56.7 ps at TT against 60 ps, on a seed-port leaf that takes four moved registers, and hold at FF is met by 5.7 ps on a scan path through three RVT hold buffers, which only a new buffer could lengthen (runs/signoff_ack_mend.rst).
+- Release 1.4's run began with a copy of the first run's build folder, in which every stage ran again; the run from an empty build at this RTL is the first run, at 65e843b, whose tree stage and ECO margin came before the two flow changes.
+- No repair step holds the worst signal slew below the limit: it is 0.257 ns here, where release 1.3 read 0.313 ns, and the margin rests on routing, as with `net9019` in release 1.1 (runs/slew_repair.rst).
+- The timing ECO stage repairs only by threshold-voltage swaps that keep every wire (`ECO_REWIRE=1` turns its rewiring on, which needs the whole router pass of runs/eco_stage.rst). The held-net routing rounds of release 1.2's ECO (runs/eco_counter_clear.rst) have not been tried there. In this run it found two hold paths under its 8 ps margin at FF and no cell on them that a swap could slow.
+- The router's first pass on the whole block counts 15,491 violations, and detailed routing took 47.0 minutes at 12 threads (runs/signoff_ack_mend.rst).
 - `seed_data[36]` turns unknown after the restart marker in the four-state reset simulation, through four-state pessimism (runs/reset_unknowns.rst). `seed_data[7]` did so in release 1.3's layout and does not in release 1.4's.
 - The four reset checks sweep the cycles that the faults need and no further: the configuration reset of the turned bus falls only between e0 and e0 + 1, the short configuration reset always makes edge a = e0 + 6, the reset during which write B is raised falls only between e0 + 4 and e0 + 5 with B raised 0.3 to 3 ns after e0 + 5, and the short core resets last 1 to 1.45 periods and 2 (doc/verification.rst). No trial lowers `reg_req` at an edge before its configuration reset falls and then raises the next request, a case that the acknowledge rule covers in the RTL but no run checks.
 - `make signoff` does not run the counter clear mutants or the eight-lane bench. They pass at 5025bcd (`make counter-clear-mutants`, and `make function` in CI).
