@@ -117,7 +117,7 @@ The bench computes the access edge of every clear from the note and fails when a
 
 ``make counter-clear-mutants`` runs ``tests/counter_clear_mutants.sh`` at both lane counts. It builds the bench once for each of 18 mutants of the new RTL lines (a clear ignored, the count kept, the wrong counter, a read clearing, a clear one edge late, a clear not held back, a clear that needs nonzero data, and others) and fails unless some run fails on each. A mutant that changes nothing, one that changes only a comment, and one that does not compile each make the script fail.
 
-At commit 5025bcd all 18 mutants are caught at six lanes and at eight.
+At commits 5025bcd and fc5a89e all 18 mutants are caught at six lanes and at eight.
 
 No run has a clear that meets an overrun's count at W_431 + 1, and the EVENTS count at R_0 is checked only through the held-back clear. The note's statement of the access edge holds only where no ``core_clk`` edge falls in the request synchronizer's setup window, so the cases keep at least 0.15 ns between them.
 

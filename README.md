@@ -51,7 +51,7 @@ The figures come from the release run of runs/signoff_ack_mend.rst (`make signof
 | SLVT share | at most 28% of cells | 5.5% of 60,450 cells | `scripts/slvt_share.py` on the final database |
 | Placed cells | about 48,000 | 47,142 logic cells, buffers and ties aside; 50,630 synthesized; 60,450 placed, fill, taps and decaps aside | sign-off `size` |
 | Coverage | 90% of lines and branches | 99.2% and 98.8% | sign-off `coverage` |
-| Mutants | 85% of all, 70% of control | 29 of 30 and 20 of 20; 18 of 18 counter clear mutants at both lane counts (`make counter-clear-mutants` at 5025bcd) | sign-off `mutants` |
+| Mutants | 85% of all, 70% of control | 29 of 30 and 20 of 20; 18 of 18 counter clear mutants at both lane counts (`make counter-clear-mutants` at fc5a89e) | sign-off `mutants` |
 | Signal layers | M1 to M7 | M2 to M7, 584,033 um of wire | sign-off `routing` |
 | Routing | clean | router 0 after six passes; sign-off 0 violations, 0 shorts, 0 of 62,399 nets open | sign-off `routing` |
 | Static IR drop | at most 2.5% per rail | 1.61% VDD, 1.63% VSS (estimate) | sign-off `ir` |
@@ -76,7 +76,7 @@ There is no `signoff/pending`: every applicable check passes. Open without a sig
 - The router's first pass on the whole block counts 15,491 violations, and detailed routing took 47.0 minutes at 12 threads (runs/signoff_ack_mend.rst).
 - `seed_data[36]` turns unknown after the restart marker in the four-state reset simulation, through four-state pessimism (runs/reset_unknowns.rst). `seed_data[7]` did so in release 1.3's layout and does not in release 1.4's.
 - The four reset checks sweep the cycles that the faults need and no further: the configuration reset of the turned bus falls only between e0 and e0 + 1, the short configuration reset always makes edge a = e0 + 6, the reset during which write B is raised falls only between e0 + 4 and e0 + 5 with B raised 0.3 to 3 ns after e0 + 5, and the short core resets last 1 to 1.45 periods and 2 (doc/verification.rst). No trial lowers `reg_req` at an edge before its configuration reset falls and then raises the next request, a case that the acknowledge rule covers in the RTL but no run checks.
-- `make signoff` does not run the counter clear mutants or the eight-lane bench. They pass at 5025bcd (`make counter-clear-mutants`, and `make function` in CI).
+- `make signoff` does not run the counter clear mutants or the eight-lane bench. They pass at fc5a89e (`make counter-clear-mutants`, and `make function` in CI).
 
 ## Hand-off views
 
